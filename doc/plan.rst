@@ -1,0 +1,212 @@
+Curlew-CSSRX implementation plan
+================================
+
+Curlew-CSSRX is the chirp spread-spectrum ranging receiver of an 802.15.4a
+locating chip. It is one flat block, ``cssrx``, in IHP SG13G2, with about
+100,000 cells and eleven SRAMs. Samples enter from the analog front end on the
+west edge, pass a sample FIFO and a frequency-offset derotator, are captured
+symbol by symbol into ping-pong buffers, and are correlated in a bank of
+complex multiply-accumulate lanes against four subchirp references. The
+correlations feed acquisition over the preamble and, once the symbol timing
+is known, DQPSK demodulation and arrival-time measurement. Records and payload
+leave on the east edge through AHB-Lite and a payload stream. A 96-bit
+transmit bus crosses the block from north to south on its own clock.
+
+The ports and registers are specified in ``interface.rst``. This document is
+the specification of the function and the plan of the implementation. The
+arithmetic below is bit-exact: the reference model in ``model/`` implements
+it, and the RTL must match it.
+
+Signal and symbol format
+------------------------
+
+The air signal is the same in both modes. A symbol consists of four subchirp
+slots. In ranging the front end samples at 64 MHz, so a slot is 96 samples
+and a symbol 384. In data mode it samples at 32 MHz, so a slot is 48 samples
+and a symbol 192. We write ``SL`` for the slot length and ``SYM`` for the
+symbol length in samples of the symbol's mode.
+
+Slot *r* of every symbol carries subchirp *r*, an 80-sample chirp (40 samples
+in data mode) followed by a guard. Subchirps 0 and 2 are up-chirps, 1 and 3
+down-chirps. Each subchirp carries a phase that changes from one symbol to the
+next by 0, 90, 180 or 270 degrees (DQPSK), one dibit per slot, so a symbol
+carries one byte. A frame is a preamble of identical symbols, one
+start-of-frame symbol whose byte is ``SFD_PATTERN``, and ``4 x PAYLOAD_WORDS``
+payload symbols.
+
+Core clock and sample budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core clock is 130 MHz in ranging and 65 MHz in data mode, so there are
+2.03 core cycles per sample in both modes: 195 core cycles per slot in
+ranging and 97.5 in data mode. The bank works in two passes per slot of 80
+cycles (40 in data mode), 160 of 195 cycles, so it is 82% busy in both modes.
+
+Derotator
+---------
+
+The derotator takes one sample per cycle. It keeps a 24-bit phase ``phi``,
+cleared to zero while RX_EN is low and when the FIFO is cleared. For each
+sample ``x = (xi, xq)`` with rate bit ``rate`` it outputs
+
+.. code-block:: text
+
+   idx = phi[23:14]
+   c   = COS(idx),  s = SIN(idx)
+   yi  = sat12((xi*c + xq*s + 1024) >>> 11)
+   yq  = sat12((xq*c - xi*s + 1024) >>> 11)
+   phi = (phi + (rate ? 2*step : step)) mod 2^24
+
+where ``step`` is FREQ_STEP, ``>>>`` is an arithmetic shift, and ``sat12``
+limits to -2048 to 2047. The table is defined from a quarter wave:
+``Q[j] = round(2047 * sin(2*pi*j/1024))`` for *j* = 0 to 256 (ties never
+occur), ``SIN(i) = Q[i]`` for *i* up to 256, ``Q[512-i]`` up to 512,
+``-Q[i-512]`` up to 768 and ``-Q[1024-i]`` above, and
+``COS(i) = SIN((i+256) mod 1024)``. The phase accumulator updates in one
+cycle; the multiply that follows is pipelined.
+
+Capture
+-------
+
+Capture writes each symbol into one of two buffers, ping and pong, in turn,
+starting with ping after RX_EN rises or the FIFO is cleared. Each buffer is a
+pair of SRAMs: sample *n* of the buffer goes to the even SRAM if *n* is even
+and to the odd one otherwise, at address ``n >> 1``, as the word
+``{8'b0, yq, yi}``.
+
+Symbol time is kept in a position counter in units of 1/64 MHz. Each sample
+advances it by 1, or by 2 when its rate bit is set. A symbol ends with the
+sample that takes its position to 384 or beyond. Its mode is the rate bit of
+its first sample, and it is marked switched if any of its samples has the
+other rate bit. A separate free-running 32-bit counter of positions since
+RX_EN rose gives the start time of each symbol (record word 1).
+
+After a symbol ends, its buffer also receives the next symbol's first ``OV``
+samples, where ``OV`` is 79 for a ranging symbol and 39 for a data symbol
+(taps minus one). These samples are written to both buffers in the same cycle,
+at indices ``N + k`` of the old buffer (``N`` being the old symbol's sample
+count) and ``k`` of the new one. Once the last of them is written, capture
+hands the old buffer to the bank with the symbol's index (symbols since the
+last flush, modulo 256), mode, switched flag, aligned flag and start time.
+
+Each buffer has five regions: slot *s* occupies samples ``s*SL`` to
+``s*SL + SL - 1`` for *s* = 0 to 3, and region 4 everything above. At the
+hand-over all five regions become busy. The bank frees region *s* when it
+has finished slot *s*, and region 4 together with region 3. A capture write
+into a busy region sets the sticky OVERRUN flag. The write still happens.
+
+When acquisition asks for a skip of ``D`` positions after symbol *i*,
+capture finishes symbol *i*, then takes samples for ``D`` positions without
+storing them, and starts symbol *i+1* after that, marking it aligned. A
+request that arrives after symbol *i* has ended applies at the end of the
+symbol in progress; the timing below never lets that happen. Every sample
+taken is still counted and enters the CRC.
+
+Matched-filter bank
+-------------------
+
+The bank has ``NUM_LANES`` lanes (32 planned; multiples of 8 from 16 to 40
+are supported) and ``NH = NUM_LANES/2`` timing hypotheses. The reference
+table holds tap *k* of all four references in word *k*: reference *r* has its
+real part in bits ``12r+5:12r`` and its imaginary part in ``12r+11:12r+6``.
+
+When the bank starts a symbol it shows acquisition the symbol's index and
+mode and takes from it, in the same cycle, a window start ``w`` and a tag. For each slot *s* and pass *p* it computes, for references
+``2p`` (lanes 0 to NH-1) and ``2p+1`` (lanes NH to NUM_LANES-1) and for each
+hypothesis *h* from 0 to NH-1,
+
+.. code-block:: text
+
+   C[r][s][h] = sum over k = 0 .. K-1 of
+                x[s*SL + w + h + k] * conj(ref_r[k * T])
+
+with ``K = 80, T = 1`` for a ranging symbol and ``K = 40, T = 2`` for a data
+symbol. With ``x = (xi, xq)`` and ``ref = (cr, ci)`` each term is
+``(xi*cr + xq*ci, xq*cr - xi*ci)``. The sums are exact in 26 bits. The lanes
+receive the samples through a register chain, one hop per lane, and a preload
+chain filled during the previous pass, so every pass takes exactly ``K``
+cycles and the passes of a symbol run back to back.
+
+The results leave as a stream, slot by slot, pass by pass, lane by lane, each
+with its slot, reference, hypothesis and the symbol's tag, mode, flags, window
+and start time. The bank counts the cycles it spends on each slot (the
+accumulating cycles of both passes) and keeps the largest count in
+SLOT_CYCLES: 160 in ranging and 80 in data mode.
+
+Magnitude
+---------
+
+Acquisition and tracking both use ``mag(C) = max(|re|, |im|) +
+(min(|re|, |im|) >> 1)``.
+
+Acquisition
+-----------
+
+Roles are given to symbols by their index, so that the outcome does not
+depend on cycle timing. Acquisition runs over ``NA = ACQ_ROUNDS x NW``
+symbols starting at index ``i0``, where ``NW = ceil(SL/NH)`` window
+positions cover a slot (6 in ranging, 3 in data mode at 32 lanes). After a
+flush (RX_EN low, or the FIFO cleared by a reset) ``i0`` is 0. After a failed
+search, or after tracking ends at symbol *k*, ``i0`` is the index of that
+last symbol plus 2. The mode of acquisition is the mode of symbol ``i0``; an
+acquisition symbol of the other mode restarts acquisition with ``i0`` at its
+own index. Acquisition symbol *j* (index ``i0 + j``) gets the window
+``w = (j mod NW) * NH``; every other symbol gets window 0. Each result with ``w + h < SL`` adds its magnitude to word
+``t = s*SL + w + h`` of accumulator *r*, with saturation at 2^32 - 1; during
+the first round (``j < NW``) it is written instead of added, which clears old
+content. A result whose mode differs from the acquisition's mode restarts
+acquisition.
+
+After the last acquisition symbol, the search reads words 0 to ``SYM-1`` of
+all four accumulators and finds the largest value ``V``, the first in the
+order of *t* and then *r*. If ``V`` is at least ACQ_THRESHOLD, the peak
+``(r*, t*)`` is recorded in ACQ_PEAK and the symbol start within the capture
+frame is ``T = (t* - r* x SL) mod SYM``. To put the next symbols' subchirps at
+hypothesis ``G = NH/2``, acquisition asks capture to skip
+``D = ((T - G) mod SYM) x u`` positions, with ``u`` = 1 in ranging and 2 in
+data mode, after symbol ``i_last + 2``, where ``i_last`` is the last
+acquisition symbol. Symbols from ``i_last + 3`` on are tagged for tracking.
+Otherwise RX_FAILS counts a failure and acquisition starts again. Every
+symbol that is neither acquired nor tracked is tagged to be ignored.
+
+The search ends about 1,100 core cycles after the bank starts symbol
+``i_last`` in ranging (560 in data mode), well before capture ends symbol
+``i_last + 2`` (about 1,400 and 700 cycles). Tracking reports its end about
+80 cycles after the last result of its symbol, long before the bank starts
+the symbol after next.
+
+Tracking
+--------
+
+Tracking starts with the first symbol tagged for tracking that capture marked
+aligned. That symbol is the phase reference. For each slot *s*, tracking
+takes the results of reference *s* and computes:
+
+.. code-block:: text
+
+   m[h]  = mag(C[s][s][h]),  h = 0 .. NH-1
+   hp    = first h with the largest m[h]
+   hc    = min(max(hp, 1), NH-2)
+   a, b, c = m[hc-1], m[hc], m[hc+1]
+   den   = 2*(2*b - a - c),  num = c - a
+   frac  = 0 if den <= 0, else sign(num) * min(64, floor(|num| * 128 / den))
+   t_s   = hc*128 + frac
+   z_s   = (C[s][s][hp].re >>> 10, C[s][s][hp].im >>> 10)
+
+The symbol's arrival time is ``(t_0 + t_1 + t_2 + t_3) >>> 2`` and its
+up-minus-down offset ``(t_0 + t_2) - (t_1 + t_3)``, both kept in 16 bits.
+A frequency offset moves the up-chirp and down-chirp peaks in opposite
+directions, so the mean cancels that delay-Doppler coupling and the offset
+measures it.
+
+From the second tracked symbol on, each slot's dibit follows from
+``d = z_s x conj(z_s of the previous symbol)``: if ``|d.re| >= |d.im|`` the
+dibit is 0 when ``d.re >= 0`` and 3 otherwise; else it is 1 when
+``d.im >= 0`` and 2 otherwise. The byte is ``dibit_0 | dibit_1 << 2 |
+dibit_2 << 4 | dibit_3 << 6``. The phase reference symbol has byte 0.
+
+Tracking searches the bytes of up to SFD_WAIT symbols after the phase
+reference for SFD_PATTERN. If it does not appear, RX_FAILS counts a timeout and
+acquisition starts again. After it, the next ``4 x PAYLOAD_WORDS`` bytes are
+payload; the last payload word sets FRAME_DONE and acquisition starts again.
+Every tracked symbol writes a record as ``interface.rst`` gives.
