@@ -210,3 +210,204 @@ reference for SFD_PATTERN. If it does not appear, RX_FAILS counts a timeout and
 acquisition starts again. After it, the next ``4 x PAYLOAD_WORDS`` bytes are
 payload; the last payload word sets FRAME_DONE and acquisition starts again.
 Every tracked symbol writes a record as ``interface.rst`` gives.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 50 16
+
+   * - unit
+     - clock
+     - function
+     - cells (estimate)
+   * - ``adc_fifo``
+     - clk_adc, clk_core
+     - Gray-pointer asynchronous FIFO, 16 x 25 bits in flops, sides reset
+       separately, overflow count
+     - 1,500
+   * - ``derotator``
+     - clk_core
+     - single-cycle phase accumulator, quarter-wave table, pipelined complex
+       multiply
+     - 4,000
+   * - ``capture``
+     - clk_core
+     - symbol framing by position, ping-pong buffers with overlap, regions,
+       count and CRC, skip
+     - 1,500
+   * - ``window_feed``
+     - clk_core
+     - reads the stable buffer into the sample chain and the preload chain
+     - 1,000
+   * - ``coef_feed``
+     - clk_core
+     - reads the reference table and sends two references down a pipelined
+       tree, one register stage per lane group
+     - 1,500
+   * - ``mf_lane`` x NUM_LANES
+     - clk_core, gated per group
+     - 12 x 6-bit complex multiply, 26-bit accumulators, sample, preload and
+       result registers
+     - 1,875 each
+   * - ``mf_bank``
+     - clk_core
+     - pass sequencing, group clock gates, result stream, busy count
+     - 2,000
+   * - ``acquisition``
+     - clk_core
+     - magnitudes, accumulator read-modify-write, search, alignment
+     - 5,000
+   * - ``symbol_stage``
+     - clk_core
+     - peak, interpolation with a sequential divider, DQPSK, records and
+       payload writers
+     - 8,000
+   * - ``hclk_side``
+     - hclk, clk_core
+     - AHB-Lite slave, registers, configuration and status handshake, record
+       window, payload stream
+     - 5,500
+   * - ``tx_pipe``
+     - clk_tx
+     - two register stages of 96 bits
+     - 300
+   * - ``clock_ctrl``
+     - all
+     - test clock muxes, glitch-free mux, reset synchronizers
+     - 200
+
+At 32 lanes that is about 92,000 cells before synthesis keeps the equal
+registers of the coefficient tree. The figure held to the plan's 100,000 is
+the synthesized cell count without buffers and ties.
+
+The capture-then-slide scheme (the whole symbol is in the buffer before
+correlation starts, and the lanes slide over a stable buffer) follows the
+radar FPGA commit history, "pre-collect chirp + slide segments"; the separate
+reset of each FIFO side follows the same history, "Fix CDC reset domain bug".
+
+Memories
+--------
+
+Every SRAM sits behind a wrapper that registers its read data at once, ties
+the delay inputs high and the test inputs off. On two-port macros port A
+writes and port B reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - instances
+     - macro
+     - use
+   * - ``sb_ping_even``, ``sb_ping_odd``, ``sb_pong_even``, ``sb_pong_odd``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - sample buffers, clk_core
+   * - ``acc_ref0`` to ``acc_ref3``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - preamble accumulators, clk_core
+   * - ``ref_table``
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - references, clk_core; fabric writes through a handshake
+   * - ``records``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - record ring, written on clk_core, read on hclk
+   * - ``payload``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - payload buffer, written on clk_core, read on hclk
+
+The 512x32 macro is 685.49 x 219.77 um, the 256x32 702.83 x 136.97 um and the
+256x48 596.48 x 118.78 um, 1.523 mm2 together. All their signal pins lie on
+one long edge, on Metal2.
+
+Clocking
+--------
+
+Every clock input passes a test clock mux (``test_mode ? tck : clk``) before
+anything it clocks. ``clk_core`` comes from a glitch-free mux of the two
+test-muxed core inputs. Each input has a two-flop enable chain on its falling
+edge; the chain of one input waits for the other's enable to fall, so an
+enable only ever changes while its clock is low. The mux has no reset and its
+flops are not scanned, so a core reset never cuts a clock phase. The test
+muxes and the mux output stage are pairs of NAND2 gates, so that rise and fall
+delays cancel: a 130 MHz phase is 3.846 ns and the switchover limit 3.8 ns,
+which leaves 46 ps, of which the duty-cycle error from the clock port to the
+mux output may take 30 ps at any corner.
+
+Each domain has a reset synchronizer with asynchronous assertion and
+synchronous release; in test mode the port reset passes directly. Shared
+buffers (the FIFO, the record ring and the payload buffer) have the
+handshake of ``interface.rst``, Resets, so that no flop of a running domain is
+ever cleared asynchronously by another domain's reset.
+
+Timing budgets
+--------------
+
+The hardest path is an SRAM read at 130 MHz. The period is 7.692 ns; setup
+uncertainty takes 0.231 ns, the 512x32 macro's clock-to-output is about 6.6 ns at
+the slow corner (6.96 ns with 5% derate), and a scan capture flop needs
+0.31 to 0.37 ns of setup. That leaves 0.14 to 0.17 ns for wire and clock
+skew, so the macros' clock pins are clocked about 0.3 ns ahead of the flops
+around them, and each wrapper's capture register is placed at the macro's
+pins. The macros' address and data inputs have several nanoseconds to spare,
+so the early clock costs nothing there.
+
+A lane stage has 7.461 ns after uncertainty, less 0.43 ns of derated
+clock-to-output and 0.31 ns of setup, so 6.4 ns of logic at the slow corner.
+The 26-bit accumulators therefore use prefix adders.
+
+Crossings are Gray pointers and synchronized handshakes only. Each is bounded
+in the constraints with ``set_max_delay -ignore_clock_latency`` to the faster
+clock's period and ``set_false_path -hold``.
+
+Floorplan
+---------
+
+The die follows from the cell area. With about 2.05 mm2 of cells after scan,
+clock tree and repair, and 1.52 mm2 of macros, 62% utilization needs a core of
+about 5.8 mm2, so about 2.77 x 2.13 mm at 1.3:1, under the 7 mm2 limit.
+
+Macros stand in a column on each side, in pairs whose pin edges face a shared
+channel of about 70 um (the upper macro R0, the lower MX), so that the read
+data capture registers sit within 30 um of the pins. Macros are never rotated,
+since their pins are on Metal2. The west column holds the four sample buffers
+and the reference table, which stands alone mirrored with its pins facing
+north into the front-end logic and its own channel. The east column holds the
+four accumulators, the record ring and the payload buffer. The front end
+(FIFO, derotator, capture) sits between the west column and the west edge
+pins; the fabric side sits by the east pins.
+
+The transmit bus crosses at the centre line in a fence about 60 um wide that
+holds only its 192 flops and their hold buffers. The bus routes on Metal2 and
+Metal4 and the lane traffic across it on Metal3 and Metal5. The lanes form a
+regular grid of lane groups, half on each side of the corridor; the sample
+chain crosses it once, through one register. The east column leaves only
+about 0.48 mm2 free, so symbol_stage and most of acquisition go in a strip of
+the centre next to it. The glitch-free mux sits at the centre, just west of
+the corridor, as the root of the clk_core tree.
+
+Power grid
+----------
+
+Metal1 follow-pins, Metal5 horizontal stripes and TopMetal1 vertical stripes,
+with the block's supply pins on TopMetal1 and no ring. Each SRAM gets Metal5
+stripes across its Metal4 supply pins. Signals route on Metal2 to Metal5.
+
+Scan
+----
+
+Eight chains of balanced length are stitched by location after global
+placement, clocked by ``tck`` through every root. A chain crosses clock trees
+only through a lockup latch. Synchronizer first stages and the glitch-free
+mux flops are not in chains. Clock gates are ``sg13g2_slgcp_1`` behind a
+wrapper, with the test enable on ``scan_en``.
+
+Verification
+------------
+
+The reference model in ``model/`` generates the test cases in ``tests/cases/``
+from this specification. The top-level testbench in ``tb/`` is written from
+``interface.rst`` and this document; its workload streams a whole frame and
+prints ``FIGURE slot_cycles N``, the largest busy-cycle count per slot, whose
+limit is 160.

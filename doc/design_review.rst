@@ -1,0 +1,136 @@
+Design review
+=============
+
+The plan was reviewed before any design work by engineers who had no part in
+it and got only the requirements and the plan. Each finding below was shown
+with a concrete failing case, and the plan was fixed. A second review of the
+plan added the cases marked R2. The last column names the bench run, script or
+flow report that covers the finding; ``tb`` runs are those of
+``tb/cssrx_tb.sv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Samples entered the lane chain at one end only, so each pass needed
+       ``NUM_HYP - 1`` priming cycles: 190 cycles per slot at 32 lanes
+       against a 195-cycle slot, and 198 at 40 lanes, so capture overran.
+     - high
+     - A preload register in every lane on its own one-hop chain, filled
+       during the running pass from the second buffer read stream and copied
+       in at the pass boundary. Every pass is exactly 80 cycles.
+     - tb ``workload``: ``FIGURE slot_cycles`` (limit 160) and back-to-back
+       symbols with STATUS.OVERRUN clear
+   * - 2
+     - With ``NUM_HYP - 1`` samples of overlap, the last timing offsets of
+       slot 3 read up to sample 462 of a buffer filled only to 398, so a
+       peak in the last 64 offsets of the symbol was lost.
+     - high
+     - 79 samples of overlap (taps minus one, 39 in data mode), written into
+       both buffers, and buffers handed back slot by slot.
+     - tb ``late_offset``: detection at reference 3, offset 320 to 383,
+       against the model
+   * - 3
+     - Into data mode, clk_core drops to 65 MHz while clk_adc is still at
+       64 MHz; the bank falls behind by 3.4 us per symbol and capture
+       overwrites samples still being read, while the FIFO, count and CRC
+       all stay correct.
+     - high
+     - A stated order of the two rate changes (``interface.rst``, Front
+       end), a sticky OVERRUN flag for a write into a busy buffer region,
+       and the records checked against the model.
+     - tb ``rate_switch`` (order kept, no overrun, records against the
+       model) and ``wrong_order`` (OVERRUN must rise)
+   * - 4
+     - A mux2 test mux and an AND-OR glitch-free mux have rise and fall
+       delays 50 to 90 ps apart at the slow corner, so every low phase of
+       the 130 MHz clock is 3.76 to 3.80 ns even without a mode change.
+     - high
+     - Test muxes and the mux output stage from matched NAND2 pairs, with a
+       budget of 30 ps of duty-cycle error at every corner.
+     - STA report of the duty-cycle error at the mux output at three
+       corners, and the switchover test's phase check (next milestone)
+   * - 5
+     - With both FIFO pointers at 20, a reset of the write side alone makes
+       the read side see 12 entries and read old samples; a fabric reset
+       alone replays delivered payload words.
+     - high
+     - Each side of every shared buffer is reset by its own synchronized
+       reset and cleared synchronously by the other's through a four-phase
+       handshake, so both pointers always clear together.
+     - tb ``reset_adc``, ``reset_core``, ``reset_hclk``: samples, records and
+       payload words counted for loss and duplication, with an access in the
+       first cycle after each reset
+   * - 6
+     - Data mode kept 96 samples per slot, so the 80-tap references spanned
+       two subchirps, and the ranging phase step left 1.85 rad of offset
+       per symbol at 49 kHz.
+     - medium
+     - 48 samples per slot and 192 per symbol in data mode, every other
+       reference tap, and the phase step doubled per data-rate sample.
+     - tb ``data_mode`` and ``workload``, both with a 49 kHz carrier offset,
+       against the model
+   * - 7
+     - An asynchronous clear of the glitch-free mux flops 0.2 ns after a
+       rising edge ended the high phase after 0.65 ns on all SRAM clock
+       pins.
+     - medium
+     - No reset in the mux; it settles from any state within three cycles of
+       each input, and clk_core runs through a core reset.
+     - core reset pulses at random phase in the switchover test with the
+       phase check (next milestone); tb ``reset_core``
+   * - 8
+     - The east macro column left 0.48 mm2 for 0.41 mm2 of cells, 70 to 86%
+       local density.
+     - medium
+     - symbol_stage and most of acquisition in a strip of the centre next to
+       the east column.
+     - placement density map and ``flow/check_floorplan.tcl`` at placement
+   * - 9
+     - The reference table's 266 signal pins faced the pinless edge of the
+       macro below, with no channel for 48 capture flops and 104 nets.
+     - medium
+     - ref_table mirrored (MX), pins facing north into the front-end logic,
+       with its own channel.
+     - ``flow/check_floorplan.tcl`` (orientation and pin side) and the
+       reference read path in the placed timing report
+   * - 10
+     - The SRAM read budget left out the capture flop's setup: 0.14 to
+       0.17 ns remain, not 0.3. A ripple 26-bit accumulator needs 6.5 ns of
+       a 6.4 ns stage.
+     - low
+     - Macro clock pins clocked about 0.3 ns ahead of the flops around them;
+       prefix adders in the lanes.
+     - SRAM read paths in the placed and routed timing reports, the clock
+       script's report of macro clock arrival
+   * - 11
+     - Overlap samples went into two buffers, so a count and CRC of what
+       capture wrote could not match the samples sent.
+     - low
+     - Count and CRC each sample once, as it is taken in.
+     - tb ``workload`` (CAP_COUNT and CAP_CRC against the bench's own CRC) and
+       the switchover test
+   * - R2-1
+     - clk_adc drops to 32 MHz after sample 340 of a ranging symbol; with
+       the mode applied only at the next symbol boundary, every later symbol
+       starts 22 samples late and the peak leaves the window.
+     - high
+     - A rate bit travels with every sample (``adc_rate``), and capture
+       advances symbol time and the derotator its phase by that bit, so
+       only the symbol in flight is affected and it is marked.
+     - tb ``rate_switch`` against the model
+   * - R2-2
+     - A reset of one domain asynchronously cleared FIFO and ring flops that
+       the other, running domain was sampling, so its address, count and CRC
+       could disagree or go metastable.
+     - high
+     - The other domain's reset reaches a running domain only as a
+       synchronous clear through a synchronizer, and the side in reset holds
+       until that clear is acknowledged (``xdom_clear``).
+     - sign-off crossing check on the netlist, and tb reset runs
