@@ -56,7 +56,9 @@ mid-symbol. The core still needs at least 1.67 cycles per sample, so the two
 clocks must change in this order:
 
 #. Into data mode: switch the front end to 32 MHz (``clk_adc`` and
-   ``adc_rate``), then raise ``mode_data``.
+   ``adc_rate``), then raise ``mode_data`` no sooner than 16 us later. The
+   symbol in flight is still a ranging symbol and needs 640 bank cycles,
+   which only the 130 MHz clock gives in time.
 #. Into ranging mode: lower ``mode_data``, wait until ``STATUS.CORE_RATE``
    reads 0, then switch the front end to 64 MHz.
 

@@ -107,8 +107,9 @@ of 1/64 MHz and a data sample by two.
 Rate changes must follow this order so that the core always has at least
 1.67 cycles per sample:
 
-* into data mode, ``clk_adc`` drops to 32 MHz (and ``adc_rate`` rises) before
-  ``mode_data`` rises;
+* into data mode, ``clk_adc`` drops to 32 MHz (and ``adc_rate`` rises), and
+  ``mode_data`` rises no sooner than 16 us later, once the core, still at
+  130 MHz, has finished the ranging symbols in flight;
 * into ranging mode, ``mode_data`` falls, and ``clk_adc`` rises to 64 MHz only
   after ``STATUS.CORE_RATE`` reads 0.
 
@@ -258,7 +259,7 @@ Register map
      - RO
      - 0
      - [8:0] payload words buffered, [31:16] PAY_DROPS
-   * - 0x400 to 0x7FC
+   * - 0x1000 to 0x14FC
      - REF_TABLE
      - WO
      -

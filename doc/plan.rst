@@ -76,7 +76,8 @@ and to the odd one otherwise, at address ``n >> 1``, as the word
 
 Symbol time is kept in a position counter in units of 1/64 MHz. Each sample
 advances it by 1, or by 2 when its rate bit is set. A symbol ends with the
-sample that takes its position to 384 or beyond. Its mode is the rate bit of
+sample that takes its position to 384 or beyond, and the excess carries into
+the next symbol, so symbol boundaries stay on a grid of 384 positions. Its mode is the rate bit of
 its first sample, and it is marked switched if any of its samples has the
 other rate bit. A separate free-running 32-bit counter of positions since
 RX_EN rose gives the start time of each symbol (record word 1).
@@ -173,7 +174,9 @@ The search ends about 1,100 core cycles after the bank starts symbol
 ``i_last`` in ranging (560 in data mode), well before capture ends symbol
 ``i_last + 2`` (about 1,400 and 700 cycles). Tracking reports its end about
 80 cycles after the last result of its symbol, long before the bank starts
-the symbol after next.
+the symbol after next. Whether the symbol right after the end is tagged for
+tracking or ignored depends on timing, and makes no difference, because
+tracking only starts again on an aligned symbol.
 
 Tracking
 --------

@@ -1,0 +1,374 @@
+#!/usr/bin/env python3
+"""Generator of the cssrx test cases in tests/cases."""
+
+import argparse
+import sys
+from dataclasses import dataclass, field
+from pathlib import Path
+
+import numpy as np
+
+import air
+import cssrx_model as model
+
+ROOT = Path(__file__).resolve().parent.parent
+CASE_FOLDER = ROOT / "tests" / "cases"
+CASE_NAMES = ("frame_rng", "frame_data", "late_offset", "rate_switch")
+
+CTRL = 0x004
+FREQ_STEP = 0x00C
+ACQ_ROUNDS = 0x010
+ACQ_THRESHOLD = 0x014
+FRAME_CFG = 0x018
+REF_TABLE = 0x1000
+
+SFD_PATTERN = 0xE4
+PAYLOAD_WORDS = 4
+SFD_WAIT = 32
+FRAME_CFG_VALUE = SFD_WAIT << 16 | PAYLOAD_WORDS << 8 | SFD_PATTERN
+CARRIER_OFFSET = 49e3
+THRESHOLD = (0x000C0000, 0x00060000)
+TAIL_SAMPLES = 64
+SWITCH_SYMBOL = 5
+SWITCH_DOWN = 378
+SWITCH_UP = 380
+MODE_SETTLE_SAMPLES = 512
+
+
+@dataclass
+class Case:
+    name: str
+    purpose: str
+    config: model.Config
+    frame: air.Frame
+    channel: air.Channel
+    initial_rate: int = 0
+    switches: list = field(default_factory=list)
+    samples: list = None
+    outcome: model.Outcome = None
+
+
+def make_config(mode, num_lanes):
+    return model.Config(freq_step=air.frequency_step(CARRIER_OFFSET), acq_rounds=1,
+                        acq_threshold=THRESHOLD[mode], frame_cfg=FRAME_CFG_VALUE,
+                        num_lanes=num_lanes)
+
+
+def preamble_length(mode, config):
+    windows = -(-model.SLOT_LENGTH[mode] // config.num_hyp)
+    return windows * config.rounds + 5
+
+
+def make_frame(rng, mode, config, seed, gains=None):
+    payload = [int(value) for value in rng.integers(0, 256, 4 * PAYLOAD_WORDS)]
+    frame = air.Frame(preamble=preamble_length(mode, config), sfd=SFD_PATTERN,
+                      payload=payload, seed=seed)
+    if gains is not None:
+        frame.gains = gains
+    return frame
+
+
+def simulate(case):
+    ref_re, ref_im = air.reference_table()
+    length = air.frame_length(case.frame, case.channel) + 3 * air.SYMBOL_SAMPLES
+    samples, _ = air.receive(case.frame, case.channel, length, case.switches, case.initial_rate)
+    first = model.run(samples, ref_re, ref_im, case.config)
+    if len(first.frames_done) != 1:
+        raise model.ModelError(f"{case.name}: expected one complete frame, got {len(first.frames_done)}")
+
+    # cut the stream shortly after the last payload symbol has been handed over
+    case.samples = samples[:first.frames_done[0] + TAIL_SAMPLES]
+    case.outcome = model.run(case.samples, ref_re, ref_im, case.config)
+    if case.outcome.records != first.records or case.outcome.payload != first.payload:
+        raise model.ModelError(f"{case.name}: cutting the stream changed the frame")
+    if case.outcome.late_requests or case.outcome.carried_starts:
+        raise model.ModelError(f"{case.name}: symbol timing depends on an unspecified detail")
+    return case
+
+
+def build(name, num_lanes=32):
+    if name == "frame_rng":
+        rng = np.random.default_rng(11)
+        config = make_config(model.RANGING, num_lanes)
+        case = Case(name, "Ranging frame at a random delay. It is also the workload run, from "
+                    "which the testbench reads SLOT_CYCLES.", config,
+                    make_frame(rng, model.RANGING, config, 11),
+                    air.Channel(delay=float(rng.uniform(0, 384)), seed=11))
+        return simulate(case)
+
+    if name == "frame_data":
+        rng = np.random.default_rng(12)
+        config = make_config(model.DATA, num_lanes)
+        case = Case(name, "The same kind of frame in data mode, every sample at 32 MHz.", config,
+                    make_frame(rng, model.DATA, config, 12),
+                    air.Channel(delay=float(rng.uniform(0, 384)), seed=12), initial_rate=1)
+        return simulate(case)
+
+    if name == "late_offset":
+        rng = np.random.default_rng(13)
+        config = make_config(model.RANGING, num_lanes)
+        gains = (800.0, 800.0, 800.0, 1130.0)
+        case = Case(name, "Ranging frame whose symbol starts 40 to 88 samples into the capture "
+                    "frame, with slot 3 sent 3 dB stronger. The peak is then reference 3 at an "
+                    "offset of 320 to 383, which the overlap samples must cover.", config,
+                    make_frame(rng, model.RANGING, config, 13, gains),
+                    air.Channel(delay=float(rng.uniform(40, 88)), seed=13))
+        return simulate(case)
+
+    if name == "rate_switch":
+        rng = np.random.default_rng(14)
+        config = make_config(model.RANGING, num_lanes)
+        case = Case(name, "Ranging frame whose sample rate drops to 32 MHz late in a payload "
+                    "symbol and returns to 64 MHz late in the symbol four later, with the same "
+                    "air signal throughout.", config,
+                    make_frame(rng, model.RANGING, config, 14),
+                    air.Channel(delay=float(rng.uniform(0, 384)), seed=14))
+        plain = simulate(case)
+        searches = plain.outcome.searches
+
+        # switch where only guard samples of the symbol move, so the frame still decodes
+        sfd = next(d for d in plain.outcome.tracked if d["sfd"])
+        start = next(d["start"] for d in plain.outcome.tracked
+                     if d["number"] == sfd["number"] + SWITCH_SYMBOL)
+        case.switches = [(start + SWITCH_DOWN, 1),
+                         (start + 4 * model.SYMBOL_POSITIONS + SWITCH_UP, 0)]
+        simulate(case)
+        if case.outcome.searches != searches:
+            raise model.ModelError("rate_switch: the rate plan changed acquisition")
+        return case
+
+    raise ValueError(f"unknown case {name}")
+
+
+# File rendering
+
+def hex_lines(values, digits):
+    return "".join(f"{value & ((1 << (4 * digits)) - 1):0{digits}x}\n" for value in values)
+
+
+def setup_writes(case):
+    ref_re, ref_im = air.reference_table()
+    writes = []
+    for tap in range(model.REFERENCE_TAPS):
+        for ref in range(4):
+            word = (int(ref_re[ref, tap]) & 0x3F) | (int(ref_im[ref, tap]) & 0x3F) << 6
+            writes.append((REF_TABLE + 4 * (4 * tap + ref), word))
+    config = case.config
+    writes.append((FREQ_STEP, config.freq_step))
+    writes.append((ACQ_ROUNDS, config.acq_rounds))
+    writes.append((ACQ_THRESHOLD, config.acq_threshold))
+    writes.append((FRAME_CFG, config.frame_cfg))
+    writes.append((CTRL, 1))
+    return [address << 32 | data for address, data in writes]
+
+
+def render(case):
+    outcome = case.outcome
+    samples = [rate << 24 | model.sample_word(i, q) for rate, i, q in case.samples]
+    records = [word for record in outcome.records for word in record]
+    payload = [word for word, _ in outcome.payload]
+    counts = [len(case.samples), len(outcome.records), len(payload), case.config.payload_words]
+    return {
+        "setup.hex": hex_lines(setup_writes(case), 12),
+        "samples.hex": hex_lines(samples, 7),
+        "counts.hex": hex_lines(counts, 8),
+        "records.hex": hex_lines(records, 8),
+        "payload.hex": hex_lines(payload, 8),
+        "status.hex": hex_lines(outcome.status, 8),
+    }
+
+
+README = """\
+Test cases
+==========
+
+Each folder here holds one receiver test case: the register writes that set
+up ``cssrx``, the front-end samples, and the records, payload words and status
+registers that the reference model expects. The folders are generated by
+``model/gen_cases.py`` from the transmitter and channel in ``model/air.py``
+and the receiver model in ``model/cssrx_model.py``, with fixed seeds. Do not
+edit them by hand. To regenerate them after a change of the model, run::
+
+    python3 model/gen_cases.py
+
+and check the model with ``python3 -m pytest model/`` (or
+``python3 model/test_model.py`` where pytest is missing), which also fails
+when these folders differ from what the generator writes.
+
+Cases
+-----
+
+Every case sends one frame: a preamble of identical symbols, the
+start-of-frame symbol (SFD_PATTERN 0xE4) and {payload_words} payload words. It
+runs with ACQ_ROUNDS 1, a carrier offset of 49 kHz with the matching
+FREQ_STEP, and a little noise. The stream ends {tail} samples after the last
+payload symbol has been captured with its overlap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 52 10 8 8 8
+
+   * - case
+     - purpose
+     - samples
+     - records
+     - words
+     - peak
+{rows}
+
+The peak column gives ACQ_PEAK as reference and offset.
+
+The expected results depend only on the order of the samples and their rate
+bits, not on when they arrive, so the testbench may pause the stream
+(``adc_valid`` low), for example while it waits for STATUS.CORE_RATE. The
+first sample must follow the CTRL write by at least 16 hclk cycles so that
+RX_EN has reached the core.
+
+Rate switch
+-----------
+
+In ``rate_switch`` the rate drops to 32 MHz at sample {drop} (counting from 0,
+the first sample with the rate bit set) and returns to 64 MHz at sample {back}. The two symbols
+in which the rate changes carry the switched flag in their records. Both
+changes fall on an even position of the symbol, so the 32 MHz samples stay on
+the symbol grid, and late in the symbol, so that only guard samples move and
+the frame still decodes.
+
+The testbench follows the order that the interface specification gives.
+``mode_data`` rises {settle} samples (16 us) after the drop, once the ranging
+symbol in flight has been processed at 130 MHz; it would need 9.8 us of the
+65 MHz clock, longer than a 6 us data symbol. ``mode_data`` falls at least
+1 us before sample {back}, and clk_adc speeds up there once
+``STATUS.CORE_RATE`` reads 0.
+
+File format
+-----------
+
+Every file holds one hexadecimal value per line and is read with
+``$readmemh``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - file
+     - content
+   * - ``setup.hex``
+     - AHB writes to perform in order before the first sample, 12 digits
+       each: address in bits 47:32, data in bits 31:0. The 320 REF_TABLE
+       writes (word 4 tap + ref at 0x1000 + 4 (4 tap + ref)) come first, then
+       FREQ_STEP, ACQ_ROUNDS, ACQ_THRESHOLD, FRAME_CFG, and last CTRL with
+       RX_EN set.
+   * - ``samples.hex``
+     - one sample per line, 7 digits: bit 24 is the rate (1 for a 32 MHz
+       sample), bits 23:12 Q and bits 11:0 I, two's complement. Samples are
+       offered back to back, at 64 MHz while the rate bit is 0 and at 32 MHz
+       while it is 1. A change of the rate bit is where clk_adc changes, and
+       ``mode_data`` follows as described above.
+   * - ``counts.hex``
+     - number of samples, expected records, expected payload words, and
+       PAYLOAD_WORDS per frame.
+   * - ``records.hex``
+     - the expected records in order, four words each.
+   * - ``payload.hex``
+     - the expected payload words in order. ``pay_last`` is set on every
+       PAYLOAD_WORDS-th word of a frame.
+   * - ``status.hex``
+     - CAP_COUNT, CAP_CRC, ACQ_PEAK, ACQ_PEAK_VALUE, SLOT_CYCLES and
+       RX_FAILS after the last sample has been processed.
+
+Only symbols whose samples and overlap were delivered in full produce a
+record, so the testbench must wait at least four symbol periods after the
+last sample before it reads records and status.
+"""
+
+
+def render_readme(cases):
+    rows = []
+    for case in cases:
+        peak = case.outcome.status[2]
+        rows.append(f"   * - ``{case.name}``\n"
+                    f"     - {case.purpose}\n"
+                    f"     - {len(case.samples)}\n"
+                    f"     - {len(case.outcome.records)}\n"
+                    f"     - {len(case.outcome.payload)}\n"
+                    f"     - {(peak >> 16) & 3}, {peak & 0x1FF}")
+    switch = next(case for case in cases if case.name == "rate_switch")
+    rates = [rate for rate, _, _ in switch.samples]
+    drop = rates.index(1)
+    back = rates.index(0, drop)
+    return README.format(payload_words=PAYLOAD_WORDS, tail=TAIL_SAMPLES, rows="\n".join(rows),
+                         drop=drop, back=back, settle=MODE_SETTLE_SAMPLES)
+
+
+def render_all(cases):
+    files = {}
+    for case in cases:
+        for name, text in render(case).items():
+            files[f"{case.name}/{name}"] = text
+    files["README.rst"] = render_readme(cases)
+    return files
+
+
+def stale_files(files, folder):
+    stale = []
+    for name, text in files.items():
+        path = folder / name
+        if not path.exists() or path.read_text() != text:
+            stale.append(name)
+    return stale
+
+
+# Figures for the designers
+
+def figures(case):
+    outcome = case.outcome
+    lines = [f"{case.name}: {len(case.samples)} samples, "
+             f"{sum(2 if rate else 1 for rate, _, _ in case.samples)} positions, "
+             f"{len(outcome.records)} records, {len(outcome.payload)} payload words"]
+    for search in outcome.searches:
+        lines.append(f"  search after symbol {search['index']}: reference {search['reference']} "
+                     f"offset {search['offset']} value {search['value']} "
+                     f"T {search.get('start')} D {search.get('skip')} "
+                     f"skip after {search.get('skip_after')}")
+    lines.append(f"  channel delay {case.channel.delay:.3f} positions")
+    largest = max(symbol["largest_result"] for symbol in outcome.symbols)
+    lines.append(f"  largest result component {largest} of {model.RESULT_LIMIT - 1}")
+    peaks = [slot["magnitude"] for detail in outcome.tracked for slot in detail["slots"]]
+    zs = [abs(v) for detail in outcome.tracked for slot in detail["slots"] for v in slot["z"]]
+    lines.append(f"  tracked peak magnitudes {min(peaks)} to {max(peaks)}, |z| up to {max(zs)}")
+    arrivals = [detail["arrival"] for detail in outcome.tracked]
+    offsets = [detail["offset"] for detail in outcome.tracked]
+    lines.append(f"  arrival {min(arrivals)} to {max(arrivals)}, offset {min(offsets)} to {max(offsets)}")
+    lines.append("  status " + " ".join(f"{value:08x}" for value in outcome.status))
+    return "\n".join(lines)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the cssrx test cases.")
+    parser.add_argument("--out", type=Path, default=CASE_FOLDER, help="case folder")
+    parser.add_argument("--check", action="store_true", help="compare with the folder, write nothing")
+    parser.add_argument("--figures", action="store_true", help="print acquisition and range figures")
+    args = parser.parse_args()
+
+    cases = [build(name) for name in CASE_NAMES]
+    files = render_all(cases)
+    if args.figures:
+        for case in cases:
+            print(figures(case))
+    if args.check:
+        stale = stale_files(files, args.out)
+        for name in stale:
+            print(f"stale: {name}")
+        return 1 if stale else 0
+
+    for name, text in files.items():
+        path = args.out / name
+        path.parent.mkdir(parents=True, exist_ok=True)
+        path.write_text(text)
+    print(f"wrote {len(cases)} cases to {args.out}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,268 @@
+"""Self-checks of the cssrx reference model and of the generated cases."""
+
+import functools
+import math
+import sys
+import traceback
+import zlib
+
+import numpy as np
+
+import air
+import cssrx_model as model
+import gen_cases
+
+# Worst per-symbol arrival error seen over random phases is 0.44 positions in
+# ranging and 0.26 in data mode, from the max + min/2 magnitude. A capture or
+# skip off by one sample lands a full position away.
+ARRIVAL_TOLERANCE = (0.75, 1.0)
+
+
+@functools.lru_cache(maxsize=None)
+def case(name, num_lanes=32):
+    return gen_cases.build(name, num_lanes)
+
+
+def circular_distance(a, b, period):
+    d = (a - b) % period
+    return min(d, period - d)
+
+
+def unpack(words):
+    return [(word >> (8 * k)) & 0xFF for word in words for k in range(4)]
+
+
+# Arithmetic
+
+def test_quarter_wave():
+    quarter = model.quarter_wave()
+    assert len(quarter) == 257
+    assert quarter[0] == 0 and quarter[256] == 2047
+    assert all(b >= a for a, b in zip(quarter, quarter[1:]))
+    for i in range(1024):
+        assert model.SINE[i] == -model.SINE[(i + 512) % 1024]
+        assert model.COSINE[i] == model.SINE[(i + 256) % 1024]
+
+
+def test_derotator_sign_and_scale():
+    rng = np.random.default_rng(3)
+    for _ in range(200):
+        step = int(rng.integers(0, 1 << 24))
+        steps = int(rng.integers(0, 50))
+        rate = int(rng.integers(0, 2))
+        derotator = model.Derotator(step)
+        for _ in range(steps):
+            derotator.rotate(0, 0, rate)
+        angle = 2 * math.pi * (derotator.phase >> 14) / 1024
+        xi, xq = (int(v) for v in rng.integers(-1400, 1400, 2))
+        yi, yq = derotator.rotate(xi, xq, rate)
+        expected = complex(xi, xq) * complex(math.cos(angle), -math.sin(angle))
+        assert abs(yi - expected.real) <= 2 and abs(yq - expected.imag) <= 2
+
+
+def test_derotator_rate_doubles_step():
+    ranging = model.Derotator(12845)
+    data = model.Derotator(12845)
+    for _ in range(10):
+        ranging.rotate(0, 0, 0)
+        ranging.rotate(0, 0, 0)
+        data.rotate(0, 0, 1)
+    assert ranging.phase == data.phase
+
+
+def test_crc_known_vector():
+    # Without the final inversion the check value 0xCBF43926 of "123456789" is inverted.
+    message = b"123456789"
+    crc = model.MASK32
+    for k in range(0, 9, 3):
+        crc = model.crc_sample(crc, int.from_bytes(message[k:k + 3], "little"))
+    assert crc == 0xCBF43926 ^ model.MASK32 == 0x340BC6D9
+
+
+def test_crc_matches_zlib():
+    for name in gen_cases.CASE_NAMES:
+        samples = case(name).samples
+        data = b"".join(model.sample_word(i, q).to_bytes(3, "little") for _, i, q in samples)
+        status = case(name).outcome.status
+        assert status[0] == len(samples)
+        assert status[1] == zlib.crc32(data) ^ model.MASK32
+
+
+def test_magnitude():
+    assert model.magnitude(-100, 40) == 120
+    assert model.magnitude(3, -7) == 8
+    assert model.magnitude(0, 0) == 0
+
+
+def test_dibit_map():
+    reference = (1000, 0)
+    assert model.dibit((1000, 0), reference) == 0
+    assert model.dibit((0, 1000), reference) == 1
+    assert model.dibit((-1000, 0), reference) == 3
+    assert model.dibit((0, -1000), reference) == 2
+
+
+# Capture
+
+def test_capture_skip_overlap_and_start():
+    capture = model.Capture()
+    handed = []
+    for n in range(968):
+        if n == 400:
+            capture.request_skip(1, 100)
+        symbol = capture.take(0, n % 2048, 0)
+        if symbol is not None:
+            handed.append(symbol)
+    assert [s.index for s in handed] == [0, 1]
+    first, second = handed
+    assert first.start == 0 and first.count == 384 and not first.aligned
+    assert second.start == 384 and second.count == 384
+    assert list(first.sample_i[384:463]) == list(range(384, 463))
+    assert list(second.sample_i[384:463]) == [(868 + k) % 2048 for k in range(79)]
+    assert capture.current.index == 2 and capture.current.start == 868 and capture.current.aligned
+
+
+def test_capture_rate_change_marks_symbol():
+    capture = model.Capture()
+    handed = []
+    position = 0
+    while position < 3 * 384 + 100:
+        rate = 1 if 300 <= position < 900 else 0
+        symbol = capture.take(rate, 0, 0)
+        if symbol is not None:
+            handed.append(symbol)
+        position += 2 if rate else 1
+    assert [s.switched for s in handed] == [True, False, True]
+    assert [s.mode for s in handed] == [0, 1, 1]
+    assert [s.count for s in handed] == [342, 192, 318]
+    assert [s.start for s in handed] == [0, 384, 768]
+    assert capture.carried_starts == 0
+
+
+def test_correlation_against_direct_sum():
+    ref_re, ref_im = air.reference_table()
+    rng = np.random.default_rng(7)
+    symbol = model.Symbol(index=0, mode=0, start=0, buffer=0, aligned=False, count=384)
+    symbol.sample_i = rng.integers(-2048, 2048, model.BUFFER_SAMPLES)
+    symbol.sample_q = rng.integers(-2048, 2048, model.BUFFER_SAMPLES)
+    symbol.written = np.ones(model.BUFFER_SAMPLES, bool)
+    for mode in (model.RANGING, model.DATA):
+        symbol.mode = mode
+        results = model.correlate(symbol, 16, ref_re, ref_im, 16)
+        slot = model.SLOT_LENGTH[mode]
+        stride = model.TAP_STRIDE[mode]
+        for r, s, h in ((0, 0, 0), (1, 2, 5), (3, 3, 15), (2, 1, 9)):
+            re = im = 0
+            for k in range(model.TAP_COUNT[mode]):
+                xi = int(symbol.sample_i[s * slot + 16 + h + k])
+                xq = int(symbol.sample_q[s * slot + 16 + h + k])
+                cr = int(ref_re[r, k * stride])
+                ci = int(ref_im[r, k * stride])
+                re += xi * cr + xq * ci
+                im += xq * cr - xi * ci
+            assert (results.re[r, s, h], results.im[r, s, h]) == (re, im)
+
+
+# Cases
+
+def test_payload_decoded():
+    for name in gen_cases.CASE_NAMES:
+        outcome = case(name).outcome
+        words = [word for word, _ in outcome.payload]
+        assert unpack(words) == case(name).frame.payload, name
+        assert [last for _, last in outcome.payload] == [False, False, False, True], name
+
+
+def test_timing_matches_delay():
+    for name in gen_cases.CASE_NAMES:
+        item = case(name)
+        search = item.outcome.searches[0]
+        mode = search["mode"]
+        step = model.POSITION_STEP[mode]
+        length = model.SYMBOL_LENGTH[mode]
+        assert circular_distance(search["start"], item.channel.delay / step, length) <= 1, name
+        guard = item.config.num_hyp // 2 * step
+        for detail in item.outcome.tracked:
+            units = model.POSITION_STEP[detail["mode"]]
+            assert abs(detail["arrival"] * units / 128 - guard) <= 1, (name, detail["number"])
+            arrival = detail["start"] + detail["arrival"] * units / 128
+            error = circular_distance(arrival, item.channel.delay, model.SYMBOL_POSITIONS)
+            assert error <= ARRIVAL_TOLERANCE[detail["mode"]], (name, detail["number"], error)
+
+
+def test_frame_records():
+    for name in gen_cases.CASE_NAMES:
+        outcome = case(name).outcome
+        flags = [(word0 >> 18) & 7 for word0, _, _, _ in outcome.records]
+        numbers = [word0 & 0xFFFF for word0, _, _, _ in outcome.records]
+        assert numbers == list(range(len(numbers))), name
+        assert flags[0] == 4 and flags.count(1) == 1 and flags.count(2) == 16, name
+        assert flags[-16:] == [2] * 16, name
+        assert outcome.status[5] == 0, name
+
+
+def test_slot_cycles():
+    expected = {"frame_rng": 160, "frame_data": 80, "late_offset": 160, "rate_switch": 160}
+    for name, cycles in expected.items():
+        assert case(name).outcome.status[4] == cycles, name
+
+
+def test_late_offset_peak():
+    outcome = case("late_offset").outcome
+    peak = outcome.status[2]
+    assert peak >> 31 == 1
+    assert (peak >> 16) & 3 == 3
+    assert 320 <= peak & 0x1FF <= 383
+    assert 32 <= outcome.searches[0]["start"] <= 95
+
+
+def test_rate_switch_flags():
+    outcome = case("rate_switch").outcome
+    modes = [(word0 >> 16) & 3 for word0, _, _, _ in outcome.records]
+    switched = [k for k, m in enumerate(modes) if m & 2]
+    assert len(switched) == 2 and switched[1] == switched[0] + 4
+    assert [m & 1 for m in modes[switched[0]:switched[1] + 2]] == [0, 1, 1, 1, 1, 0]
+    assert sum(m & 1 for m in modes) == 4
+
+
+def test_nothing_saturates():
+    for name in gen_cases.CASE_NAMES:
+        outcome = case(name).outcome
+        assert max(s["largest_result"] for s in outcome.symbols) < model.RESULT_LIMIT // 4
+        assert outcome.status[3] < model.MASK32 // 256
+        for detail in outcome.tracked:
+            for slot in detail["slots"]:
+                assert all(abs(v) < 1 << 15 for v in slot["z"])
+
+
+def test_other_lane_counts():
+    for lanes in (16, 24, 40):
+        item = case("frame_rng", lanes)
+        words = [word for word, _ in item.outcome.payload]
+        assert unpack(words) == item.frame.payload, lanes
+
+
+def test_case_files_up_to_date():
+    cases = [case(name) for name in gen_cases.CASE_NAMES]
+    files = gen_cases.render_all(cases)
+    assert gen_cases.stale_files(files, gen_cases.CASE_FOLDER) == []
+
+
+def main():
+    tests = [(name, value) for name, value in globals().items()
+             if name.startswith("test_") and callable(value)]
+    failed = 0
+    for name, test in tests:
+        try:
+            test()
+            print(f"PASS {name}")
+        except Exception:
+            failed += 1
+            print(f"FAIL {name}")
+            traceback.print_exc()
+    print(f"{len(tests) - failed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
