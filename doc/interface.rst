@@ -120,9 +120,11 @@ Transmit bus
 ------------
 
 ``tx_dout`` equals ``tx_din`` delayed by exactly two ``clk_tx`` cycles: the
-value present at edge *n* appears after edge *n+2*. There is no other logic.
-While ``rst_tx_n`` is low, and for two edges after it rises, ``tx_dout`` is
-zero.
+value present on ``tx_din`` at edge *n* is present on ``tx_dout`` at edge
+*n+2*. There is no other logic. The reset is released inside the block at the
+second edge after ``rst_tx_n`` rises, so the first value taken is the one at
+the third edge, and ``tx_dout`` is zero from the reset until it shows that
+value at the fifth.
 
 AHB-Lite slave
 --------------
@@ -198,7 +200,8 @@ Register map
      - 0
      - [0] FRAME_DONE, the last payload word of a frame was written.
        [1] RECORD, a record was written. [2] ERROR, any of OVERRUN,
-       FIFO_OVERFLOWS, RX_FAILS, REC_DROPS or PAY_DROPS changed
+       FIFO_OVERFLOWS, RX_FAILS, REC_DROPS or PAY_DROPS changed, including
+       when CLEAR zeroes a count
    * - 0x020
      - IRQ_ENABLE
      - RW
@@ -350,7 +353,11 @@ Resets
 ------
 
 Each domain has its own reset, asserted asynchronously and released
-synchronously. A reset of one domain alone leaves the other domains running.
+synchronously. ``rst_adc_n``, ``rst_core_n`` and ``rst_tx_n`` are released
+through a two-stage synchronizer inside the block. ``hresetn`` is released
+synchronously to ``hclk`` by the fabric, as AMBA requires, so the fabric side
+takes it directly and serves a transfer in the first cycle after the release.
+A reset of one domain alone leaves the other domains running.
 Where two domains share a buffer (the sample FIFO, the record ring and the
 payload buffer), a reset of either side empties it: the side in reset clears
 its pointer, and the running side clears its own pointer synchronously when
@@ -369,7 +376,8 @@ both pointers are zero. No entry is ever delivered twice.
        handshake are lost. The core sees the FIFO clear, capture drops its
        partial symbol, and the receiver returns to acquisition (the frame in
        progress ends without FRAME_DONE). Records already written stay
-       readable. CAP_COUNT and CAP_CRC keep counting from where they were
+       readable. CAP_COUNT, CAP_CRC and FIFO_OVERFLOWS keep counting from
+       where they were
    * - rst_core_n
      - All core state returns to reset: the FIFO, the record ring and the
        payload buffer are emptied, the counters clear, clk_core keeps
@@ -382,7 +390,7 @@ both pointers are zero. No entry is ever delivered twice.
        record ring and the payload buffer are emptied. ``pay_valid`` is low
        from the reset until the first new word
    * - rst_tx_n
-     - ``tx_dout`` is zero as stated above; nothing else changes
+     - ``tx_dout`` is zero as stated under Transmit bus; nothing else changes
 
 While a domain is in reset, or its side of a shared buffer is in the clear
 handshake, its port takes no transfer: samples are dropped, ``pay_valid`` is
