@@ -198,7 +198,8 @@ Register map
      - IRQ_STATUS
      - W1C
      - 0
-     - [0] FRAME_DONE, the last payload word of a frame was written.
+     - [0] FRAME_DONE, the last payload word of a frame was produced,
+       whether the buffer kept it or not.
        [1] RECORD, a record was written. [2] ERROR, any of OVERRUN,
        FIFO_OVERFLOWS, RX_FAILS, REC_DROPS or PAY_DROPS changed, including
        when CLEAR zeroes a count
