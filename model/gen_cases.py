@@ -34,6 +34,17 @@ SWITCH_DOWN = 378
 SWITCH_UP = 380
 MODE_SETTLE_SAMPLES = 512
 
+# Switchover case: frames received one after another, with a core reset between two frames
+SWITCHOVER_NAME = "switchover"
+SWITCHOVER_SEED = 21
+SWITCHOVER_SEGMENTS = 8
+SWITCHOVER_CHANGES = 200
+SWITCHOVER_WORDS = 32
+SWITCHOVER_FIRST_SYMBOL = 3
+DATA_STRETCH = (1200, 2600)
+RANGING_STRETCH = (300, 1400)
+FIRST_RANGING_STRETCH = (1600, 2000)
+
 
 @dataclass
 class Case:
@@ -86,7 +97,7 @@ def simulate(case):
     return case
 
 
-def build(name, num_lanes=32):
+def build(name, num_lanes=40):
     if name == "frame_rng":
         rng = np.random.default_rng(11)
         config = make_config(model.RANGING, num_lanes)
@@ -138,6 +149,145 @@ def build(name, num_lanes=32):
         return case
 
     raise ValueError(f"unknown case {name}")
+
+
+# Switchover case
+
+@dataclass
+class Switchover:
+    segments: list
+    config: model.Config
+
+
+def switchover_segment(number, initial_rate, changes, num_lanes):
+    rng = np.random.default_rng([SWITCHOVER_SEED, number])
+    frame_cfg = SFD_WAIT << 16 | SWITCHOVER_WORDS << 8 | SFD_PATTERN
+    config = model.Config(freq_step=air.frequency_step(CARRIER_OFFSET), acq_rounds=1,
+                          acq_threshold=THRESHOLD[model.DATA], frame_cfg=frame_cfg,
+                          num_lanes=num_lanes)
+    payload = [int(value) for value in rng.integers(0, 256, 4 * SWITCHOVER_WORDS)]
+    seed = SWITCHOVER_SEED * 100 + number
+    frame = air.Frame(preamble=preamble_length(initial_rate, config), sfd=SFD_PATTERN,
+                      payload=payload, seed=seed)
+    case = Case(f"{SWITCHOVER_NAME} segment {number}", "", config, frame,
+                air.Channel(delay=float(rng.uniform(0, 384)), seed=seed), initial_rate=initial_rate)
+    plain = simulate(case)
+    searches = plain.outcome.searches
+
+    # Changes on even positions of the symbol grid of the plain run, from the third payload
+    # symbol on, so acquisition and the SFD see no change
+    starts = {detail["number"]: detail["start"] for detail in plain.outcome.tracked}
+    sfd = next(detail["number"] for detail in plain.outcome.tracked if detail["sfd"])
+    position = starts[sfd + SWITCHOVER_FIRST_SYMBOL] + 2 * int(rng.integers(0, 192))
+    # A frame that starts in data mode has written only the first 231 samples of each buffer,
+    # so its first ranging stretch lasts until both buffers have held a whole ranging symbol.
+    # A shorter ranging symbol later reads the rest of its buffer from that.
+    rate = initial_rate
+    for _ in range(changes):
+        rate ^= 1
+        case.switches.append((position, rate))
+        low, high = DATA_STRETCH if rate else RANGING_STRETCH
+        if not rate and case.switches[0][1] == rate:
+            low, high = FIRST_RANGING_STRETCH
+        position += 2 * int(rng.integers(low // 2, high // 2 + 1))
+    if case.switches[-1][0] > starts[max(starts)] - model.SYMBOL_POSITIONS:
+        raise model.ModelError(f"{case.name}: {changes} changes do not fit in the payload")
+
+    simulate(case)
+    if case.outcome.searches != searches:
+        raise model.ModelError(f"{case.name}: the changes reached acquisition")
+    return case
+
+
+def build_switchover(num_lanes=40):
+    # One change goes with each core reset between two segments. The others are shared out
+    # evenly, so that every segment but the last ends in the mode that it started in.
+    inside = SWITCHOVER_CHANGES - (SWITCHOVER_SEGMENTS - 1)
+    share = inside // SWITCHOVER_SEGMENTS & ~1
+    segments = []
+    rate = model.RANGING
+    for number in range(SWITCHOVER_SEGMENTS):
+        last = number == SWITCHOVER_SEGMENTS - 1
+        changes = inside - share * (SWITCHOVER_SEGMENTS - 1) if last else share
+        segment = switchover_segment(number, rate, changes, num_lanes)
+        segments.append(segment)
+        rate = (rate ^ changes ^ 1) & 1
+    return Switchover(segments, segments[0].config)
+
+
+def render_switchover(switchover):
+    segments = switchover.segments
+    samples = [rate << 24 | model.sample_word(i, q)
+               for segment in segments for rate, i, q in segment.samples]
+    records = [word for segment in segments for record in segment.outcome.records
+               for word in record]
+    payload = [word for segment in segments for word, _ in segment.outcome.payload]
+    counts = [len(samples), len(records) // 4, len(payload), switchover.config.payload_words,
+              len(segments)]
+    table = []
+    status = []
+    rows = []
+    for number, segment in enumerate(segments):
+        outcome = segment.outcome
+        table += [len(segment.samples), len(outcome.records), len(outcome.payload),
+                  segment.initial_rate, len(segment.switches)]
+        status += outcome.status
+        rows.append(f"   * - {number}\n"
+                    f"     - {'data' if segment.initial_rate else 'ranging'}\n"
+                    f"     - {len(segment.samples)}\n"
+                    f"     - {len(segment.switches)}\n"
+                    f"     - {len(outcome.records)}\n"
+                    f"     - {len(outcome.payload)}")
+    readme = SWITCHOVER_README.format(segments=len(segments), words=switchover.config.payload_words,
+                                      changes=SWITCHOVER_CHANGES, data=DATA_STRETCH,
+                                      ranging=RANGING_STRETCH, first=FIRST_RANGING_STRETCH,
+                                      rows="\n".join(rows))
+    return {
+        "setup.hex": hex_lines(setup_writes(segments[0]), 12),
+        "samples.hex": hex_lines(samples, 7),
+        "counts.hex": hex_lines(counts, 8),
+        "segments.hex": hex_lines(table, 8),
+        "records.hex": hex_lines(records, 8),
+        "payload.hex": hex_lines(payload, 8),
+        "status.hex": hex_lines(status, 8),
+        "README.rst": readme,
+    }
+
+
+SWITCHOVER_README = """\
+Switchover case
+===============
+
+The switchover test sends {segments} frames one after another, each with
+{words} payload words. Between two frames the testbench stops the stream, reads
+the records and the capture count, changes the mode and pulses ``rst_core_n``,
+so every frame is received from reset and the expected results of each frame
+come from its own run of the model. In the payload of each frame the sample
+rate changes back and forth on even positions of the symbol grid. A stretch at
+32 MHz lasts {data[0]} to {data[1]} positions of 1/64 MHz and one at 64 MHz
+{ranging[0]} to {ranging[1]} positions, except the first one of a frame that
+starts in data mode, which lasts {first[0]} to {first[1]} positions so that both
+buffers hold a whole ranging symbol. With the change at each core reset there
+are {changes} mode changes in all. The folder is generated by
+``python3 model/gen_cases.py --switchover``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - frame
+     - first mode
+     - samples
+     - changes
+     - records
+     - words
+{rows}
+
+The files are those of the other cases, concatenated over the frames, with
+two more. ``segments.hex`` holds five values per frame: samples, records,
+payload words, the rate of its first sample and the number of rate changes
+in it. ``status.hex`` holds the six status values of each frame. ``counts.hex``
+ends with the number of frames.
+"""
 
 
 # File rendering
@@ -349,7 +499,23 @@ def main():
     parser.add_argument("--out", type=Path, default=CASE_FOLDER, help="case folder")
     parser.add_argument("--check", action="store_true", help="compare with the folder, write nothing")
     parser.add_argument("--figures", action="store_true", help="print acquisition and range figures")
+    parser.add_argument("--switchover", action="store_true", help="the switchover case alone")
     args = parser.parse_args()
+
+    if args.switchover:
+        files = {f"{SWITCHOVER_NAME}/{name}": text
+                 for name, text in render_switchover(build_switchover()).items()}
+        if args.check:
+            stale = stale_files(files, args.out)
+            for name in stale:
+                print(f"stale: {name}")
+            return 1 if stale else 0
+        for name, text in files.items():
+            path = args.out / name
+            path.parent.mkdir(parents=True, exist_ok=True)
+            path.write_text(text)
+        print(f"wrote the {SWITCHOVER_NAME} case to {args.out}")
+        return 0
 
     cases = [build(name) for name in CASE_NAMES]
     files = render_all(cases)

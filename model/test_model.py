@@ -19,7 +19,7 @@ ARRIVAL_TOLERANCE = (0.75, 1.0)
 
 
 @functools.lru_cache(maxsize=None)
-def case(name, num_lanes=32):
+def case(name, num_lanes=40):
     return gen_cases.build(name, num_lanes)
 
 
@@ -236,7 +236,7 @@ def test_nothing_saturates():
 
 
 def test_other_lane_counts():
-    for lanes in (16, 24, 40):
+    for lanes in (16, 24, 32):
         item = case("frame_rng", lanes)
         words = [word for word, _ in item.outcome.payload]
         assert unpack(words) == item.frame.payload, lanes

@@ -4,7 +4,7 @@
 // in the matched-filter bank, and feed acquisition and the symbol stage. The
 // fabric side serves AHB-Lite, the record ring and the payload stream.
 module cssrx #(
-    parameter NUM_LANES = 32
+    parameter NUM_LANES = 40
 ) (
     input          clk_adc,
     input          rst_adc_n,
