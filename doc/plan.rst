@@ -106,8 +106,8 @@ taken is still counted and enters the CRC.
 Matched-filter bank
 -------------------
 
-The bank has ``NUM_LANES`` lanes (32 planned; multiples of 8 from 16 to 40
-are supported) and ``NH = NUM_LANES/2`` timing hypotheses. The reference
+The bank has ``NUM_LANES`` lanes (40, chosen at trial synthesis; multiples
+of 8 from 16 to 40 are supported) and ``NH = NUM_LANES/2`` timing hypotheses. The reference
 table holds tap *k* of all four references in word *k*: reference *r* has its
 real part in bits ``12r+5:12r`` and its imaginary part in ``12r+11:12r+6``.
 
@@ -146,7 +146,7 @@ Acquisition
 Roles are given to symbols by their index, so that the outcome does not
 depend on cycle timing. Acquisition runs over ``NA = ACQ_ROUNDS x NW``
 symbols starting at index ``i0``, where ``NW = ceil(SL/NH)`` window
-positions cover a slot (6 in ranging, 3 in data mode at 32 lanes). After a
+positions cover a slot (5 in ranging and 3 in data mode at 40 lanes). After a
 flush (RX_EN low, or the FIFO cleared by a reset) ``i0`` is 0. After a failed
 search, or after tracking ends at symbol *k*, ``i0`` is the index of that
 last symbol plus 2. The mode of acquisition is the mode of symbol ``i0``; an
