@@ -70,8 +70,12 @@ Resets
 ------
 
 ``rst_adc_n``, ``rst_core_n``, ``hresetn`` and ``rst_tx_n`` are independent
-and may be asserted at any time; each is synchronized inside the block to its
-own clock, which must run for two cycles after the release. A reset of one
+and may be asserted at any time. ``rst_adc_n``, ``rst_core_n`` and
+``rst_tx_n`` are synchronized inside the block to their own clocks, which
+must run for two cycles after the release. ``hresetn`` must be released in
+step with ``hclk``, as AMBA requires; it is timed like the other fabric
+inputs (10 ns from the clock), so that a transfer in the first cycle after
+the release is served. A reset of one
 domain leaves the others running; ``interface.rst`` gives the outcome of each.
 
 Pins

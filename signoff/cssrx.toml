@@ -35,3 +35,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
+
+# The fabric releases hresetn in step with hclk, as AMBA requires, so it is
+# timed like the other fabric inputs.
+[[timing.port]]
+name = ["hresetn"]
+modes = ["ranging", "data"]
+input_ns = [0.0, 10.0]
