@@ -223,7 +223,7 @@ def render_switchover(switchover):
                for word in record]
     payload = [word for segment in segments for word, _ in segment.outcome.payload]
     counts = [len(samples), len(records) // 4, len(payload), switchover.config.payload_words,
-              len(segments)]
+              len(segments), switchover.config.num_lanes]
     table = []
     status = []
     rows = []
@@ -286,7 +286,7 @@ The files are those of the other cases, concatenated over the frames, with
 two more. ``segments.hex`` holds five values per frame: samples, records,
 payload words, the rate of its first sample and the number of rate changes
 in it. ``status.hex`` holds the six status values of each frame. ``counts.hex``
-ends with the number of frames.
+ends with the number of frames and the number of lanes that the model assumed.
 """
 
 

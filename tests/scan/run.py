@@ -1,0 +1,253 @@
+#!/usr/bin/env python3
+"""Scan shift test of a stitched cssrx netlist, against the chains traced in the netlist."""
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+import time
+from collections import defaultdict
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+BENCH = Path(__file__).resolve().parent / "scan_shift_tb.sv"
+CHAINS = 8
+MIN_COMPARED = 64
+EXTRA_CYCLES = 256
+
+INSTANCE = re.compile(r"^\s*(sg13g2_\w+|RM_IHPSG13_\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;",
+                      re.MULTILINE | re.DOTALL)
+PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)")
+ASSIGN = re.compile(r"^\s*assign\s+(\\\S+\s|[^=\s]+)\s*=\s*(\\\S+\s|[^;\s]+)\s*;", re.MULTILINE)
+PASS_CELLS = re.compile(r"^sg13g2_(buf|dlygate)\w*$")
+LATCH_CELLS = re.compile(r"^sg13g2_dl[lh]\w*$")
+
+
+def plain(name):
+    return name.strip().lstrip("\\").strip()
+
+
+# The simulator command from the make include, or the project's wrapper
+def simulator():
+    command = os.environ.get("NETLIST_SIM", str(ROOT / "tools" / "netlist_sim.sh"))
+    return str(Path(command).resolve()) if os.sep in command else command
+
+
+def kit_models():
+    pdk = os.environ.get("PDK_ROOT")
+    if not pdk:
+        raise SystemExit("FAIL: PDK_ROOT is not set, so the kit's cell models cannot be found")
+    cells = Path(pdk) / "ihp-sg13g2" / "libs.ref" / "sg13g2_stdcell" / "verilog"
+    srams = Path(pdk) / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram" / "verilog"
+    files = [cells / "sg13g2_udp.v", cells / "sg13g2_stdcell.v",
+             srams / "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
+             srams / "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+             srams / "RM_IHPSG13_2P_512x32_c2_bm_bist.v",
+             srams / "RM_IHPSG13_2P_256x32_c2_bm_bist.v",
+             srams / "RM_IHPSG13_1P_256x48_c2_bm_bist.v"]
+    missing = [str(path) for path in files if not path.exists()]
+    if missing:
+        raise SystemExit("FAIL: kit models missing: " + ", ".join(missing))
+    return files
+
+
+# Netlist structure
+
+class Netlist:
+    def __init__(self, text):
+        self.cells = {}
+        self.pins = {}
+        self.loads = defaultdict(list)
+        self.alias = {}
+        for match in ASSIGN.finditer(text):
+            self._join(plain(match.group(1)), plain(match.group(2)))
+        for match in INSTANCE.finditer(text):
+            cell, name = match.group(1), plain(match.group(2))
+            pins = {pin: self.net(net) for pin, net in PIN.findall(match.group(3))}
+            self.cells[name] = cell
+            self.pins[name] = pins
+            for pin, net in pins.items():
+                self.loads[net].append((name, pin))
+        self.scan_flops = [name for name, pins in self.pins.items()
+                           if "SCD" in pins and "CLK" in pins]
+        self.registers = [name for name, pins in self.pins.items()
+                          if "CLK" in pins and ("Q" in pins or "Q_N" in pins) and "D" in pins]
+
+    def _root(self, net):
+        while net in self.alias:
+            net = self.alias[net]
+        return net
+
+    def _join(self, a, b):
+        a, b = self._root(a), self._root(b)
+        if a != b:
+            self.alias[a] = b
+
+    def net(self, name):
+        return self._root(plain(name))
+
+    # Next chain elements seen from a net, through buffers and delay cells
+    def successors(self, net, end):
+        found = []
+        reached_end = False
+        frontier = [net]
+        seen = set()
+        while frontier:
+            current = frontier.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            if current == end:
+                reached_end = True
+            for name, pin in self.loads.get(current, []):
+                cell = self.cells[name]
+                if pin == "SCD":
+                    found.append(name)
+                elif pin == "D" and LATCH_CELLS.match(cell):
+                    found.append(name)
+                elif PASS_CELLS.match(cell) and pin == "A":
+                    output = self.pins[name].get("X")
+                    if output:
+                        frontier.append(output)
+        return found, reached_end
+
+    def trace(self, chain):
+        net = self.net(f"scan_in[{chain}]")
+        end = self.net(f"scan_out[{chain}]")
+        flops = []
+        latches = 0
+        visited = set()
+        while True:
+            found, reached_end = self.successors(net, end)
+            if reached_end and not found:
+                return flops, latches, None
+            if len(found) != 1:
+                where = "no scan cell" if not found else f"{len(found)} scan cells ({', '.join(found[:3])})"
+                return flops, latches, f"{where} after {len(flops)} flops, at net {net}"
+            name = found[0]
+            if name in visited:
+                return flops, latches, f"a loop at {name}"
+            visited.add(name)
+            if LATCH_CELLS.match(self.cells[name]):
+                latches += 1
+            else:
+                flops.append(name)
+            net = self.pins[name].get("Q")
+            if net is None:
+                return flops, latches, f"{name} has no Q connection"
+
+
+# Measured chain length: the smallest shift at which scan_out repeats scan_in exactly
+
+def measure(pattern, seen):
+    cycles = len(pattern)
+    for shift in range(1, cycles - MIN_COMPARED + 1):
+        if all(seen[t] == pattern[t - shift] for t in range(shift, cycles)):
+            return shift, 0
+    best = None
+    for shift in range(1, cycles - MIN_COMPARED + 1):
+        wrong = sum(seen[t] != pattern[t - shift] for t in range(shift, cycles))
+        if best is None or wrong < best[1]:
+            best = (shift, wrong)
+    return None, best
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--netlist", type=Path, required=True, help="scan-stitched netlist of cssrx")
+    parser.add_argument("--out", type=Path, default=ROOT / "build" / "cssrx" / "netlist_tests" / "scan")
+    parser.add_argument("--seed", type=int, default=1)
+    args = parser.parse_args()
+    args.out = args.out.resolve()
+
+    if not args.netlist.exists():
+        print(f"FAIL: netlist not found: {args.netlist}")
+        return 1
+    netlist = Netlist(args.netlist.read_text(errors="replace"))
+    print(f"netlist {args.netlist}: {len(netlist.cells)} cells, {len(netlist.registers)} flops, "
+          f"{len(netlist.scan_flops)} of them scan flops")
+
+    problems = []
+    traced = []
+    for chain in range(CHAINS):
+        flops, latches, broken = netlist.trace(chain)
+        traced.append((flops, latches, broken))
+    if not netlist.scan_flops:
+        problems.append("no chain stitched: the netlist has no scan flops (cells with an SCD pin)")
+    elif all(broken for _, _, broken in traced):
+        problems.append("no chain stitched: no scan_in reaches its scan_out through scan cells")
+
+    # Long enough to flush the longest chain the netlist could hold
+    longest = max([len(flops) for flops, _, broken in traced if not broken] or [0])
+    bound = longest if longest else max(len(netlist.scan_flops), len(netlist.registers)) // CHAINS + 1
+    cycles = bound + EXTRA_CYCLES
+
+    args.out.mkdir(parents=True, exist_ok=True)
+    sources = kit_models() + [args.netlist.resolve(), BENCH]
+    (args.out / "files.f").write_text("\n".join(["+define+FUNCTIONAL"] + [str(p) for p in sources]) + "\n")
+    command = [simulator(),
+               str(args.out / "files.f"), "scan_shift_tb", str(args.seed), f"+cycles={cycles}",
+               f"+seed={args.seed}"]
+    start = time.monotonic()
+    log = args.out / "scan.log"
+    with open(log, "w") as handle:
+        result = subprocess.run(command, cwd=args.out, stdout=handle, stderr=subprocess.STDOUT)
+    seconds = time.monotonic() - start
+    text = log.read_text(errors="replace")
+    print(f"shift run: {cycles} tck cycles at 25 MHz, {seconds:.0f} s, log {log}")
+    if result.returncode != 0 or "SCAN done" not in text:
+        problems.append(f"the shift simulation did not finish (exit {result.returncode})")
+
+    pattern = {}
+    seen = {}
+    for kind, chain, bits in re.findall(r"^SCAN_(IN|OUT) (\d) ([01xz]+)$", text, re.MULTILINE):
+        (pattern if kind == "IN" else seen)[int(chain)] = bits
+
+    print()
+    print("chain  traced flops  lockup latches  measured length  compared bits  result")
+    lengths = []
+    for chain in range(CHAINS):
+        flops, latches, broken = traced[chain]
+        expected = None if broken else len(flops)
+        if chain not in pattern or chain not in seen:
+            measured, detail = None, None
+            result_text = "not recorded"
+        else:
+            measured, detail = measure(pattern[chain], seen[chain])
+            if measured is None:
+                unknown = seen[chain].count("x") + seen[chain].count("z")
+                ones = seen[chain].count("1")
+                result_text = f"no shift of scan_in at scan_out ({ones} ones, {unknown} unknown)"
+            elif expected is None:
+                result_text = "a chain shifts, but the netlist trace broke: " + broken
+            elif measured != expected:
+                result_text = f"length {measured} differs from the {expected} flops traced"
+            else:
+                result_text = "ok"
+        if broken and measured is None and netlist.scan_flops:
+            result_text += f"; trace: {broken}"
+        compared = len(pattern.get(chain, "")) - measured if measured else 0
+        print(f"{chain:5}  {'-' if expected is None else expected:>12}  {latches:>14}  "
+              f"{'-' if measured is None else measured:>15}  {compared:>13}  {result_text}")
+        if result_text != "ok" and netlist.scan_flops:
+            problems.append(f"chain {chain}: {result_text}")
+        elif measured is not None:
+            lengths.append(measured)
+
+    if netlist.scan_flops:
+        on_chains = sum(len(flops) for flops, _, broken in traced if not broken)
+        if on_chains != len(netlist.scan_flops):
+            problems.append(f"{len(netlist.scan_flops) - on_chains} scan flops are on no traced chain")
+    if len(lengths) == CHAINS and max(lengths) - min(lengths) > 1:
+        problems.append(f"chains are not balanced: {min(lengths)} to {max(lengths)} flops")
+
+    print()
+    for problem in dict.fromkeys(problems):
+        print(f"FAIL: {problem}")
+    print(f"scan shift: {'FAIL' if problems else 'PASS'}")
+    return 1 if problems else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
