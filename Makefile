@@ -1,0 +1,127 @@
+# cssrx: synthesis, layout stages, reports and checks
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := place
+
+DESIGN   := cssrx
+PLATFORM := ihp-sg13g2
+BUILD    ?= build/$(DESIGN)
+
+# Tool commands and the synthesis recipe
+include tools/tools.mk
+ifeq ($(strip $(OPENROAD_EXE)),)
+  $(error OPENROAD_EXE is not set by tools/tools.mk)
+endif
+
+NETLIST  ?= $(BUILD)/synth/$(DESIGN).v
+FLOW_SDC ?= constraints/$(DESIGN)_flow.sdc
+MODE_SDC ?= constraints/$(DESIGN)_ranging.sdc
+REPORT_THREADS ?= 8
+
+# Layout flow
+# Each stage runs the flow's own steps unconditionally. Whether a stage is redone is decided
+# here, from the content of its inputs, so a touched file with unchanged text starts nothing.
+PNR_DIR     := $(abspath $(BUILD))/pnr
+RESULTS     := $(PNR_DIR)/results/$(PLATFORM)/$(DESIGN)/base
+REPORTS     := $(abspath $(BUILD))/reports
+STAMPS      := $(abspath $(BUILD))/stamps
+FLOW_CONFIG := $(CURDIR)/flow/config.mk
+
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
+  WORK_HOME=$(PNR_DIR) FLOW_VARIANT=base OPENROAD_EXE=$(OPENROAD_EXE) \
+  CSSRX_NETLIST=$(abspath $(NETLIST)) CSSRX_FLOW_SDC=$(abspath $(FLOW_SDC))
+
+# Content stamps: a stamp is rewritten only when the checksum of its file changes
+content = $(patsubst %,$(STAMPS)/%.md5,$(1))
+
+$(STAMPS)/%.md5: FORCE
+	@mkdir -p $(dir $@)
+	@sum=$$(md5sum < $*); [ -f $@ ] && [ "$$(cat $@)" = "$$sum" ] || echo "$$sum" > $@
+
+.PHONY: FORCE
+FORCE:
+
+# The netlist comes from the synthesis recipe of tools/tools.mk when it is missing or out of date
+$(call content,$(NETLIST)): $(NETLIST)
+
+FLOORPLAN_INPUTS := $(NETLIST) $(FLOW_SDC) flow/config.mk flow/tracks.tcl flow/fastroute.tcl \
+  flow/scan_swap.tcl flow/scan_rules.tcl flow/pins.tcl flow/floorplan.tcl flow/rows.tcl flow/pdn.tcl
+PLACE_INPUTS     := flow/scan_stitch.tcl flow/place_repair.tcl flow/region_members.tcl
+CTS_INPUTS       := flow/cts_repair.tcl flow/region_members.tcl
+
+# Database to DEF, for the open tools that cannot read the flow's database
+define write_def
+	ODB_FILE=$(RESULTS)/$(1).odb DEF_FILE=$(RESULTS)/$(1).def \
+	  $(OPENROAD_EXE) -no_init -exit $(FLOW_HOME)/scripts/write_def.tcl > $(PNR_DIR)/$(1)_def.log 2>&1
+endef
+
+.PHONY: synth floorplan place cts route final
+floorplan: $(RESULTS)/2_floorplan.odb
+place: $(RESULTS)/3_place.odb
+cts: $(RESULTS)/4_cts.odb
+route: $(RESULTS)/5_route.odb
+final: $(RESULTS)/6_final.odb
+
+$(RESULTS)/2_floorplan.odb: $(call content,$(FLOORPLAN_INPUTS))
+	mkdir -p $(RESULTS)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc
+	$(FLOW) do-1_synth do-floorplan
+	$(call write_def,2_floorplan)
+
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(call content,$(PLACE_INPUTS))
+	$(FLOW) do-place
+	$(call write_def,3_place)
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(call content,$(CTS_INPUTS))
+	$(FLOW) do-cts
+	$(call write_def,4_cts)
+
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
+	$(FLOW) do-route
+	$(call write_def,5_route)
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
+	$(FLOW) do-finish
+	$(call write_def,6_final)
+
+# Placement report
+.PHONY: place-report
+place-report: $(REPORTS)/place_timing.rpt
+
+$(REPORTS)/place_timing.rpt: $(RESULTS)/3_place.odb flow/place_report.tcl $(MODE_SDC)
+	mkdir -p $(REPORTS)
+	RESULTS_DIR=$(RESULTS) MODE_SDC=$(abspath $(MODE_SDC)) REPORT_FILE=$@ \
+	  $(OPENROAD_EXE) -exit $(CURDIR)/flow/place_report.tcl -threads $(REPORT_THREADS) \
+	  > $(REPORTS)/place_report.log 2>&1 || { tail -n 30 $(REPORTS)/place_report.log; exit 1; }
+	grep -A3 "^worst" $@ | head -n 20
+
+# Floorplan and scan targets held against the placed design
+.PHONY: check-floorplan
+check-floorplan: $(RESULTS)/3_place.odb
+	DEF_FILE=$(RESULTS)/3_place.def CONFIG_FILE=flow/config.mk CHECK_STAGE=place \
+	  openroad -no_init -no_splash -exit flow/check_floorplan.tcl
+
+# Layout picture
+.PHONY: picture
+picture: $(BUILD)/$(DESIGN)_placed.png
+
+$(BUILD)/$(DESIGN)_placed.png: $(RESULTS)/3_place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(RESULTS)/3_place.def IMAGE_FILE=$(abspath $@) \
+	  openroad -no_init -no_splash -gui -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/picture.log; exit 1; }
+	@ls -l $@ $(basename $@)_density.png
+
+# Tests
+.PHONY: test
+test:
+	bash tests/run_floorplan_check.sh
+
+# Sign-off of the finished layout
+.PHONY: signoff
+signoff: final
+	signoff run signoff/$(DESIGN).toml
+
+.PHONY: clean-layout
+clean-layout:
+	rm -rf $(PNR_DIR) $(STAMPS) $(REPORTS)

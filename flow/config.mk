@@ -1,0 +1,87 @@
+# Flow settings for cssrx on ihp-sg13g2, arranged by stage
+
+export DESIGN_NAME     = cssrx
+export DESIGN_NICKNAME = cssrx
+export PLATFORM        = ihp-sg13g2
+
+FLOW_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# Netlist and constraints
+# The netlist comes from our own synthesis, so the flow's synthesis step only copies it.
+# SDC_FILE is no longer set after the tree, so the hooks read the flow SDC under its own name.
+export CSSRX_NETLIST  ?= $(PROJECT_DIR)/build/cssrx/synth/cssrx.v
+export CSSRX_FLOW_SDC ?= $(PROJECT_DIR)/constraints/cssrx_flow.sdc
+export SYNTH_NETLIST_FILES = $(CSSRX_NETLIST)
+export SDC_FILE            = $(CSSRX_FLOW_SDC)
+
+# SRAM views
+SRAM_DIR    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_2P_512x32_c2_bm_bist \
+              RM_IHPSG13_2P_256x32_c2_bm_bist \
+              RM_IHPSG13_1P_256x48_c2_bm_bist
+
+export ADDITIONAL_LEFS     = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS      = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+
+# Corners
+# Setup is repaired at the slow corner and hold at the fast one, in the same session.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+
+export NUM_CORES = 8
+
+# Reports
+# test_mode selects every clock root ahead of its reference pin, which stalls the stock
+# metrics report. We write our own reports after each stage.
+export SKIP_REPORT_METRICS = 1
+
+# Floorplan
+# 2.05 mm2 of cells after scan, tree and repair plus 1.52 mm2 of SRAM at 62% utilization
+# gives 5.8 mm2 of core at 1.3:1. The core is 5771 sites by 564 rows (2770.08 x 2131.92 um),
+# with a margin of 21 sites and 3 rows for the pins, so the die is 2790.24 x 2154.60 um (6.01 mm2).
+export DIE_AREA  = 0 0 2790.24 2154.60
+export CORE_AREA = 10.08 11.34 2780.16 2143.26
+
+export MAKE_TRACKS         = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL       = $(FLOW_DIR)/fastroute.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
+export IO_CONSTRAINTS      = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+export TAPCELL_TCL         = $(FLOW_DIR)/rows.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY          = 0.60
+# Global placement stops at 5% overflow, not the stock 10%. At 10% about 170 cells were left on
+# top of the SRAMs, and legalizing moved them up to 250 um, out of the fenced bands beside them.
+export GLOBAL_PLACEMENT_ARGS  = -overflow 0.05
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
+export POST_RESIZE_TCL        = $(FLOW_DIR)/place_repair.tcl
+export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/region_members.tcl
+export TNS_END_PERCENT        = 100
+
+# Clock tree
+# The Liberty fanout limit of 8 binds the tree too, so leaves take at most 8 sinks.
+# Port budgets follow the built tree, so timing repair moves into our own hook. Hold into the
+# SRAM inputs is repaired with 0.1 ns in hand, since a smaller margin left misses there.
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
+export HOLD_SLACK_MARGIN      = 0.1
+
+# Routing
+# The capacity adjustment of 0.3 on Metal2 to Metal5 is set with the tracks at the floorplan.
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Finishing
+# Decap cells break rule M1.b where they are placed as fill, so fill uses filler cells only.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
