@@ -1,11 +1,11 @@
-// Matched-filter bank: NUM_LANES complex multiply-accumulate lanes, their
-// group clock gates and the sequencer that runs them. Each symbol takes four
-// slots of two passes; in pass p the west half (lanes 0 to NH-1) correlates
-// against reference 2p and the east half against reference 2p+1, lane h of a
-// half being hypothesis h. A pass is K taps (80 ranging, 40 data) and the next
-// one is launched NH cycles early, while its first samples fill the preload
-// chain, so passes run back to back. Results leave lane by lane during the
-// following pass.
+// Matched-filter bank with its NUM_LANES multiply-accumulate lanes, their group
+// clock gates and the sequencer that runs them. Each symbol takes four slots of
+// two passes, and in pass p the west half (lanes 0 to NH-1) correlates against
+// reference 2p and the east half against reference 2p+1, with lane h of a half
+// on hypothesis h. The next pass is launched NH cycles before the current one
+// ends, while its first samples fill the preload chain, so passes of K taps
+// (80 ranging, 40 data) run back to back. The result registers of all lanes
+// form one chain that empties through lane 0 during the following pass.
 module mf_bank #(
     parameter NUM_LANES = 32
 ) (
@@ -119,7 +119,7 @@ module mf_bank #(
 
     assign sym_start_pulse = start_q && !flush;
 
-    // Pass descriptors: next to launch, in its lead, in its taps, finished
+    // Pass descriptors
     reg       next_buf;
     reg [1:0] next_slot;
     reg       next_pass;
@@ -266,8 +266,8 @@ module mf_bank #(
     end
 
     // Feed strobes
-    // The tap request of tap k is five cycles ahead of the west lanes, the chain stream
-    // starts with tap 1 and the preload stream with the lead.
+    // A tap request leads the west lanes by five cycles. The chain stream starts with tap 1
+    // and the preload stream with the lead.
     assign tap_valid = pass_active;
     assign tap_first = tap_count == 7'd0;
     assign tap_pass = cur_pass;
@@ -312,7 +312,7 @@ module mf_bank #(
         end
     end
 
-    // Result shift-out sequencer, one result per cycle, west half first
+    // Result sequencer, one result per cycle, west half first
     reg       out_active;
     reg [5:0] out_count;
     reg       out_buf;
@@ -348,16 +348,12 @@ module mf_bank #(
 
     // Lane controls
     // The west groups register these one cycle later, the east groups two, behind the
-    // corridor register. East shifts are issued one cycle early to land with the west ones.
-    wire west_shift_next = out_active && out_count < HALF_RESULTS;
-    wire east_shift_next = out_active && out_count >= HALF_RESULTS - 6'd1 && out_count < LAST_RESULT;
+    // corridor register. The clock runs until the last result has left the chain.
     wire lanes_busy = lead_active || pass_active || last_delay != 5'd0 || out_active;
 
     reg ctl_load;
     reg ctl_first;
     reg ctl_result_load;
-    reg ctl_west_shift;
-    reg ctl_east_shift;
     reg ctl_clock;
 
     always @(posedge clk or negedge rst_n) begin
@@ -365,22 +361,16 @@ module mf_bank #(
             ctl_load <= 1'b0;
             ctl_first <= 1'b0;
             ctl_result_load <= 1'b0;
-            ctl_west_shift <= 1'b0;
-            ctl_east_shift <= 1'b0;
             ctl_clock <= 1'b0;
         end else if (flush) begin
             ctl_load <= 1'b0;
             ctl_first <= 1'b0;
             ctl_result_load <= 1'b0;
-            ctl_west_shift <= 1'b0;
-            ctl_east_shift <= 1'b0;
             ctl_clock <= 1'b0;
         end else begin
             ctl_load <= pass_active && tap_count == 7'd2;
             ctl_first <= pass_active && tap_count == 7'd4;
             ctl_result_load <= pass_end;
-            ctl_west_shift <= west_shift_next;
-            ctl_east_shift <= east_shift_next;
             ctl_clock <= lanes_busy;
         end
     end
@@ -389,7 +379,6 @@ module mf_bank #(
     reg        cross_load;
     reg        cross_first;
     reg        cross_result_load;
-    reg        cross_shift;
     reg        cross_clock;
     reg [11:0] cross_coef;
     reg [23:0] cross_sample;
@@ -400,13 +389,11 @@ module mf_bank #(
             cross_load <= 1'b0;
             cross_first <= 1'b0;
             cross_result_load <= 1'b0;
-            cross_shift <= 1'b0;
             cross_clock <= 1'b0;
         end else begin
             cross_load <= ctl_load;
             cross_first <= ctl_first;
             cross_result_load <= ctl_result_load;
-            cross_shift <= ctl_east_shift;
             cross_clock <= ctl_clock;
         end
     end
@@ -417,22 +404,20 @@ module mf_bank #(
         cross_preload <= preload_sample;
     end
 
-    // Lane groups: control and coefficient registers, clock gate
+    // Lane group registers and clock gates
     wire [NUM_GROUPS-1:0]    group_clk;
     wire [NUM_GROUPS-1:0]    group_load;
     wire [NUM_GROUPS-1:0]    group_first;
     wire [NUM_GROUPS-1:0]    group_result_load;
-    wire [NUM_GROUPS-1:0]    group_shift;
     wire [12*NUM_GROUPS-1:0] group_coef;
 
     genvar group;
     generate
         for (group = 0; group < NUM_GROUPS; group = group + 1) begin : g_group
-            wire        west = group < NUM_GROUPS / 2;
+            localparam  WEST = group < NUM_GROUPS / 2;
             reg         load_q;
             reg         first_q;
             reg         result_load_q;
-            reg         shift_q;
             reg         clock_q;
             reg  [11:0] coef_q;
 
@@ -441,19 +426,17 @@ module mf_bank #(
                     load_q <= 1'b0;
                     first_q <= 1'b0;
                     result_load_q <= 1'b0;
-                    shift_q <= 1'b0;
                     clock_q <= 1'b0;
                 end else begin
-                    load_q <= west ? ctl_load : cross_load;
-                    first_q <= west ? ctl_first : cross_first;
-                    result_load_q <= west ? ctl_result_load : cross_result_load;
-                    shift_q <= west ? ctl_west_shift : cross_shift;
-                    clock_q <= west ? ctl_clock : cross_clock;
+                    load_q <= WEST ? ctl_load : cross_load;
+                    first_q <= WEST ? ctl_first : cross_first;
+                    result_load_q <= WEST ? ctl_result_load : cross_result_load;
+                    clock_q <= WEST ? ctl_clock : cross_clock;
                 end
             end
 
             always @(posedge clk) begin
-                coef_q <= west ? coef_even : cross_coef;
+                coef_q <= WEST ? coef_even : cross_coef;
             end
 
             clk_gate u_cg (
@@ -466,15 +449,15 @@ module mf_bank #(
             assign group_load[group] = load_q;
             assign group_first[group] = first_q;
             assign group_result_load[group] = result_load_q;
-            assign group_shift[group] = shift_q;
             assign group_coef[12*group +: 12] = coef_q;
         end
     endgenerate
 
     // Lanes
-    // Samples, preloads and results move one lane down per cycle. The top lane of the west
-    // half takes the feed, the top lane of the east half the corridor register.
-    // The bottom lane of each half passes its sample and preload to nobody
+    // Samples, preloads and results move one lane down per cycle. The top lane of the west half
+    // takes the feed and the results of the bottom east lane, the top lane of the east half the
+    // corridor register.
+    // The bottom lane of each half passes its sample and preload to no lane.
     // verilator lint_off UNUSEDSIGNAL
     wire [24*NUM_LANES-1:0] lane_sample;
     wire [24*NUM_LANES-1:0] lane_preload;
@@ -491,35 +474,40 @@ module mf_bank #(
             if (lane == NH - 1) begin : g_west_top
                 assign sample_in = chain_sample;
                 assign preload_in = preload_sample;
-                assign result_in = 52'd0;
             end else if (lane == NUM_LANES - 1) begin : g_east_top
                 assign sample_in = cross_sample;
                 assign preload_in = cross_preload;
-                assign result_in = 52'd0;
             end else begin : g_inner
                 assign sample_in = lane_sample[24*(lane+1) +: 24];
                 assign preload_in = lane_preload[24*(lane+1) +: 24];
+            end
+
+            if (lane == NUM_LANES - 1) begin : g_chain_top
+                assign result_in = 52'd0;
+            end else begin : g_chain
                 assign result_in = lane_result[52*(lane+1) +: 52];
             end
 
-            mf_lane u_lane (
-                .clk         (group_clk[lane/4]),
-                .load        (group_load[lane/4]),
-                .first       (group_first[lane/4]),
-                .result_load (group_result_load[lane/4]),
-                .result_shift(group_shift[lane/4]),
-                .coef        (group_coef[12*(lane/4) +: 12]),
-                .sample_in   (sample_in),
-                .preload_in  (preload_in),
-                .result_in   (result_in),
-                .sample_out  (lane_sample[24*lane +: 24]),
-                .preload_out (lane_preload[24*lane +: 24]),
-                .result_out  (lane_result[52*lane +: 52])
+            mf_lane #(
+                .EAST     (lane >= NH),
+                .CHAIN_TOP(lane == NUM_LANES - 1)
+            ) u_lane (
+                .clk        (group_clk[lane/4]),
+                .load       (group_load[lane/4]),
+                .first      (group_first[lane/4]),
+                .result_load(group_result_load[lane/4]),
+                .coef       (group_coef[12*(lane/4) +: 12]),
+                .sample_in  (sample_in),
+                .preload_in (preload_in),
+                .result_in  (result_in),
+                .sample_out (lane_sample[24*lane +: 24]),
+                .preload_out(lane_preload[24*lane +: 24]),
+                .result_out (lane_result[52*lane +: 52])
             );
         end
     endgenerate
 
-    // Result pipeline, aligned with the bottom result registers
+    // Result pipeline, aligned with the bottom of the result chain
     reg       cap1_valid;
     reg       cap1_east;
     reg [4:0] cap1_hyp;
@@ -591,11 +579,9 @@ module mf_bank #(
         end
     end
 
-    wire [51:0] bottom_result = cap2_east ? lane_result[52*NH +: 52] : lane_result[51:0];
-
     always @(posedge clk) begin
-        res_re <= bottom_result[51:26];
-        res_im <= bottom_result[25:0];
+        res_re <= lane_result[51:26];
+        res_im <= lane_result[25:0];
     end
 
     // Symbol fields of the result

@@ -1,19 +1,24 @@
-// One lane of the matched-filter bank: one timing hypothesis against one
-// reference. The sample register takes the sample of the lane above every
-// cycle, or the preload register at a pass boundary. Stage one forms the
-// complex product of sample and conjugate tap, stage two adds it into the
-// 26-bit accumulators. The finished sums move to the result register, which
-// shifts towards the bottom lane of the half while the next pass runs.
-module mf_lane (
+// One lane of the matched-filter bank, which correlates one timing hypothesis
+// against one reference. The sample register takes the sample of the lane
+// above every cycle, or the preload register at a pass boundary. The first
+// stage forms the product of sample and conjugate tap, and the second adds it
+// into the 26-bit accumulators. The finished sums enter the result chain,
+// which moves one lane down every cycle.
+module mf_lane #(
+    parameter EAST = 0,
+    parameter CHAIN_TOP = 0
+) (
     input         clk,
     input         load,
     input         first,
     input         result_load,
-    input         result_shift,
     input  [11:0] coef,
     input  [23:0] sample_in,
     input  [23:0] preload_in,
+    // The top lane of the chain has nothing above it
+    // verilator lint_off UNUSEDSIGNAL
     input  [51:0] result_in,
+    // verilator lint_on UNUSEDSIGNAL
     output [23:0] sample_out,
     output [23:0] preload_out,
     output [51:0] result_out
@@ -74,17 +79,32 @@ module mf_lane (
         acc_im <= acc_im_next;
     end
 
-    // Result register, real part on top
-    reg [51:0] result_q;
+    // Result chain, real part on top
+    // An east lane finishes one cycle after the west lanes, when the chain has already moved
+    // once. It hands its sums straight to the lane below, so that they land where the chain
+    // would have carried them, and the top east lane needs no register of its own.
+    wire [51:0] sums = {acc_re, acc_im};
 
-    always @(posedge clk) begin
-        if (result_load) begin
-            result_q <= {acc_re, acc_im};
-        end else if (result_shift) begin
-            result_q <= result_in;
+    generate
+        if (!EAST) begin : g_west
+            reg [51:0] result_q;
+
+            always @(posedge clk) begin
+                result_q <= result_load ? sums : result_in;
+            end
+
+            assign result_out = result_q;
+        end else if (!CHAIN_TOP) begin : g_east
+            reg [51:0] result_q;
+
+            always @(posedge clk) begin
+                result_q <= result_in;
+            end
+
+            assign result_out = result_load ? sums : result_q;
+        end else begin : g_east_top
+            assign result_out = result_load ? sums : 52'd0;
         end
-    end
-
-    assign result_out = result_q;
+    endgenerate
 
 endmodule

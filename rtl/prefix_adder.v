@@ -1,4 +1,4 @@
-// Sklansky prefix adder, sum modulo 2^WIDTH
+// Brent-Kung prefix adder, sum modulo 2^WIDTH
 module prefix_adder #(
     parameter WIDTH = 26
 ) (
@@ -8,37 +8,43 @@ module prefix_adder #(
 );
 
     localparam LEVELS = $clog2(WIDTH);
+    localparam STAGES = 2 * LEVELS - 1;
 
-    // Generate and propagate of every prefix level, level l at [WIDTH*l +: WIDTH]
-    wire [WIDTH*(LEVELS+1)-1:0] gen;
-    wire [WIDTH*(LEVELS+1)-1:0] prop;
+    // Group generate and propagate after each stage, stage s at [WIDTH*s +: WIDTH]
+    wire [WIDTH*(STAGES+1)-1:0] gen;
+    wire [WIDTH*(STAGES+1)-1:0] prop;
 
     assign gen[WIDTH-1:0] = a & b;
     assign prop[WIDTH-1:0] = a ^ b;
 
-    genvar level;
+    genvar stage;
     genvar bit_index;
     generate
-        for (level = 0; level < LEVELS; level = level + 1) begin : g_level
+        for (stage = 0; stage < STAGES; stage = stage + 1) begin : g_stage
+            // Up the tree first, then back down to the bits between
+            localparam integer DISTANCE = (stage < LEVELS) ? 2 ** stage : 2 ** (STAGES - 1 - stage);
+            localparam UP = stage < LEVELS;
             for (bit_index = 0; bit_index < WIDTH; bit_index = bit_index + 1) begin : g_bit
-                // Bits in the upper half of each 2^(level+1) block take the prefix of
-                // the last bit of the lower half
-                if (((bit_index >> level) & 1) == 1) begin : g_merge
-                    localparam SOURCE = ((bit_index >> level) << level) - 1;
-                    assign gen[WIDTH*(level+1) + bit_index] = gen[WIDTH*level + bit_index]
-                        | (prop[WIDTH*level + bit_index] & gen[WIDTH*level + SOURCE]);
-                    assign prop[WIDTH*(level+1) + bit_index] = prop[WIDTH*level + bit_index]
-                        & prop[WIDTH*level + SOURCE];
+                localparam MERGE = UP ? ((bit_index + 1) % (2 * DISTANCE) == 0)
+                              : ((bit_index + 1) % (2 * DISTANCE) == DISTANCE && bit_index >= 2 * DISTANCE);
+                if (MERGE) begin : g_merge
+                    // Each merged generate is kept, so that synthesis cannot fold the tree
+                    // back into a ripple chain when the clock leaves it time.
+                    (* keep *) wire merged = gen[WIDTH*stage + bit_index]
+                        | (prop[WIDTH*stage + bit_index] & gen[WIDTH*stage + bit_index - DISTANCE]);
+                    assign gen[WIDTH*(stage+1) + bit_index] = merged;
+                    assign prop[WIDTH*(stage+1) + bit_index] = prop[WIDTH*stage + bit_index]
+                        & prop[WIDTH*stage + bit_index - DISTANCE];
                 end else begin : g_pass
-                    assign gen[WIDTH*(level+1) + bit_index] = gen[WIDTH*level + bit_index];
-                    assign prop[WIDTH*(level+1) + bit_index] = prop[WIDTH*level + bit_index];
+                    assign gen[WIDTH*(stage+1) + bit_index] = gen[WIDTH*stage + bit_index];
+                    assign prop[WIDTH*(stage+1) + bit_index] = prop[WIDTH*stage + bit_index];
                 end
             end
         end
     endgenerate
 
     // Carry into bit i is the group generate of bits i-1 down to 0
-    wire [WIDTH-1:0] carry = {gen[WIDTH*LEVELS +: WIDTH-1], 1'b0};
+    wire [WIDTH-1:0] carry = {gen[WIDTH*STAGES +: WIDTH-1], 1'b0};
 
     assign sum = prop[WIDTH-1:0] ^ carry;
 

@@ -1,10 +1,9 @@
-// Sample feed of the matched-filter bank. It runs two read streams over the
-// buffer that capture handed over: the chain stream gives the top lanes one
-// new sample per cycle of a pass, and the preload stream gives the first
-// NUM_LANES/2 samples of the next pass to the preload chain. Sample n is in the
-// even or odd SRAM of its buffer by its lowest bit, so the two streams read
-// different macros whenever they share a buffer. Read data returns three
-// cycles after a stream register holds its index.
+// Sample feed of the matched-filter bank. The chain stream gives the top lanes
+// one new sample per cycle of a pass, and the preload stream reads the first
+// NUM_LANES/2 samples of the next pass into the preload chain in the same
+// cycles. The bank times the two streams so that they never read the same
+// macro, and a sample arrives three cycles after its stream register holds its
+// index.
 module window_feed #(
     parameter NUM_LANES = 32
 ) (
