@@ -8,7 +8,7 @@
     {"port": "clk_adc", "period_ns": 15.625, "target_ns": 15.625},
     {"port": "hclk", "period_ns": 20.0, "target_ns": 20.0},
     {"port": "clk_tx", "period_ns": 15.625, "target_ns": 15.625},
-    {"port": "tck", "period_ns": null, "target_ns": 40.0}
+    {"port": "tck", "period_ns": 40.0, "target_ns": 40.0}
   ],
   "reset": {"port": "rst_core_n", "active": "low", "sync": false},
   "more_resets": [
