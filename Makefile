@@ -25,6 +25,7 @@ PNR_DIR     := $(abspath $(BUILD))/pnr
 RESULTS     := $(PNR_DIR)/results/$(PLATFORM)/$(DESIGN)/base
 REPORTS     := $(abspath $(BUILD))/reports
 STAMPS      := $(abspath $(BUILD))/stamps
+FINAL_DIR   := $(abspath $(BUILD))/final
 FLOW_CONFIG := $(CURDIR)/flow/config.mk
 
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
@@ -47,7 +48,8 @@ $(call content,$(NETLIST)): $(NETLIST)
 FLOORPLAN_INPUTS := $(NETLIST) $(FLOW_SDC) flow/config.mk flow/tracks.tcl flow/fastroute.tcl \
   flow/scan_swap.tcl flow/scan_rules.tcl flow/pins.tcl flow/floorplan.tcl flow/rows.tcl flow/pdn.tcl
 PLACE_INPUTS     := flow/scan_stitch.tcl flow/place_repair.tcl flow/region_members.tcl
-CTS_INPUTS       := flow/cts_repair.tcl flow/region_members.tcl
+CTS_INPUTS       := flow/cts_prepare.tcl flow/cts_repair.tcl flow/region_members.tcl
+ROUTE_INPUTS     := flow/route_capacity.tcl flow/route_repair.tcl
 
 # Database to DEF, for the open tools that cannot read the flow's database
 define write_def
@@ -60,7 +62,7 @@ floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_route.odb
-final: $(RESULTS)/6_final.odb
+final: $(FINAL_DIR)/$(DESIGN).gds
 
 $(RESULTS)/2_floorplan.odb: $(call content,$(FLOORPLAN_INPUTS))
 	mkdir -p $(RESULTS)
@@ -77,13 +79,23 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(call content,$(CTS_INPUTS))
 	$(FLOW) do-cts
 	$(call write_def,4_cts)
 
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(call content,$(ROUTE_INPUTS))
 	$(FLOW) do-route
 	$(call write_def,5_route)
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 	$(FLOW) do-finish
 	$(call write_def,6_final)
+
+# Sign-off files
+# The final folder holds exactly the DEF of 6_final.odb and the GDS that the flow merges from it.
+$(FINAL_DIR)/$(DESIGN).gds: $(RESULTS)/6_final.odb
+	$(FLOW) do-gds
+	rm -rf $(FINAL_DIR)
+	mkdir -p $(FINAL_DIR)
+	cp $(RESULTS)/6_final.def $(FINAL_DIR)/$(DESIGN).def
+	cp $(RESULTS)/6_final.gds $(FINAL_DIR)/$(DESIGN).gds
+	@ls -l $(FINAL_DIR)
 
 # Placement report
 .PHONY: place-report
@@ -95,6 +107,19 @@ $(REPORTS)/place_timing.rpt: $(RESULTS)/3_place.odb flow/place_report.tcl $(MODE
 	  $(OPENROAD_EXE) -exit $(CURDIR)/flow/place_report.tcl -threads $(REPORT_THREADS) \
 	  > $(REPORTS)/place_report.log 2>&1 || { tail -n 30 $(REPORTS)/place_report.log; exit 1; }
 	grep -A3 "^worst" $@ | head -n 20
+
+# Timing and clock report of a stage after the tree, in every mode (make stage-report STAGE=5_route)
+STAGE ?= 6_final
+MODES := ranging data shift
+.PHONY: stage-report
+stage-report: $(foreach mode,$(MODES),$(REPORTS)/$(STAGE)_$(mode).rpt)
+
+$(REPORTS)/$(STAGE)_%.rpt: $(RESULTS)/$(STAGE).odb flow/stage_report.tcl constraints/$(DESIGN)_%.sdc
+	mkdir -p $(REPORTS)
+	RESULTS_DIR=$(RESULTS) STAGE=$(STAGE) MODE_SDC=$(abspath constraints/$(DESIGN)_$*.sdc) \
+	  REPORT_FILE=$@ $(OPENROAD_EXE) -exit $(CURDIR)/flow/stage_report.tcl -threads $(REPORT_THREADS) \
+	  > $(REPORTS)/$(STAGE)_$*.log 2>&1 || { tail -n 30 $(REPORTS)/$(STAGE)_$*.log; exit 1; }
+	sed -n '1,/^clock /p;/^clock /,/^$$/p' $@ | uniq
 
 # Floorplan and scan targets held against the placed design
 .PHONY: check-floorplan
@@ -112,10 +137,18 @@ $(BUILD)/$(DESIGN)_placed.png: $(RESULTS)/3_place.odb flow/picture.tcl
 	  || { tail -n 20 $(BUILD)/picture.log; exit 1; }
 	@ls -l $@ $(basename $@)_density.png
 
-# Tests
+# Constraints and taps on the placed design, before routing
+.PHONY: early
+early: $(RESULTS)/3_place.odb
+	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.def -j 4
+
+# Netlist simulations: switchover, scan shift and the four-state reset check
+include tests/netlist_tests.mk
+
+# Tests of a landing, as CI runs them
 .PHONY: test
 test:
-	bash tests/run_floorplan_check.sh
+	bash tests/ci.sh
 
 # Sign-off of the finished layout
 .PHONY: signoff

@@ -1,0 +1,39 @@
+#!/bin/bash
+# Runs every check of a landing in turn and prints one line per check and a total
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+names=()
+
+step() {
+    local name=$1
+    shift
+    local log="build/ci/$name.log"
+    mkdir -p build/ci
+    local start=$SECONDS
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        names+=("$name")
+        echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
+        tail -n 25 "$log" | sed 's/^/    /'
+    fi
+}
+
+step model python3 model/test_model.py
+step function signoff run signoff/cssrx.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_function
+step synthesis make synth
+step placement make place
+step floorplan_check make check-floorplan
+step floorplan_check_fails bash tests/run_floorplan_check.sh
+step early make early
+
+echo "$passed passed, $failed failed"
+if [ "$failed" -ne 0 ]; then
+    echo "failed: ${names[*]}"
+    exit 1
+fi
