@@ -393,9 +393,18 @@ the corridor, as the root of the clk_core tree.
 Power grid
 ----------
 
-Metal1 follow-pins, Metal5 horizontal stripes and TopMetal1 vertical stripes,
-with the block's supply pins on TopMetal1 and no ring. Each SRAM gets Metal5
-stripes across its Metal4 supply pins. Signals route on Metal2 to Metal5.
+Metal1 follow-pins and TopMetal1 vertical stripes (4 um at a 75.6 um
+pitch), with the block's supply pins on TopMetal1 and no ring. Each SRAM gets
+Metal5 stripes (2 um at a 20 um pitch) across its Metal4 supply pins, joined
+to TopMetal1. Signals route on Metal2 to Metal5.
+
+The plan first had Metal5 stripes over the whole core. Metal5 runs parallel to
+the Metal1 rails, so a rail joins a Metal5 stripe only where the stripe lies
+on it, and every rail must then have its own stripe with a row of vias along
+its whole length, which blocks far more Metal2 and Metal4 tracks than the via
+stacks at each TopMetal1 crossing. The rails therefore go straight up to
+TopMetal1. At 70 mW/mm2 and 1.2 V the estimate is about 13 mV on the stripes
+fed from the block edges, well inside the 3% (36 mV) per rail.
 
 Scan
 ----

@@ -617,17 +617,27 @@ module mf_bank #(
             if (enqueue) begin
                 queued[sym_buf] <= 1'b1;
                 older <= queued[!sym_buf] ? !sym_buf : sym_buf;
-                info_index[8*sym_buf +: 8] <= sym_index;
                 info_mode[sym_buf] <= sym_mode;
                 info_switched[sym_buf] <= sym_switched;
                 info_aligned[sym_buf] <= sym_aligned;
-                info_start[32*sym_buf +: 32] <= sym_start;
+                if (sym_buf) begin
+                    info_index[15:8] <= sym_index;
+                    info_start[63:32] <= sym_start;
+                end else begin
+                    info_index[7:0] <= sym_index;
+                    info_start[31:0] <= sym_start;
+                end
             end
             if (start_q) begin
                 queued[start_buffer] <= 1'b0;
                 running[start_buffer] <= 1'b1;
-                info_window[7*start_buffer +: 7] <= next_window;
-                info_tag[4*start_buffer +: 4] <= next_tag;
+                if (start_buffer) begin
+                    info_window[13:7] <= next_window;
+                    info_tag[7:4] <= next_tag;
+                end else begin
+                    info_window[6:0] <= next_window;
+                    info_tag[3:0] <= next_tag;
+                end
             end
             if (last_out) begin
                 running[cap2_buf] <= 1'b0;
