@@ -154,6 +154,11 @@ module cssrx_tb;
         return low + int'(random_next() % unsigned'(high - low + 1));
     endfunction
 
+    // A conditional of two string literals pads the shorter one, so pick between strings
+    function automatic string choose(input bit condition, input string when_true, input string when_false);
+        return condition ? when_true : when_false;
+    endfunction
+
     function automatic string now_text();
         return $sformatf("%0.3f ns", $realtime);
     endfunction
@@ -509,9 +514,10 @@ module cssrx_tb;
         logic first;
         u_ahb.transfer(write, address, 3'd2, data, result, waits, error, first);
         if (error !== 1'b0)
-            fail($sformatf("%s of %s got an ERROR response", write ? "write" : "read", register_name(address)));
+            fail($sformatf("%s of %s got an ERROR response", choose(write, "write", "read"),
+                           register_name(address)));
         if (is_register(address) && waits != 0)
-            fail($sformatf("%s of %s took %0d wait states, registers take none", write ? "write" : "read",
+            fail($sformatf("%s of %s took %0d wait states, registers take none", choose(write, "write", "read"),
                            register_name(address), waits));
         if (!write && is_record_window(address) && waits != 1)
             fail($sformatf("read of record window 0x%03h took %0d wait states instead of one", address, waits));
@@ -1010,7 +1016,7 @@ module cssrx_tb;
         if (value[4] !== 1'b0)
             fail("STATUS.OVERRUN is set after a frame streamed at the stated rate");
         if (value[0] !== data_mode)
-            fail($sformatf("STATUS.CORE_RATE is %b in %s mode", value[0], data_mode ? "data" : "ranging"));
+            fail($sformatf("STATUS.CORE_RATE is %b in %s mode", value[0], choose(data_mode, "data", "ranging")));
         if (value[5] !== 1'b0)
             fail("STATUS.REF_BUSY is set with no reference write");
         expect_register(REG_FIFO_OVERFLOWS, 32'h0, 32'hFFFF, "final");
@@ -1124,7 +1130,6 @@ module cssrx_tb;
     // ------------------------------------------------------------------
 
     task automatic run_frame(input string name, input bit data_mode, input int policy);
-
         load_case(name);
         start_bench(data_mode);
         expect_register(REG_STATUS, data_mode ? STATUS_CORE_RATE : 32'h0, 32'h3F, "after reset");
@@ -1142,7 +1147,7 @@ module cssrx_tb;
         stream_wait();
         watch_state = 1'b0;
         if (!states_seen[1] || !states_seen[4])
-            fail($sformatf("STATUS.RX_STATE was never seen in acquire (%0b) or track (%0b) during the frame",
+            fail($sformatf("STATUS.RX_STATE seen in acquire %0b, in track %0b: both must show during a frame",
                            states_seen[1], states_seen[4]));
         for (int n = 5; n < 8; n++)
             if (states_seen[n])
@@ -1152,6 +1157,76 @@ module cssrx_tb;
         if (policy == RATE_ORDER && rate_pause_ns > 0.0)
             note($sformatf("the stream paused %0.0f ns in total for CORE_RATE to read 0", rate_pause_ns));
         check_case_status(data_mode, 1'b1, 0);
+    endtask
+
+    // Peak position sweep. One symbol of the case repeated gives a periodic signal, and
+    // with FREQ_STEP at 0 every symbol is the same bit for bit. Starting the stream k
+    // samples later must then move the detection peak k offsets down with exactly the
+    // same accumulated value, so that over the shifts the peak passes through the lanes.
+    // Data mode takes twice the shifts, because its 48-sample slot spreads the windows
+    // over fewer symbols.
+
+    task automatic sweep_peak(input bit data_mode);
+        logic [31:0] period [0:383];
+        int          shifts;
+        logic [31:0] first_peak;
+        logic [31:0] first_value;
+        logic [31:0] peak;
+        logic [31:0] value;
+        int          reference_start;
+        int          symbol_samples;
+        int          window_symbols;
+        int          length;
+        int          expected_offset;
+
+        symbol_samples = data_mode ? 192 : 384;
+        shifts = data_mode ? 32 : 16;
+        reference_start = -1;
+        for (int k = 0; k < expected_records && reference_start < 0; k++)
+            if (record_mem[4 * k][20])
+                reference_start = int'(record_mem[4 * k + 1]) >> (data_mode ? 1 : 0);
+        if (reference_start < 0) begin
+            fail("the case has no phase reference record for the peak sweep");
+            return;
+        end
+        for (int m = 0; m < symbol_samples; m++)
+            period[m] = sample_mem[reference_start + m];
+        length = symbol_samples * 12;
+        for (int n = 0; n < length + shifts; n++)
+            sample_mem[n] = period[n % symbol_samples];
+
+        // Acquisition over ACQ_ROUNDS x (6 or 3) symbols at 32 lanes, then the search
+        window_symbols = int'(setup_value(REG_ACQ_ROUNDS) & 32'hF);
+        window_symbols = (window_symbols == 0 ? 1 : window_symbols) * (data_mode ? 3 : 6);
+        length = symbol_samples * (window_symbols + 1) + 96;
+        bus_write(REG_FREQ_STEP, 32'h0);
+        for (int k = 0; k < shifts; k++) begin
+            bus_write(REG_CTRL, 32'h0);
+            wait_ns(1000.0);
+            bus_write(REG_CTRL, CTRL_RX_EN);
+            wait_ns(1000.0);
+            stream_samples(k, k + length);
+            wait_ns(SYMBOL_NS);
+            bus_read(REG_STATUS, value);
+            if (value[3:1] < 3'd3 || value[3:1] > 3'd4)
+                fail($sformatf("peak sweep shift %0d: RX_STATE %0d, the search has not detected the peak", k,
+                               value[3:1]));
+            bus_read(REG_ACQ_PEAK, peak);
+            bus_read(REG_ACQ_PEAK_VALUE, value);
+            if (k == 0) begin
+                first_peak = peak;
+                first_value = value;
+                if (peak[31] !== 1'b1)
+                    fail("no detection on the repeated symbol with FREQ_STEP 0");
+            end else begin
+                expected_offset = (int'(first_peak[8:0]) - k + symbol_samples) % symbol_samples;
+                if (peak[17:16] !== first_peak[17:16] || int'(peak[8:0]) != expected_offset || value !== first_value)
+                    fail($sformatf("peak sweep shift %0d: ACQ_PEAK %08h %08h, expected ref %0d at %0d, %08h", k,
+                                   peak, value, first_peak[17:16], expected_offset, first_value));
+            end
+        end
+        note($sformatf("peak sweep: %0d shifts, reference %0d from offset %0d, value %08h", shifts,
+                       first_peak[17:16], first_peak[8:0], first_value));
     endtask
 
     task automatic run_workload();
@@ -1511,7 +1586,7 @@ module cssrx_tb;
 
     // Record ring full. With an SFD that never comes, tracking writes a record for every
     // symbol. The ring fills twice, the second time with REC_RPTR at an odd value.
-    localparam int RING_SYMBOLS  = 150;
+    localparam int RING_SYMBOLS  = 140;
     localparam int REFILL_COUNT  = 60;
 
     task automatic run_ring_full();
@@ -1643,7 +1718,8 @@ module cssrx_tb;
             payload_may_vanish = 1'b1;
             rst_core_n = 1'b0;
         end
-        note($sformatf("%s asserted for %0.3f ns at sample %0d", domain == DOMAIN_ADC ? "rst_adc_n" : "rst_core_n",
+        note($sformatf("%s asserted for %0.3f ns at sample %0d",
+                       choose(domain == DOMAIN_ADC, "rst_adc_n", "rst_core_n"),
                        width, reset_low_index));
         #(width);
         if (domain == DOMAIN_ADC)
@@ -1792,7 +1868,8 @@ module cssrx_tb;
         case (domain)
             DOMAIN_ADC: begin
                 // A prefix before the reset and an unbroken run up to the last sample
-                for (int taken = reset_low_index; taken >= reset_low_index - 40 && taken >= 0 && !matched; taken--) begin
+                for (int taken = reset_low_index; taken >= reset_low_index - 40 && taken >= 0 && !matched;
+                     taken--) begin
                     int resume;
                     resume = offered_count - (int'(count) - taken);
                     if (resume >= reset_high_index && resume <= reset_high_index + 64)
@@ -1963,12 +2040,13 @@ module cssrx_tb;
         bus_write(REG_CTRL, 32'h0);
         wait_ns(1000.0);
 
-        // Read-only and write-one-to-clear registers ignore writes of ones
+        // Writes of ones change no read-only register, and IRQ_STATUS has nothing to clear
         for (int n = 0; n < REGISTER_COUNT; n++) begin
             offset = register_offset(n);
             if (writable_mask(offset) == 0 && offset != REG_REC_RELEASE) begin
                 bus_write(offset, 32'hFFFF_FFFF);
-                expect_register(offset, reset_value(offset), 32'hFFFF_FFFF, "after writing ones to a read-only register");
+                expect_register(offset, reset_value(offset), 32'hFFFF_FFFF,
+                                "after writing ones to a read-only register");
             end
         end
 
@@ -2047,8 +2125,8 @@ module cssrx_tb;
     task automatic check_error_response(input int size, input logic write, input logic [15:0] address,
                                         input int waits, input logic error, input logic first);
         if (error !== 1'b1 || first !== 1'b1 || waits != 1)
-            fail($sformatf("%s of %s with hsize %0d: hresp %b in the first cycle and %b in the last, %0d wait states; expected a two-cycle ERROR",
-                           write ? "write" : "read", register_name(address), size, first, error, waits));
+            fail($sformatf("%s of %s, hsize %0d: hresp %b then %b, %0d wait states; expected a two-cycle ERROR",
+                           choose(write, "write", "read"), register_name(address), size, first, error, waits));
     endtask
 
     // With RX_EN clear the FIFO still fills; 40 samples into a stopped core drop exactly 24
@@ -2210,8 +2288,10 @@ module cssrx_tb;
 
     initial begin
         wait (selected_run == RUN_FRAME);
-        deadline = 2.0e6;
+        deadline = 3.0e6;
         run_frame(frame_case, frame_data_mode, frame_policy);
+        if (frame_case != "rate_switch")
+            sweep_peak(frame_data_mode);
         run_finished = 1'b1;
     end
 
