@@ -13,7 +13,7 @@ import cssrx_model as model
 
 ROOT = Path(__file__).resolve().parent.parent
 CASE_FOLDER = ROOT / "tests" / "cases"
-CASE_NAMES = ("frame_rng", "frame_data", "late_offset", "rate_switch")
+CASE_NAMES = ("frame_rng", "frame_data", "late_offset", "rate_switch", "ping_switch")
 
 CTRL = 0x004
 FREQ_STEP = 0x00C
@@ -32,6 +32,10 @@ TAIL_SAMPLES = 64
 SWITCH_SYMBOL = 5
 SWITCH_DOWN = 378
 SWITCH_UP = 380
+# A drop at a position of 2 modulo 4 leaves the symbol an odd number of samples. At 370 it
+# falls among the last chirp samples of slot 3, so the next symbol's first sample, which
+# capture writes behind the symbol at index 377, enters the slot 3 sums around the peak.
+PING_SWITCH_DOWN = 370
 MODE_SETTLE_SAMPLES = 512
 
 # Switchover case: frames received one after another, with a core reset between two frames
@@ -146,6 +150,28 @@ def build(name, num_lanes=40):
         simulate(case)
         if case.outcome.searches != searches:
             raise model.ModelError("rate_switch: the rate plan changed acquisition")
+        return case
+
+    if name == "ping_switch":
+        rng = np.random.default_rng(15)
+        config = make_config(model.RANGING, num_lanes)
+        case = Case(name, "Ranging frame whose rate drops inside the last chirp of a payload symbol "
+                    "that capture writes into the ping buffer, which leaves that symbol an odd "
+                    "number of samples, and returns four symbols later.", config,
+                    make_frame(rng, model.RANGING, config, 15),
+                    air.Channel(delay=float(rng.uniform(0, 384)), seed=15))
+        plain = simulate(case)
+        searches = plain.outcome.searches
+
+        # capture fills ping with the symbols of even index
+        sfd = next(d for d in plain.outcome.tracked if d["sfd"])
+        start = next(d["start"] for d in plain.outcome.tracked
+                     if d["number"] >= sfd["number"] + SWITCH_SYMBOL - 1 and d["index"] % 2 == 0)
+        case.switches = [(start + PING_SWITCH_DOWN, 1),
+                         (start + 4 * model.SYMBOL_POSITIONS + SWITCH_UP, 0)]
+        simulate(case)
+        if case.outcome.searches != searches:
+            raise model.ModelError("ping_switch: the rate plan changed acquisition")
         return case
 
     raise ValueError(f"unknown case {name}")
@@ -390,6 +416,11 @@ symbol in flight has been processed at 130 MHz; it would need 9.8 us of the
 65 MHz clock, longer than a 6 us data symbol. ``mode_data`` falls at least
 1 us before sample {back}, and clk_adc speeds up there once
 ``STATUS.CORE_RATE`` reads 0.
+
+``ping_switch`` follows the same plan, but the rate drops at position 370 of a
+payload symbol in the ping buffer, among the last chirp samples of slot 3. That
+symbol then has an odd number of samples, and the first sample of the next
+symbol, which is also written behind it at index 377, enters its slot 3 sums.
 
 File format
 -----------

@@ -611,6 +611,12 @@ module cssrx_tb;
     bit          core_rate_high_request = 1'b0;
     realtime     rate_pause_ns = 0.0;
 
+    // Symbol starts at which the core clocks stop for six samples. The FIFO then hands the held
+    // samples to capture in consecutive cycles, the last of one symbol and the first of the next
+    // among them.
+    int core_pauses[$];
+    bit core_paused = 1'b0;
+
     int stream_first = 0;
     int stream_stop = 0;
     int stream_requests = 0;
@@ -699,6 +705,11 @@ module cssrx_tb;
                 mode_data = 1'b1;
             end
 
+            if (core_pauses.size() > 0 && k == core_pauses[0] - 3) begin
+                core_clocks_run = 1'b0;
+                core_paused = 1'b1;
+            end
+
             adc_valid = 1'b1;
             adc_rate = sample[24];
             adc_q = sample[23:12];
@@ -708,6 +719,16 @@ module cssrx_tb;
                 offered_log[offered_count] = sample[23:0];
             offered_count++;
             stream_position = k + 1;
+
+            if (core_paused && k == core_pauses[0] + 2) begin
+                core_clocks_run = 1'b1;
+                core_paused = 1'b0;
+                void'(core_pauses.pop_front());
+            end
+        end
+        if (core_paused) begin
+            core_clocks_run = 1'b1;
+            core_paused = 1'b0;
         end
         @(negedge clk_adc);
         adc_valid = 1'b0;
@@ -1126,8 +1147,36 @@ module cssrx_tb;
     endtask
 
     // ------------------------------------------------------------------
-    // Whole frames: workload, data_mode, late_offset, rate_switch
+    // Whole frames: workload, data_mode, late_offset, rate_switch with ping_switch
     // ------------------------------------------------------------------
+
+    function automatic int sample_at_position(input logic [31:0] position);
+        logic [31:0] reached;
+        reached = 32'h0;
+        for (int k = 0; k < sample_count; k++) begin
+            if (reached == position)
+                return k;
+            reached += sample_mem[k][24] ? 32'd2 : 32'd1;
+        end
+        return -1;
+    endfunction
+
+    // A core clock pause at the end of every symbol whose rate changed, which is where a
+    // symbol can end on an odd sample count
+    task automatic plan_core_pauses();
+        int boundary;
+        core_pauses.delete();
+        for (int k = 0; k + 1 < expected_records; k++) begin
+            if (record_mem[4 * k][17]) begin
+                boundary = sample_at_position(record_mem[4 * (k + 1) + 1]);
+                if (boundary < 3)
+                    fail($sformatf("record %0d starts at position %0d, which no sample of the case has", k + 1,
+                                   record_mem[4 * (k + 1) + 1]));
+                else
+                    core_pauses.push_back(boundary);
+            end
+        end
+    endtask
 
     task automatic run_frame(input string name, input bit data_mode, input int policy);
         load_case(name);
@@ -1139,6 +1188,7 @@ module cssrx_tb;
         records_exact = 1'b1;
         payload_exact = 1'b1;
         rate_policy = policy;
+        plan_core_pauses();
         watch_state = 1'b1;
         foreach (states_seen[n])
             states_seen[n] = 1'b0;
@@ -1157,6 +1207,37 @@ module cssrx_tb;
         if (policy == RATE_ORDER && rate_pause_ns > 0.0)
             note($sformatf("the stream paused %0.0f ns in total for CORE_RATE to read 0", rate_pause_ns));
         check_case_status(data_mode, 1'b1, 0);
+    endtask
+
+    // A further frame from a clean start, after the first has been checked
+    task automatic run_next_frame(input string name, input int policy);
+        bus_write(REG_CTRL, 32'h0);
+        wait_ns(1000.0);
+        service_records();
+        load_case(name);
+        bus_write(REG_CTRL, CTRL_CLEAR);
+        apply_configuration();
+        wait_ns(1000.0);
+        bus_write(REG_IRQ_STATUS, IRQ_FRAME_DONE | IRQ_RECORD | IRQ_ERROR);
+        bus_write(REG_CTRL, CTRL_RX_EN);
+        wait_ns(1000.0);
+
+        record_base = got_records;
+        payload_base = got_words;
+        payload_checked = got_words;
+        offered_count = 0;
+        rate_pause_ns = 0.0;
+        rate_policy = policy;
+        plan_core_pauses();
+        if (policy == RATE_ORDER && core_pauses.size() == 0)
+            fail($sformatf("case %s has no symbol with a rate change", name));
+        note($sformatf("case %s: core clocks pause at %0d symbol boundaries", name, core_pauses.size()));
+        stream_start(0, sample_count);
+        software_loop();
+        stream_wait();
+        wait_ns(4.0 * SYMBOL_NS);
+        service_records();
+        check_case_status(1'b0, 1'b1, 0);
     endtask
 
     // Peak position sweep. One symbol of the case repeated gives a periodic signal, and
@@ -1195,7 +1276,8 @@ module cssrx_tb;
         for (int n = 0; n < length + shifts; n++)
             sample_mem[n] = period[n % symbol_samples];
 
-        // Acquisition over ACQ_ROUNDS x (6 or 3) symbols at 32 lanes, then the search
+        // Acquisition over ACQ_ROUNDS x (5 or 3) symbols at 40 lanes, then the search; the
+        // stream allows for 6 window positions, enough for any supported lane count
         window_symbols = int'(setup_value(REG_ACQ_ROUNDS) & 32'hF);
         window_symbols = (window_symbols == 0 ? 1 : window_symbols) * (data_mode ? 3 : 6);
         length = symbol_samples * (window_symbols + 1) + 96;
@@ -1293,6 +1375,7 @@ module cssrx_tb;
     // RX_FAILS: acquisitions without detection, then SFD searches that time out
     localparam int FAIL_SYMBOLS = 20;
     localparam int SFD_WAIT_SHORT = 3;
+    localparam int SFD_WAIT_ZERO_SYMBOLS = 20;
 
     task automatic restart_receiver(input logic [15:0] address, input logic [31:0] value);
         bus_write(REG_CTRL, 32'h0);
@@ -1315,10 +1398,10 @@ module cssrx_tb;
         int          groups;
         int          symbol;
 
-        // Every acquisition covers ACQ_ROUNDS x 6 symbols at 32 lanes, and a failed one is
-        // followed by the next two symbols after its last, so they repeat every 7 symbols.
+        // Every acquisition covers ACQ_ROUNDS x 5 symbols at 40 lanes, and a failed one is
+        // followed by the next two symbols after its last, so they repeat every 6 symbols.
         rounds = int'(setup_value(REG_ACQ_ROUNDS) & 32'hF);
-        window_symbols = (rounds == 0 ? 1 : rounds) * 6;
+        window_symbols = (rounds == 0 ? 1 : rounds) * 5;
         expected_fails = FAIL_SYMBOLS < window_symbols ? 0 : (FAIL_SYMBOLS - window_symbols) / (window_symbols + 1) + 1;
         restart_receiver(REG_ACQ_THRESHOLD, 32'hFFFF_FFFF);
         offered_count = 0;
@@ -1370,6 +1453,31 @@ module cssrx_tb;
             fail($sformatf("only %0d complete SFD searches in %0d records", groups, got_records));
         if (value !== {16'(groups), 16'h0})
             fail($sformatf("RX_FAILS is %08h after %0d SFD searches timed out", value, groups));
+
+        // SFD_WAIT 0: each tracking ends on its phase reference, which is its only record
+        restart_receiver(REG_FRAME_CFG, setup_value(REG_FRAME_CFG) & 32'h0000_FFFF);
+        offered_count = 0;
+        got_records = 0;
+        stream_start(0, reference_start + 384 * SFD_WAIT_ZERO_SYMBOLS);
+        software_loop();
+        stream_wait();
+        wait_ns(4.0 * SYMBOL_NS);
+        service_records();
+        for (int k = 0; k < got_records; k++) begin
+            value = got_record[4 * k];
+            if (value !== 32'h0010_0000)
+                fail($sformatf("record %0d with SFD_WAIT 0 has word 0 %08h, expected a phase reference alone", k,
+                               value));
+            if (k > 0 && got_record[4 * k + 1] - got_record[4 * k - 3] < 32'd384 * 4)
+                fail($sformatf("records %0d and %0d with SFD_WAIT 0 start %0d positions apart", k - 1, k,
+                               got_record[4 * k + 1] - got_record[4 * k - 3]));
+        end
+        bus_read(REG_RX_FAILS, value);
+        note($sformatf("SFD_WAIT 0: %0d trackings, RX_FAILS %08h", got_records, value));
+        if (got_records < 2)
+            fail($sformatf("only %0d trackings with SFD_WAIT 0", got_records));
+        if (value !== {16'(got_records), 16'h0})
+            fail($sformatf("RX_FAILS is %08h after %0d trackings with SFD_WAIT 0", value, got_records));
     endtask
 
     // ------------------------------------------------------------------
@@ -1528,9 +1636,22 @@ module cssrx_tb;
         expect_register(REG_REC_STATUS, 32'h0, 32'hFFFF_0000, "after CLEAR");
         expect_register(REG_PAY_STATUS, 32'h0, 32'hFFFF_0000, "after CLEAR");
 
-        // CLEAR while samples stream: the counters restart at a sample between the two marks
+        // CLEAR while samples stream: the counters restart at a sample between the two marks.
+        // The bank stood at the CLEAR, so the first slot after it is a whole one of 160 cycles.
         total = offered_count;
         stream_start(first_stream, sample_count < first_stream + 1600 ? sample_count : first_stream + 1600);
+        value = 32'h0;
+        while (value[15:0] == 16'h0 && stream_position < first_stream + 700) begin
+            bus_read(REG_SLOT_CYCLES, value);
+            hclk_cycles(1);
+        end
+        if (value[15:0] == 16'h0)
+            fail("SLOT_CYCLES stayed 0 for 700 samples after the stream resumed");
+        else if (value[15:0] != 16'd160)
+            fail($sformatf("SLOT_CYCLES first read %0d after CLEAR, a whole ranging slot takes 160", value[15:0]));
+        else
+            note($sformatf("SLOT_CYCLES read 160 after %0d samples of the resumed stream",
+                           stream_position - first_stream));
         wait (stream_position >= first_stream + 700);
         @(negedge hclk);
         clear_before = offered_count;
@@ -1918,6 +2039,31 @@ module cssrx_tb;
         wait_ns(4.0 * SYMBOL_NS);
         service_records();
         check_case_status(1'b0, 1'b1, 0);
+        if (domain == DOMAIN_HCLK)
+            reset_hclk_core_stopped();
+    endtask
+
+    // hresetn while clk_core stands still. The core can only answer the ring handshake once
+    // its clock runs again, and until then the fabric side must keep both rings empty.
+    task automatic reset_hclk_core_stopped();
+        logic [31:0] value;
+        bus_read(REG_REC_STATUS, value);
+        if (value[7:0] == 8'h0 || value[7:0] != value[15:8])
+            fail($sformatf("REC_STATUS %08h before the fabric reset, the test needs written and released records",
+                           value));
+        @(negedge clk_core_rng);
+        core_clocks_run = 1'b0;
+        hclk_cycles(4);
+        pulse_hresetn();
+        hclk_cycles(40);
+        expect_register(REG_REC_STATUS, 32'h0, 32'h0000_FFFF, "hresetn with clk_core stopped");
+        expect_register(REG_PAY_STATUS, 32'h0, 32'h0000_01FF, "hresetn with clk_core stopped");
+        core_clocks_run = 1'b1;
+        wait_ns(2000.0);
+        expect_register(REG_REC_STATUS, 32'h0, 32'h0000_FFFF, "clk_core running again after hresetn");
+        expect_register(REG_PAY_STATUS, 32'h0, 32'h0000_01FF, "clk_core running again after hresetn");
+        expect_register(REG_STATUS, 32'h0, 32'hE, "receiver idle after hresetn with clk_core stopped");
+        note("rings checked after hresetn with clk_core stopped");
     endtask
 
     // First sample of the middle payload symbol of the case, from its records
@@ -2290,7 +2436,9 @@ module cssrx_tb;
         wait (selected_run == RUN_FRAME);
         deadline = 3.0e6;
         run_frame(frame_case, frame_data_mode, frame_policy);
-        if (frame_case != "rate_switch")
+        if (frame_case == "rate_switch")
+            run_next_frame("ping_switch", RATE_ORDER);
+        else
             sweep_peak(frame_data_mode);
         run_finished = 1'b1;
     end
