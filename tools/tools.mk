@@ -34,3 +34,6 @@ SIM       = $(POPPY) sim
 SIM_C     = $(POPPY) verilate
 EQUIV_REF = $(GATESYN) ref
 EQUIV     = $(EQCHECK) --config
+
+# Equivalence jobs
+include tools/eqcheck.mk
