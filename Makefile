@@ -48,7 +48,8 @@ $(call content,$(NETLIST)): $(NETLIST)
 FLOORPLAN_INPUTS := $(NETLIST) $(FLOW_SDC) flow/config.mk flow/tracks.tcl flow/fastroute.tcl \
   flow/scan_swap.tcl flow/scan_rules.tcl flow/pins.tcl flow/floorplan.tcl flow/rows.tcl flow/pdn.tcl
 PLACE_INPUTS     := flow/scan_stitch.tcl flow/place_repair.tcl flow/region_members.tcl
-CTS_INPUTS       := flow/cts_prepare.tcl flow/cts_repair.tcl flow/region_members.tcl
+CTS_INPUTS       := flow/cts_prepare.tcl flow/cts_repair.tcl flow/port_buffers.tcl \
+  flow/region_members.tcl
 ROUTE_INPUTS     := flow/route_capacity.tcl flow/route_repair.tcl
 
 # Database to DEF, for the open tools that cannot read the flow's database
@@ -108,17 +109,17 @@ $(REPORTS)/place_timing.rpt: $(RESULTS)/3_place.odb flow/place_report.tcl $(MODE
 	  > $(REPORTS)/place_report.log 2>&1 || { tail -n 30 $(REPORTS)/place_report.log; exit 1; }
 	grep -A3 "^worst" $@ | head -n 20
 
-# Timing and clock report of a stage after the tree, in every mode (make stage-report STAGE=5_route)
-STAGE ?= 6_final
+# Timing and clock report of a stage after the tree, in every mode (make stage-report REPORT_STAGE=5_route)
+REPORT_STAGE ?= 6_final
 MODES := ranging data shift
 .PHONY: stage-report
-stage-report: $(foreach mode,$(MODES),$(REPORTS)/$(STAGE)_$(mode).rpt)
+stage-report: $(foreach mode,$(MODES),$(REPORTS)/$(REPORT_STAGE)_$(mode).rpt)
 
-$(REPORTS)/$(STAGE)_%.rpt: $(RESULTS)/$(STAGE).odb flow/stage_report.tcl constraints/$(DESIGN)_%.sdc
+$(REPORTS)/$(REPORT_STAGE)_%.rpt: $(RESULTS)/$(REPORT_STAGE).odb flow/stage_report.tcl constraints/$(DESIGN)_%.sdc
 	mkdir -p $(REPORTS)
-	RESULTS_DIR=$(RESULTS) STAGE=$(STAGE) MODE_SDC=$(abspath constraints/$(DESIGN)_$*.sdc) \
+	RESULTS_DIR=$(RESULTS) STAGE=$(REPORT_STAGE) MODE_SDC=$(abspath constraints/$(DESIGN)_$*.sdc) \
 	  REPORT_FILE=$@ $(OPENROAD_EXE) -exit $(CURDIR)/flow/stage_report.tcl -threads $(REPORT_THREADS) \
-	  > $(REPORTS)/$(STAGE)_$*.log 2>&1 || { tail -n 30 $(REPORTS)/$(STAGE)_$*.log; exit 1; }
+	  > $(REPORTS)/$(REPORT_STAGE)_$*.log 2>&1 || { tail -n 30 $(REPORTS)/$(REPORT_STAGE)_$*.log; exit 1; }
 	sed -n '1,/^clock /p;/^clock /,/^$$/p' $@ | uniq
 
 # Floorplan and scan targets held against the placed design
@@ -145,6 +146,9 @@ early: $(RESULTS)/3_place.odb
 # Netlist simulations: switchover, scan shift and the four-state reset check
 include tests/netlist_tests.mk
 
+# Clock, duty-cycle and SRAM read path reports
+include flow/reports.mk
+
 # Tests of a landing, as CI runs them
 .PHONY: test
 test:
@@ -157,4 +161,4 @@ signoff: final
 
 .PHONY: clean-layout
 clean-layout:
-	rm -rf $(PNR_DIR) $(STAMPS) $(REPORTS)
+	rm -rf $(PNR_DIR) $(STAMPS) $(REPORTS) $(FINAL_DIR)

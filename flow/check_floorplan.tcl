@@ -417,7 +417,10 @@ if {$wrong_layer > 0} {
 
 # Scan chains
 # Every flop that may be scanned is in one of eight chains of balanced length from scan_in[i]
-# to scan_out[i]. A chain changes clock tree only through a lockup latch.
+# to scan_out[i]. A chain changes clock tree only through a lockup latch. A hop from one flop
+# to the next is short: the mean must stay under 100 um, since chains ordered across the die
+# once filled Metal2 and Metal4 with hops of 700 um on average.
+set hop_limit 100.0
 source [file join [file dirname [info script]] scan_rules.tcl]
 
 proc output_of {inst} {
@@ -529,6 +532,8 @@ if {$stage eq "floorplan" && [dict size $scan_flops] == 0} {
   set step_limit [expr {[dict size $scan_flops] + 64}]
   set chain_faults 0
   set lockups 0
+  set hops 0
+  set hop_total 0.0
   for {set chain 0} {$chain < 8} {incr chain} {
     set port [$block findBTerm "scan_in\[$chain\]"]
     if {$port eq "NULL" || [$port getNet] eq "NULL"} {
@@ -571,6 +576,12 @@ if {$stage eq "floorplan" && [dict size $scan_flops] == 0} {
           fail "chain $chain changes clock tree at [plain_name $object] without a lockup latch"
           incr chain_faults
         }
+        if {$previous ne ""} {
+          lassign [$previous getLocation] x0 y0
+          lassign [$object getLocation] x1 y1
+          set hop_total [expr {$hop_total + [microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]}]
+          incr hops
+        }
         set pending_latch 0
         set previous $object
         incr length
@@ -594,6 +605,15 @@ if {$stage eq "floorplan" && [dict size $scan_flops] == 0} {
   }
   if {$chain_faults == 0} {
     pass "8 chains of $lengths flops, $lockups lockup latches"
+  }
+  if {$hops > 0} {
+    set hop_mean [expr {$hop_total / $hops}]
+    set hop_text [format "scan hops %.1f um on average, %.2f m in all" $hop_mean [expr {$hop_total / 1e6}]]
+    if {$hop_mean > $hop_limit} {
+      fail "$hop_text, over $hop_limit um"
+    } else {
+      pass $hop_text
+    }
   }
 }
 

@@ -68,19 +68,30 @@ export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/region_members.tcl
 export TNS_END_PERCENT        = 100
 
 # Clock tree
-# The Liberty fanout limit of 8 binds the tree too, so leaves take at most 8 sinks.
+# Every tree starts at its clock port, so clk_core is one tree through the test mux and the
+# glitch-free mux for both modes, with the lane clock gates and the SRAM clock pins in it. The
+# Liberty fanout limit of 8 binds the tree too, so leaves take at most 8 sinks. CTS_ARGS replaces
+# the stock options, the cluster size among them. The tree builder picks its own buffer distance.
+# A skew bound of 0.3 ns keeps clk_core near 2.4 ns of insertion. At 0.05 ns it rose to 3.3 ns.
 # Port budgets follow the built tree, so timing repair moves into our own hook. Hold into the
 # SRAM inputs is repaired with 0.1 ns in hand, since a smaller margin left misses there.
-export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 100
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_prepare.tcl
+export CTS_ARGS               = -sink_clustering_size 8 -max_skew 0.3 -latency_as_skew
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
 export HOLD_SLACK_MARGIN      = 0.1
+export CSSRX_HOLD_MARGIN      = $(HOLD_SLACK_MARGIN)
 
 # Routing
-# The capacity adjustment of 0.3 on Metal2 to Metal5 is set with the tracks at the floorplan.
-export MIN_ROUTING_LAYER = Metal2
-export MAX_ROUTING_LAYER = Metal5
+# Signals stay on Metal2 to Metal5. The per-layer capacity for routing is set in its own hook,
+# ahead of global routing, so the placer keeps the uniform adjustment of the floorplan. Timing
+# is repaired once more after detailed routing, on extracted parasitics. The flow drops
+# HOLD_SLACK_MARGIN before that step, so the hook reads it as CSSRX_HOLD_MARGIN.
+export MIN_ROUTING_LAYER     = Metal2
+export MAX_ROUTING_LAYER     = Metal5
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route_capacity.tcl
+export GLOBAL_ROUTE_ARGS     = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
 
 # Finishing
 # Decap cells break rule M1.b where they are placed as fill, so fill uses filler cells only.

@@ -97,8 +97,11 @@ place_sram ref_table $x [expr {$core_y0 + 2 * $sram_height + $channel + $halo}] 
 
 # East column
 # The accumulator pairs take the top and bottom, records over payload the middle, and the two
-# free bands between them are of equal height.
-set east_stack [expr {4 * $sram_height + 2 * $channel + [macro_height records] + $channel \
+# free bands between them are of equal height. Both ports of records and of payload open into
+# one channel, and all their nets but the stream data leave it by its west end. At 70 um that
+# end ran 7% over capacity in global routing, so this channel is 100 um high.
+set record_channel 100.0
+set east_stack [expr {4 * $sram_height + 2 * $channel + [macro_height records] + $record_channel \
   + [macro_height payload]}]
 set band [expr {($core_y1 - $core_y0 - $east_stack) / 2.0}]
 proc east_x {wrapper} {
@@ -110,7 +113,7 @@ place_sram acc_ref3 [east_x acc_ref3] $core_y0 MX
 place_sram acc_ref2 [east_x acc_ref2] [expr {$core_y0 + $sram_height + $channel}] R0
 set payload_y [expr {$core_y0 + 2 * $sram_height + $channel + $band}]
 place_sram payload [east_x payload] $payload_y MX
-place_sram records [east_x records] [expr {$payload_y + [macro_height payload] + $channel}] R0
+place_sram records [east_x records] [expr {$payload_y + [macro_height payload] + $record_channel}] R0
 
 # Keep-outs
 # Cells stay 10 um from an SRAM's plain edges and 4 um from its pin edge, clipped to the core.
@@ -260,6 +263,15 @@ foreach inst [$block getInsts] {
     dict lappend lane_groups $group $inst
   } elseif {[regexp {^u_(symbol_stage|acquisition)[./]} $name]} {
     lappend strip_cells $inst
+  }
+}
+
+# Matched clock cells
+# The test clock muxes and the glitch-free mux output stage are pairs of equal NAND2 cells whose
+# rise and fall delays cancel, so repair must not resize one cell of a pair.
+foreach inst [$block getInsts] {
+  if {[regexp {^u_clocks[./]u_(tmux_[a-z]+|core_mux)[./]u_(nand|inv)_} [plain_name $inst]]} {
+    $inst setDoNotTouch 1
   }
 }
 

@@ -1,6 +1,9 @@
 # Timing repair after placement
 # The flow only repairs slew and load here. Setup is repaired as well, against the slow corner,
 # so that the tree starts from a placement that meets timing with ideal clocks.
+# The stage SDC was written at the floorplan, before the scan swap, and so lacks the false
+# paths from the functional clocks to the SCD pins. Reading the flow SDC again restores them.
+read_sdc $::env(CSSRX_FLOW_SDC)
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0 -repair_tns $::env(TNS_END_PERCENT) \
   -sequence "unbuffer,sizeup,swap,buffer"

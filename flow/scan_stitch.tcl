@@ -98,7 +98,8 @@ proc serpentine {insts} {
     set along [expr {$row % 2 ? -$x : $x}]
     lappend keyed [list $row $along $inst]
   }
-  return [lmap entry [lsort -real -index 1 [lsort -integer -index 0 $keyed]] {
+  # lsort is stable, so the outer sort by band is the primary key and x breaks ties in a band.
+  return [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
     lindex $entry 2
   }]
 }
