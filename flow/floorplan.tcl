@@ -266,15 +266,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Matched clock cells
-# The test clock muxes and the glitch-free mux output stage are pairs of equal NAND2 cells whose
-# rise and fall delays cancel, so repair must not resize one cell of a pair.
-foreach inst [$block getInsts] {
-  if {[regexp {^u_clocks[./]u_(tmux_[a-z]+|core_mux)[./]u_(nand|inv)_} [plain_name $inst]]} {
-    $inst setDoNotTouch 1
-  }
-}
-
 # Gates without a hierarchical name
 # Synthesis may give the gates of a flat netlist made-up names at the top level, and keep the
 # hierarchy only in register names. Such a gate joins a region when it lies in the input cone

@@ -25,12 +25,15 @@ step() {
 }
 
 step model python3 model/test_model.py
-step function signoff run signoff/cssrx.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_function
+step function signoff run signoff/cssrx.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
 step synthesis make synth
 step placement make place
 step floorplan_check make check-floorplan
 step floorplan_check_fails bash tests/run_floorplan_check.sh
 step early make early
+step layout make final
+step equivalence make eqcheck
+step layout_checks signoff run signoff/cssrx.toml --only macros,grid,routing,slack -j 8 --out build/signoff/ci_layout
 
 echo "$passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
