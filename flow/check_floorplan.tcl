@@ -417,9 +417,10 @@ if {$wrong_layer > 0} {
 
 # Scan chains
 # Every flop that may be scanned is in one of eight chains of balanced length from scan_in[i]
-# to scan_out[i]. A chain changes clock tree only through a lockup latch. A hop from one flop
-# to the next is short: the mean must stay under 100 um, since chains ordered across the die
-# once filled Metal2 and Metal4 with hops of 700 um on average.
+# to scan_out[i]. A chain changes clock tree only through a lockup latch, and it ends on a flop
+# with an asynchronous reset, so scan_out is known after reset in functional mode. A hop from
+# one flop to the next is short: the mean must stay under 100 um, since chains ordered across
+# the die once filled Metal2 and Metal4 with hops of 700 um on average.
 set hop_limit 100.0
 source [file join [file dirname [info script]] scan_rules.tcl]
 
@@ -475,6 +476,21 @@ proc scan_loads {net} {
     }
   }
   return $found
+}
+
+proc has_reset {inst} {
+  if {![has_pin $inst RESET_B]} {
+    return 0
+  }
+  set net [[$inst findITerm RESET_B] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    return [expr {[llength [$net getBTerms]] > 0}]
+  }
+  return [expr {![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}]
 }
 
 proc clock_root {inst} {
@@ -557,6 +573,9 @@ if {$stage eq "floorplan" && [dict size $scan_flops] == 0} {
       if {$kind eq "port"} {
         if {[plain_name $object] ne "scan_out\[$chain\]"} {
           fail "chain $chain ends at [plain_name $object]"
+          incr chain_faults
+        } elseif {$previous eq "" || $pending_latch || ![has_reset $previous]} {
+          fail "chain $chain does not end on a flop with a reset"
           incr chain_faults
         }
         set ended 1

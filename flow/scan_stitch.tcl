@@ -2,7 +2,7 @@
 # Eight chains of balanced length through every scan flop, stitched after global placement.
 # Flops are grouped by the clock root they hang below, and within a group they are taken in a
 # serpentine over horizontal bands of the die, so each chain stays compact. A lockup latch sits
-# wherever a chain changes clock tree.
+# wherever a chain changes clock tree, and every chain ends on a flop with an asynchronous reset.
 
 # The flow sources this file inside a procedure, so what our procedures share is global.
 global block band tie_high lockup_master lockup_count chains capacity
@@ -154,6 +154,56 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set insts [take $chain $insts]
 }
 
+# Chain ends
+# A flop with RESET_B tied high can hold X in functional mode long after reset, and at the end
+# of a chain that X reaches scan_out. The flop nearest the old end that has an asynchronous
+# reset and shares its clock group therefore moves to the end, which needs no lockup latch.
+source [file join [file dirname [info script]] scan_rules.tcl]
+
+proc has_reset {inst} {
+  set iterm [$inst findITerm RESET_B]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return 0
+  }
+  set net [$iterm getNet]
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    return [expr {[llength [$net getBTerms]] > 0}]
+  }
+  return [expr {![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}]
+}
+
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set flops [lindex $chains $chain]
+  set last [lindex $flops end]
+  if {![has_reset $last]} {
+    lassign [location $last] x0 y0
+    set key [dict get $group_of $last]
+    set best -1
+    set best_distance 0.0
+    set index 0
+    foreach flop $flops {
+      if {[dict get $group_of $flop] eq $key && [has_reset $flop]} {
+        lassign [location $flop] x y
+        set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+        if {$best < 0 || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+      }
+      incr index
+    }
+    if {$best < 0} {
+      utl::error FLW 937 "scan_stitch.tcl: chain $chain has no flop with a reset below [lindex $key 1]"
+    }
+    set last [lindex $flops $best]
+    lset chains $chain [concat [lreplace $flops $best $best] [list $last]]
+  }
+  if {[is_scan_excluded [plain_name $last] $scan_excluded]} {
+    utl::error FLW 938 "scan_stitch.tcl: chain $chain would end on [plain_name $last], which stays out of the chains"
+  }
+}
+
 # Connections
 proc output_net {inst pin} {
   set iterm [$inst findITerm $pin]
@@ -233,6 +283,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
   }
   $scan_out connect $previous_net
-  utl::info FLW 934 "scan_stitch.tcl: chain $chain, [llength $flops] flops"
+  utl::info FLW 934 "scan_stitch.tcl: chain $chain, [llength $flops] flops, ending on [plain_name [lindex $flops end]]"
 }
 utl::info FLW 935 "scan_stitch.tcl: $flop_count flops in $chain_count chains, $lockup_count lockup latches"

@@ -7,7 +7,7 @@ import re
 import subprocess
 import sys
 import time
-from collections import defaultdict
+from collections import defaultdict, namedtuple
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
@@ -21,6 +21,7 @@ INSTANCE = re.compile(r"^\s*(sg13g2_\w+|RM_IHPSG13_\w+)\s+(\\\S+|[A-Za-z_][\w$]*
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)")
 ASSIGN = re.compile(r"^\s*assign\s+(\\\S+\s|[^=\s]+)\s*=\s*(\\\S+\s|[^;\s]+)\s*;", re.MULTILINE)
 PASS_CELLS = re.compile(r"^sg13g2_(buf|dlygate)\w*$")
+INVERT_CELLS = re.compile(r"^sg13g2_inv_\w+$")
 LATCH_CELLS = re.compile(r"^sg13g2_dl[lh]\w*$")
 
 
@@ -53,6 +54,9 @@ def kit_models():
 
 
 # Netlist structure
+
+Chain = namedtuple("Chain", "flops latches inverted repeaters broken")
+
 
 class Netlist:
     def __init__(self, text):
@@ -87,29 +91,30 @@ class Netlist:
     def net(self, name):
         return self._root(plain(name))
 
-    # Next chain elements seen from a net, through buffers and delay cells
+    # Next chain elements seen from a net, through buffers, delay cells and inverters. Each
+    # comes with its polarity against the net and the number of repeaters passed.
     def successors(self, net, end):
         found = []
-        reached_end = False
-        frontier = [net]
+        reached_end = None
+        frontier = [(net, False, 0)]
         seen = set()
         while frontier:
-            current = frontier.pop()
+            current, inverted, repeaters = frontier.pop()
             if current in seen:
                 continue
             seen.add(current)
             if current == end:
-                reached_end = True
+                reached_end = (inverted, repeaters)
             for name, pin in self.loads.get(current, []):
                 cell = self.cells[name]
                 if pin == "SCD":
-                    found.append(name)
+                    found.append((name, inverted, repeaters))
                 elif pin == "D" and LATCH_CELLS.match(cell):
-                    found.append(name)
-                elif PASS_CELLS.match(cell) and pin == "A":
-                    output = self.pins[name].get("X")
-                    if output:
-                        frontier.append(output)
+                    found.append((name, inverted, repeaters))
+                elif pin == "A" and PASS_CELLS.match(cell) and self.pins[name].get("X"):
+                    frontier.append((self.pins[name]["X"], inverted, repeaters + 1))
+                elif pin == "A" and INVERT_CELLS.match(cell) and self.pins[name].get("Y"):
+                    frontier.append((self.pins[name]["Y"], not inverted, repeaters + 1))
         return found, reached_end
 
     def trace(self, chain):
@@ -117,17 +122,23 @@ class Netlist:
         end = self.net(f"scan_out[{chain}]")
         flops = []
         latches = 0
+        inverted = False
+        repeaters = 0
         visited = set()
         while True:
             found, reached_end = self.successors(net, end)
             if reached_end and not found:
-                return flops, latches, None
+                return Chain(flops, latches, inverted != reached_end[0], repeaters + reached_end[1], None)
             if len(found) != 1:
-                where = "no scan cell" if not found else f"{len(found)} scan cells ({', '.join(found[:3])})"
-                return flops, latches, f"{where} after {len(flops)} flops, at net {net}"
-            name = found[0]
+                names = ", ".join(name for name, _, _ in found[:3])
+                where = "no scan cell" if not found else f"{len(found)} scan cells ({names})"
+                return Chain(flops, latches, inverted, repeaters,
+                             f"{where} after {len(flops)} flops, at net {net}")
+            name, hop_inverted, hop_repeaters = found[0]
+            inverted = inverted != hop_inverted
+            repeaters += hop_repeaters
             if name in visited:
-                return flops, latches, f"a loop at {name}"
+                return Chain(flops, latches, inverted, repeaters, f"a loop at {name}")
             visited.add(name)
             if LATCH_CELLS.match(self.cells[name]):
                 latches += 1
@@ -135,22 +146,22 @@ class Netlist:
                 flops.append(name)
             net = self.pins[name].get("Q")
             if net is None:
-                return flops, latches, f"{name} has no Q connection"
+                return Chain(flops, latches, inverted, repeaters, f"{name} has no Q connection")
 
 
-# Measured chain length: the smallest shift at which scan_out repeats scan_in exactly
+# Measured chain length: the smallest shift at which scan_out repeats scan_in exactly, or its
+# complement exactly
+
+COMPLEMENT = str.maketrans("01", "10")
+
 
 def measure(pattern, seen):
     cycles = len(pattern)
-    for shift in range(1, cycles - MIN_COMPARED + 1):
-        if all(seen[t] == pattern[t - shift] for t in range(shift, cycles)):
-            return shift, 0
-    best = None
-    for shift in range(1, cycles - MIN_COMPARED + 1):
-        wrong = sum(seen[t] != pattern[t - shift] for t in range(shift, cycles))
-        if best is None or wrong < best[1]:
-            best = (shift, wrong)
-    return None, best
+    for inverted, source in ((False, pattern), (True, pattern.translate(COMPLEMENT))):
+        for shift in range(1, cycles - MIN_COMPARED + 1):
+            if seen[shift:cycles] == source[:cycles - shift]:
+                return shift, inverted
+    return None, None
 
 
 def main():
@@ -169,17 +180,14 @@ def main():
           f"{len(netlist.scan_flops)} of them scan flops")
 
     problems = []
-    traced = []
-    for chain in range(CHAINS):
-        flops, latches, broken = netlist.trace(chain)
-        traced.append((flops, latches, broken))
+    traced = [netlist.trace(chain) for chain in range(CHAINS)]
     if not netlist.scan_flops:
         problems.append("no chain stitched: the netlist has no scan flops (cells with an SCD pin)")
-    elif all(broken for _, _, broken in traced):
+    elif all(chain.broken for chain in traced):
         problems.append("no chain stitched: no scan_in reaches its scan_out through scan cells")
 
     # Long enough to flush the longest chain the netlist could hold
-    longest = max([len(flops) for flops, _, broken in traced if not broken] or [0])
+    longest = max([len(chain.flops) for chain in traced if not chain.broken] or [0])
     bound = longest if longest else max(len(netlist.scan_flops), len(netlist.registers)) // CHAINS + 1
     cycles = bound + EXTRA_CYCLES
 
@@ -205,16 +213,16 @@ def main():
         (pattern if kind == "IN" else seen)[int(chain)] = bits
 
     print()
-    print("chain  traced flops  lockup latches  measured length  compared bits  result")
+    print("chain  traced flops  lockup latches  repeaters  inverted  measured length  compared bits  result")
     lengths = []
     for chain in range(CHAINS):
-        flops, latches, broken = traced[chain]
+        flops, latches, inverted, repeaters, broken = traced[chain]
         expected = None if broken else len(flops)
         if chain not in pattern or chain not in seen:
-            measured, detail = None, None
+            measured, measured_inverted = None, None
             result_text = "not recorded"
         else:
-            measured, detail = measure(pattern[chain], seen[chain])
+            measured, measured_inverted = measure(pattern[chain], seen[chain])
             if measured is None:
                 unknown = seen[chain].count("x") + seen[chain].count("z")
                 ones = seen[chain].count("1")
@@ -223,12 +231,16 @@ def main():
                 result_text = "a chain shifts, but the netlist trace broke: " + broken
             elif measured != expected:
                 result_text = f"length {measured} differs from the {expected} flops traced"
+            elif measured_inverted != inverted:
+                result_text = (f"scan_out shows scan_in {'inverted' if measured_inverted else 'uninverted'}, "
+                               f"but the trace passes an {'odd' if inverted else 'even'} number of inverters")
             else:
                 result_text = "ok"
         if broken and measured is None and netlist.scan_flops:
             result_text += f"; trace: {broken}"
         compared = len(pattern.get(chain, "")) - measured if measured else 0
         print(f"{chain:5}  {'-' if expected is None else expected:>12}  {latches:>14}  "
+              f"{'-' if broken else repeaters:>9}  {'-' if broken else ('yes' if inverted else 'no'):>8}  "
               f"{'-' if measured is None else measured:>15}  {compared:>13}  {result_text}")
         if result_text != "ok" and netlist.scan_flops:
             problems.append(f"chain {chain}: {result_text}")
@@ -236,7 +248,7 @@ def main():
             lengths.append(measured)
 
     if netlist.scan_flops:
-        on_chains = sum(len(flops) for flops, _, broken in traced if not broken)
+        on_chains = sum(len(chain.flops) for chain in traced if not chain.broken)
         if on_chains != len(netlist.scan_flops):
             problems.append(f"{len(netlist.scan_flops) - on_chains} scan flops are on no traced chain")
     if len(lengths) == CHAINS and max(lengths) - min(lengths) > 1:
