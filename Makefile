@@ -157,7 +157,7 @@ test:
 # Sign-off of the finished layout
 .PHONY: signoff
 signoff: final
-	signoff run signoff/$(DESIGN).toml
+	signoff run signoff/$(DESIGN).toml --record
 
 .PHONY: clean-layout
 clean-layout:

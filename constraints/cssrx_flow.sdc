@@ -117,4 +117,10 @@ set_false_path -hold -from [get_clocks clk_core_dat] -to [get_clocks hclk]
 # bounded by the period of the functional clock it reaches.
 set_max_delay 7.692 -ignore_clock_latency -from [get_ports {rst_core_n mode_data}]
 set_max_delay 15.625 -ignore_clock_latency -from [get_ports {rst_adc_n rst_tx_n}]
-set_false_path -hold -from [get_ports {rst_core_n rst_adc_n rst_tx_n mode_data}]
+set_false_path -hold -from [get_ports mode_data]
+
+# In scan shift the tester releases the resets in step with tck, and each synchronizer takes
+# the release on tck at the end of the core tree, so the ports get their early arrival against
+# tck and hold repair pads the short path to the synchronizer. No late arrival is given, since
+# it would put the 16 ns tester delay under the asynchronous bounds above.
+set_input_delay {*}$tck_outside -min 0.0 [get_ports {rst_core_n rst_adc_n rst_tx_n}]

@@ -999,8 +999,9 @@ module cssrx_tb;
             fail($sformatf("irq is %b after reset", irq));
         if (pay_valid !== 1'b0)
             fail($sformatf("pay_valid is %b after reset", pay_valid));
-        if (scan_out !== 8'h0)
-            fail($sformatf("scan_out is %02h in functional mode", scan_out));
+        // The chains' value on scan_out is not defined in functional mode, but it must be known
+        if ($isunknown(scan_out))
+            fail($sformatf("scan_out is %b after reset", scan_out));
 
         // Status crosses over a sampled handshake of at most 16 hclk cycles
         hclk_cycles(40);
