@@ -45,3 +45,28 @@ record of each run is the file named in the first column.
      -
      -
      - c026afb
+   * - ``004-first-route``
+     - routed, GDS
+     - +0.356
+     - 0
+     - +0.048
+     - 56 edges up to 100 tracks over the reduced capacity, detailed routing clean
+     - 0
+     - 1.84
+     - 42fc26f
+   * - ``005-first-signoff``
+     - whole sign-off
+     - +0.332
+     - 0
+     - -0.041 (shift removal, since repaired)
+     - as 004
+     - 0 (router), DRC deck clean
+     - 1.843
+     - d8b8db7
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 1d2d2fd, the RTL of the first whole sign-off run
+(``005``). From there on an RTL change needs a reason from a report, a review
+or a failing test, named in its commit.
