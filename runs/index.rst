@@ -63,6 +63,15 @@ record of each run is the file named in the first column.
      - 0 (router), DRC deck clean
      - 1.843
      - d8b8db7
+   * - ``006-second-signoff``
+     - whole sign-off
+     - +0.333
+     - 0
+     - +0.032
+     - as 004
+     - 0 (router), DRC deck clean
+     - 1.847
+     - 53ecf93
 
 RTL freeze
 ----------
