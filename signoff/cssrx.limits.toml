@@ -110,3 +110,15 @@ load_ff = 20
 [[goal]]
 figure = "bench_slot_cycles"
 max = 160
+
+# Outline from the frozen RTL: 1.847 mm2 of cells and 1.523 mm2 of SRAM at 62%
+# utilization, 1.3:1 wide, with the 10 um pin margin around the core.
+[[goal]]
+figure = "die_area_um2"
+max = 5540000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.28
+max = 1.32
