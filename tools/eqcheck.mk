@@ -38,12 +38,12 @@ define equiv_job
 	    echo "eqcheck exit $$status, log in $(EQCHECK_DIR)/$(1)/eqcheck.out"; exit $$status
 endef
 
-.PHONY: eqcheck-synth eqcheck
+.PHONY: equivalence-synth equivalence
 
-eqcheck-synth: $(SYNTH_DIR)/cssrx.v
+equivalence-synth: $(SYNTH_DIR)/cssrx.v
 	$(call equiv_job,synth,$(SYNTH_DIR)/cssrx.v,)
 
-eqcheck: $(ROUTED_NETLIST)
+equivalence: $(ROUTED_NETLIST)
 	$(call equiv_job,routed,$(ROUTED_NETLIST),scan)
 
 $(EQCHECK_DIR)/final/cssrx.v: $(FINAL_DEF) flow/reports/netlist.tcl
