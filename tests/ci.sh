@@ -32,7 +32,7 @@ step floorplan_check make check-floorplan
 step floorplan_check_fails bash tests/run_floorplan_check.sh
 step early make early
 step layout make final
-step equivalence make eqcheck
+step equivalence make equivalence
 step layout_checks signoff run signoff/cssrx.toml --only macros,grid,routing,slack -j 8 --out build/signoff/ci_layout
 
 echo "$passed passed, $failed failed"
