@@ -68,12 +68,16 @@ set_input_delay {*}$hclk_outside -min 0.0 [get_ports hresetn]
 # Scan chains
 # scan_en holds every scan flop on its D input in this mode, but the kit's Liberty puts no
 # condition on the SCD checks, so the timer would still time each chain hop. They are disabled.
+# Proof: make mode-constants reads every SCE pin of the layout at 0 under this file, and with
+# SCE at 0 the flop's next state is D alone.
 # scan_in carries nothing outside shift and then reaches no register, so it is held at 0.
 set_disable_timing -from CLK -to SCD [get_lib_cells */sg13g2_sdf*]
 set_case_analysis 0 [get_ports {scan_in[*]}]
 
 # scan_out still follows the last flop of its chain, though nothing samples it in this mode. It
 # keeps the 24 ns that shift mode leaves it (40 ns less the 16 ns budget), once scan flops exist.
+# The bound relaxes no sampled path: the port has no output delay in this mode, and the chip
+# reads scan_out only with test_mode high (Curlew-CSSRX interface, Ports).
 if {[llength [get_cells -quiet -filter {ref_name =~ sg13g2_sdf*} *]]} {
     set_max_delay 24.0 -to [get_ports {scan_out[*]}]
 }

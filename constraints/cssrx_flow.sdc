@@ -79,7 +79,8 @@ set_output_delay {*}$tck_outside -min 0.0 [get_ports {scan_out[*]}]
 
 # A chain hop into SCD is a shift path and is timed against tck, which also repairs its hold.
 # The functional clocks would time the same hops, across domains too, so they are cut at SCD
-# once the scan flops are in.
+# once the scan flops are in. Proof: make mode-constants reads every SCE at 0 in both functional
+# modes, and at 1 only in shift mode, where tck drives every root.
 if {[llength [get_pins -quiet */SCD]]} {
     set_false_path -from [get_clocks {clk_core_rng clk_core_dat clk_adc hclk clk_tx}] -to [get_pins */SCD]
 }

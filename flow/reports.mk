@@ -51,3 +51,13 @@ duty-report: report-database
 sram-paths: report-database
 	@export MODE_SDC=$(CURDIR)/constraints/$(DESIGN)_ranging.sdc; \
 	$(call timing_report,sram_paths.tcl,sram_paths)
+
+# Constants behind the modes' exceptions, one mode at a time
+.PHONY: mode-constants
+mode-constants: report-database
+	@failed=""; \
+	for mode in ranging data shift; do \
+	  export MODE=$$mode MODE_SDC=$(CURDIR)/constraints/$(DESIGN)_$$mode.sdc; \
+	  $(call timing_report,mode_constants.tcl,constants_$$mode) || failed="$$failed $$mode"; \
+	done; \
+	[ -z "$$failed" ] || { echo "mode constants failed in:$$failed"; exit 1; }

@@ -40,6 +40,12 @@ if {[info exists ::env(MODE_SDC)] && $::env(MODE_SDC) ne ""} {
 }
 
 # Parasitics
+# Reports of constants alone need none.
+if {[info exists ::env(NO_PARASITICS)] && $::env(NO_PARASITICS)} {
+  set parasitics "no parasitics"
+  return
+}
+
 # SPEF_FILE comes first, then a SPEF beside the database or one extracted by an earlier report,
 # then extraction of the routed wires with the flow's rules, and last the estimate from
 # placement. A SPEF found beside the database is taken only if it is no older than the
