@@ -33,6 +33,7 @@ step floorplan_check_fails bash tests/run_floorplan_check.sh
 step early make early
 step layout make final
 step equivalence make equivalence
+step mode_constants make mode-constants
 step layout_checks signoff run signoff/cssrx.toml --only macros,grid,routing,slack -j 8 --out build/signoff/ci_layout
 
 echo "$passed passed, $failed failed"
