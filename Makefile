@@ -149,6 +149,9 @@ include tests/netlist_tests.mk
 # Clock, duty-cycle and SRAM read path reports
 include flow/reports.mk
 
+# Hand-off views and their read-back
+include flow/handoff.mk
+
 # Tests of a landing, as CI runs them
 .PHONY: test
 test:
