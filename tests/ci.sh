@@ -35,6 +35,8 @@ step layout make final
 step equivalence make equivalence
 step mode_constants make mode-constants
 step layout_checks signoff run signoff/cssrx.toml --only macros,grid,routing,slack -j 8 --out build/signoff/ci_layout
+step handoff make handoff
+step handoff_fails make handoff-fails
 
 echo "$passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
