@@ -122,6 +122,7 @@ foreach clock [all_clocks] {
 }
 
 # Ports with a path through the model
+# Slack here counts from zero port delays, so it is reported and not judged.
 set checked 0
 foreach port $data_inputs {
   set slack [get_property [get_pins u_block/[get_full_name $port]] slack_max]

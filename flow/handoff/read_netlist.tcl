@@ -36,14 +36,17 @@ foreach line [split $annotation "\n"] {
     continue
   }
   incr unannotated
-  set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
-  if {$net eq ""} {
-    set net [get_nets -quiet -of_objects [get_ports -quiet $name]]
+  set pin [get_pins -quiet $name]
+  if {$pin ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+  } else {
+    set net [get_nets -quiet $name]
   }
-  set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+  set loads [expr {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] + \
+    [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]}]
   if {$net eq "" || $loads > 0} {
     incr loaded
-    lappend failures "no parasitics for $name, which drives $loads pins"
+    lappend failures "no parasitics for $name, whose net has a load"
   }
 }
 puts "parasitics: $unannotated unannotated drivers, $loaded of them with a load"
