@@ -248,6 +248,13 @@ def test_case_files_up_to_date():
     assert gen_cases.stale_files(files, gen_cases.CASE_FOLDER) == []
 
 
+def test_directed_case_files_up_to_date():
+    files = {}
+    for name in gen_cases.DIRECTED_NAMES:
+        files.update(gen_cases.render_directed(gen_cases.build_directed(name)))
+    assert gen_cases.stale_files(files, gen_cases.CASE_FOLDER) == []
+
+
 def main():
     tests = [(name, value) for name, value in globals().items()
              if name.startswith("test_") and callable(value)]
