@@ -23,9 +23,10 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=data_mode", "+test=late_offset", "+test=rate_switch",
-                 "+test=wrong_order", "+test=reset_adc", "+test=reset_core", "+test=reset_hclk",
-                 "+test=backpressure", "+test=fifo_overflow", "+test=ahb", "+test=tx_bus"]
+    "plusargs": ["+test=workload", "+test=data_mode", "+test=late_offset",
+                 "+test=rate_switch +then=tight_order", "+test=wrong_order", "+test=reset_adc",
+                 "+test=reset_core +then=core_reset_stream", "+test=reset_hclk +then=fabric_reset_record",
+                 "+test=backpressure +then=payload_fill", "+test=fifo_overflow", "+test=ahb", "+test=tx_bus"]
   },
   "spec": "doc/plan.rst",
   "model": "model/cssrx_model.py",

@@ -18,10 +18,10 @@ module cssrx_tb;
     localparam realtime SYMBOL_NS = 6000.0;
     localparam realtime DATA_MODE_DELAY_NS = 16500.0;
 
-    localparam int SAMPLE_DEPTH  = 131072;
-    localparam int OFFER_DEPTH   = 131072;
+    localparam int SAMPLE_DEPTH  = 262144;
+    localparam int OFFER_DEPTH   = 262144;
     localparam int SETUP_DEPTH   = 1024;
-    localparam int RECORD_DEPTH  = 1024;
+    localparam int RECORD_DEPTH  = 2048;
     localparam int PAYLOAD_DEPTH = 1024;
     localparam int MAX_MESSAGES  = 25;
 
@@ -209,6 +209,7 @@ module cssrx_tb;
 
     realtime adc_half = ADC_RNG_HALF;
     bit      core_clocks_run = 1'b1;
+    bit      quiet_clocks = 1'b0;
     bit      clocks_follow_tck = 1'b0;
 
     initial begin
@@ -292,6 +293,8 @@ module cssrx_tb;
                 @(tck);
                 clk_tx = tck;
             end else begin
+                if (quiet_clocks)
+                    wait (!quiet_clocks);
                 clk_tx = 1'b1;
                 #(TX_HALF);
                 clk_tx = 1'b0;
@@ -306,6 +309,8 @@ module cssrx_tb;
         wait (configured);
         #(0.1 + 0.001 * random_range(0, 39000));
         forever begin
+            if (quiet_clocks)
+                wait (!quiet_clocks);
             tck = 1'b1;
             #(TCK_HALF);
             tck = 1'b0;
@@ -598,6 +603,7 @@ module cssrx_tb;
     localparam int RATE_FREE  = 0;
     localparam int RATE_ORDER = 1;
     localparam int RATE_WRONG = 2;
+    localparam int RATE_TIGHT = 3;
 
     logic [23:0] offered_log [0:OFFER_DEPTH-1];
     int          offered_count = 0;
@@ -610,6 +616,25 @@ module cssrx_tb;
     bit          core_rate_low_seen = 1'b0;
     bit          core_rate_high_request = 1'b0;
     realtime     rate_pause_ns = 0.0;
+    bit          stream_abort = 1'b0;
+    realtime     stream_start_time = 0.0;
+
+    // Tight order: mode_data rises exactly 16 us after the clk_adc edge that takes the
+    // first data-rate sample
+    localparam realtime DATA_MODE_EARLIEST_NS = 16000.0;
+    event    slow_edge;
+    realtime slow_edge_time = 0.0;
+    realtime mode_data_time = 0.0;
+
+    initial begin
+        forever begin
+            @(slow_edge);
+            #(DATA_MODE_EARLIEST_NS);
+            mode_data = 1'b1;
+            mode_data_time = $realtime;
+            core_rate_high_request = 1'b1;
+        end
+    end
 
     // Symbol starts at which the core clocks stop for six samples. The FIFO then hands the held
     // samples to capture in consecutive cycles, the last of one symbol and the first of the next
@@ -624,6 +649,7 @@ module cssrx_tb;
 
     // The stream runs beside the caller, which waits for it with stream_wait
     task automatic stream_start(input int first, input int stop);
+        stream_position = first;
         stream_first = first;
         stream_stop = stop;
         stream_done = 1'b0;
@@ -703,6 +729,10 @@ module cssrx_tb;
                 end
             end else if (rate_policy == RATE_WRONG && k == wrong_order_at) begin
                 mode_data = 1'b1;
+            end else if (rate_policy == RATE_TIGHT && k > first && sample[24] == 1'b1
+                         && sample_mem[k - 1][24] == 1'b0) begin
+                adc_half = ADC_DAT_HALF;
+                into_data = 1'b1;
             end
 
             if (core_pauses.size() > 0 && k == core_pauses[0] - 3) begin
@@ -718,13 +748,23 @@ module cssrx_tb;
             if (offered_count < OFFER_DEPTH)
                 offered_log[offered_count] = sample[23:0];
             offered_count++;
+            if (k == first)
+                stream_start_time = $realtime;
             stream_position = k + 1;
+            if (rate_policy == RATE_TIGHT && into_data) begin
+                slow_edge_time = $realtime;
+                note($sformatf("clk_adc slows to 32 MHz with sample %0d", k));
+                -> slow_edge;
+                into_data = 1'b0;
+            end
 
             if (core_paused && k == core_pauses[0] + 2) begin
                 core_clocks_run = 1'b1;
                 core_paused = 1'b0;
                 void'(core_pauses.pop_front());
             end
+            if (stream_abort)
+                break;
         end
         if (core_paused) begin
             core_clocks_run = 1'b1;
@@ -732,6 +772,7 @@ module cssrx_tb;
         end
         @(negedge clk_adc);
         adc_valid = 1'b0;
+        stream_abort = 1'b0;
         stream_done = 1'b1;
     endtask
 
@@ -754,8 +795,11 @@ module cssrx_tb;
     localparam int READY_ALWAYS = 0;
     localparam int READY_RANDOM = 1;
     localparam int READY_LOW    = 2;
+    localparam int READY_COUNT  = 3;
 
     int          ready_policy = READY_ALWAYS;
+    int          ready_budget = 0;
+    realtime     got_payload_time [0:PAYLOAD_DEPTH-1];
     logic [31:0] got_payload      [0:PAYLOAD_DEPTH-1];
     bit          got_payload_last [0:PAYLOAD_DEPTH-1];
     int          got_words = 0;
@@ -784,6 +828,7 @@ module cssrx_tb;
             case (ready_policy)
                 READY_ALWAYS: pay_ready = 1'b1;
                 READY_RANDOM: pay_ready = got_words < ready_low_after && random_next() % 2 == 0;
+                READY_COUNT:  pay_ready = ready_budget > 0;
                 default:      pay_ready = 1'b0;
             endcase
             #1;
@@ -810,7 +855,10 @@ module cssrx_tb;
                     if (got_words < PAYLOAD_DEPTH) begin
                         got_payload[got_words] = pay_data;
                         got_payload_last[got_words] = pay_last;
+                        got_payload_time[got_words] = $realtime;
                     end
+                    if (ready_policy == READY_COUNT)
+                        ready_budget--;
                     got_words++;
                     if (gap_watch && gap > longest_gap)
                         longest_gap = gap;
@@ -2394,6 +2442,530 @@ module cssrx_tb;
     endtask
 
     // ------------------------------------------------------------------
+    // Follow-on runs, each from its own reset of every domain
+    // ------------------------------------------------------------------
+
+    task automatic fresh_start(input bit data_mode);
+        ready_policy = READY_ALWAYS;
+        ready_budget = 0;
+        payload_exact = 1'b0;
+        payload_may_vanish = 1'b0;
+        payload_forbidden = 1'b0;
+        payload_base = got_words;
+        payload_checked = got_words;
+        records_exact = 1'b0;
+        record_base = got_records;
+        record_pointer_reset = 1'b0;
+        local_rptr = 8'h0;
+        rate_policy = RATE_FREE;
+        core_pauses.delete();
+        core_rate_low_request = 1'b0;
+        core_rate_low_seen = 1'b0;
+        core_rate_high_request = 1'b0;
+        rate_pause_ns = 0.0;
+        slow_edge_time = 0.0;
+        mode_data_time = 0.0;
+        irq_driven = 1'b0;
+        watch_state = 1'b0;
+        overrun_reported = 1'b0;
+        tx_reset_pulses = 0;
+        core_clocks_run = 1'b1;
+        quiet_clocks = 1'b0;
+        offered_count = 0;
+        start_bench(data_mode);
+    endtask
+
+    // Every setup write below the reference table except CTRL
+    task automatic apply_registers();
+        for (int n = 0; n < setup_count; n++)
+            if (setup_mem[n][47:32] < REF_TABLE_BASE && setup_mem[n][47:32] != REG_CTRL)
+                bus_write(setup_mem[n][47:32], setup_mem[n][31:0]);
+    endtask
+
+    // A whole case frame from a flushed receiver, checked against the case
+    task automatic whole_frame(input bit data_mode);
+        ready_policy = READY_ALWAYS;
+        payload_base = got_words;
+        payload_checked = got_words;
+        payload_exact = 1'b1;
+        record_base = got_records;
+        records_exact = 1'b1;
+        offered_count = 0;
+        stream_start(0, sample_count);
+        software_loop();
+        stream_wait();
+        wait_ns(4.0 * SYMBOL_NS);
+        service_records();
+        check_case_status(data_mode, 1'b1, 0);
+        records_exact = 1'b0;
+        payload_exact = 1'b0;
+    endtask
+
+    // ------------------------------------------------------------------
+    // Rate order at its tightest
+    // ------------------------------------------------------------------
+
+    // The last ranging symbol of tight_order is handed over only after its 79 overlap
+    // samples have come at 32 MHz, and mode_data rises exactly 16 us after clk_adc slowed.
+    // REC_STATUS is read back to back in between, to see when that symbol's record lands.
+    task automatic run_tight_order();
+        logic [31:0] pointers;
+        int          ranging_records;
+        int          written;
+        realtime     record_seen;
+        bit          seen;
+        deadline = $realtime + 1.0e6;
+        load_case("tight_order");
+        fresh_start(1'b0);
+        apply_setup();
+        wait_ns(1000.0);
+
+        ranging_records = 0;
+        for (int k = 0; k < expected_records; k++)
+            if (record_mem[4 * k][16] == 1'b0)
+                ranging_records = k + 1;
+        if (ranging_records == 0 || record_mem[4 * (ranging_records - 1)][17] != 1'b1)
+            fail("case tight_order has no switched ranging symbol before its data symbols");
+
+        records_exact = 1'b1;
+        payload_exact = 1'b1;
+        record_base = got_records;
+        payload_base = got_words;
+        payload_checked = got_words;
+        rate_policy = RATE_TIGHT;
+        record_seen = 0.0;
+        stream_start(0, sample_count);
+        while (!stream_done) begin
+            if (core_rate_high_request) begin
+                poll_register(REG_STATUS, STATUS_CORE_RATE, STATUS_CORE_RATE, 20000.0, "after mode_data rose",
+                              seen);
+                core_rate_high_request = 1'b0;
+            end else if (slow_edge_time > 0.0 && mode_data_time == 0.0) begin
+                bus_read(REG_REC_STATUS, pointers);
+                written = got_records - record_base + int'(8'(pointers[7:0] - local_rptr));
+                if (record_seen == 0.0 && written >= ranging_records)
+                    record_seen = $realtime;
+            end else begin
+                service_records();
+                hclk_cycles(20);
+            end
+        end
+        stream_wait();
+        wait_ns(4.0 * SYMBOL_NS);
+        service_records();
+
+        if (mode_data_time == 0.0)
+            fail("mode_data never rose in tight_order");
+        else if (record_seen == 0.0)
+            note($sformatf("mode_data rose %0.3f us after clk_adc slowed, before REC_STATUS showed the record of the last ranging symbol",
+                           (mode_data_time - slow_edge_time) / 1000.0));
+        else
+            note($sformatf("mode_data rose %0.3f us after clk_adc slowed; REC_STATUS showed the last ranging record %0.3f us after the drop, %0.3f us before mode_data",
+                           (mode_data_time - slow_edge_time) / 1000.0, (record_seen - slow_edge_time) / 1000.0,
+                           (mode_data_time - record_seen) / 1000.0));
+        check_case_status(1'b1, 1'b1, 0);
+    endtask
+
+    // ------------------------------------------------------------------
+    // Core reset against the payload stream
+    // ------------------------------------------------------------------
+
+    // The word on offer, checked every cycle until it is taken
+    bit          offer_watch = 1'b0;
+    logic [31:0] offer_word = 32'h0;
+    bit          offer_last_seen = 1'b0;
+    bit          offer_taken = 1'b0;
+    bit          offer_taken_last = 1'b0;
+
+    initial begin
+        forever begin
+            wait (offer_watch);
+            @(negedge hclk);
+            #1.5;
+            if (offer_watch) begin
+                if (pay_valid !== 1'b1) begin
+                    fail($sformatf("pay_valid fell while %08h was on offer", offer_word));
+                    offer_watch = 1'b0;
+                end else if (pay_data !== offer_word) begin
+                    fail($sformatf("pay_data changed from %08h to %08h while on offer", offer_word, pay_data));
+                    offer_watch = 1'b0;
+                end else if (offer_last_seen && pay_last !== 1'b1) begin
+                    fail("pay_last fell on the word on offer");
+                    offer_watch = 1'b0;
+                end else begin
+                    if (pay_last === 1'b1)
+                        offer_last_seen = 1'b1;
+                    if (pay_ready) begin
+                        offer_taken = 1'b1;
+                        offer_taken_last = pay_last;
+                        offer_watch = 1'b0;
+                    end
+                end
+            end
+        end
+    end
+
+    task automatic wait_buffered(input int count, input realtime limit_ns, input string context_text);
+        logic [31:0] value;
+        realtime     start;
+        start = $realtime;
+        bus_read(REG_PAY_STATUS, value);
+        while (int'(value[8:0]) < count && $realtime - start < limit_ns) begin
+            hclk_cycles(50);
+            bus_read(REG_PAY_STATUS, value);
+        end
+        if (int'(value[8:0]) < count)
+            fail($sformatf("%s: PAY_STATUS shows %0d words buffered after %0.0f ns, expected %0d", context_text,
+                           value[8:0], limit_ns, count));
+    endtask
+
+    task automatic take_words(input int count);
+        ready_budget = count;
+        for (int n = 0; n < 200 && ready_budget > 0; n++)
+            @(negedge hclk);
+        if (ready_budget > 0) begin
+            fail($sformatf("%0d of %0d words offered within 200 cycles of pay_ready", count - ready_budget, count));
+            ready_budget = 0;
+        end
+    endtask
+
+    task automatic wait_words(input int count, input realtime limit_ns, input string context_text);
+        realtime start;
+        start = $realtime;
+        while (got_words < count && $realtime - start < limit_ns)
+            @(negedge hclk);
+        if (got_words < count)
+            fail($sformatf("%s: %0d payload words taken after %0.0f ns, expected %0d", context_text, got_words,
+                           limit_ns, count));
+    endtask
+
+    // rst_core_n pulse from a falling hclk edge, released at a random phase, with a read in
+    // the first hclk cycle after the release
+    task automatic pulse_core_reset(input string context_text, input bit expect_cut_flag,
+                                    input logic cut_flag);
+        logic [31:0] data;
+        int          waits;
+        logic        error;
+        logic        first;
+        realtime     width;
+        width = 200.0 + random_range(0, 200);
+        stream_abort = 1'b1;
+        @(negedge hclk);
+        rst_core_n = 1'b0;
+        note($sformatf("%s: rst_core_n asserted for %0.0f ns", context_text, width));
+        #(width);
+        @(negedge hclk);
+        #(0.001 * random_range(0, 9000));
+        rst_core_n = 1'b1;
+        port_immediate = 1'b1;
+        bus_raw(1'b0, REG_IRQ_STATUS, 3'd2, 32'h0, data, waits, error, first);
+        if (error !== 1'b0 || waits != 0)
+            fail($sformatf("%s: read in the first hclk cycle after rst_core_n rose took %0d waits, error %b",
+                           context_text, waits, error));
+        else if (expect_cut_flag && data[3] !== cut_flag)
+            fail($sformatf("%s: IRQ_STATUS %08h in the first cycle after rst_core_n rose, PAY_CUT expected %b",
+                           context_text, data, cut_flag));
+    endtask
+
+    task automatic expect_pay_cut(input string context_text);
+        logic [31:0] value;
+        hclk_cycles(4);
+        bus_read(REG_IRQ_STATUS, value);
+        if (value[3] !== 1'b1)
+            fail($sformatf("%s: IRQ_STATUS is %08h, PAY_CUT is not set", context_text, value));
+        if (irq !== 1'b1)
+            fail($sformatf("%s: irq is low with PAY_CUT enabled", context_text));
+        bus_write(REG_IRQ_STATUS, IRQ_PAY_CUT);
+        hclk_cycles(3);
+        if (irq !== 1'b0)
+            fail($sformatf("%s: irq stays high after PAY_CUT was cleared", context_text));
+        expect_register(REG_IRQ_STATUS, 32'h0, IRQ_PAY_CUT, {context_text, ": PAY_CUT after W1C"});
+    endtask
+
+    // After a core reset the receiver restarts by itself, and the next frame must come whole
+    task automatic frame_after_core_reset(input string context_text);
+        bit seen;
+        record_pointer_reset = 1'b1;
+        poll_register(REG_REC_STATUS, 32'h0000_FFFF, 32'h0, 5000.0, {context_text, ": record ring emptied"}, seen);
+        poll_register(REG_PAY_STATUS, 32'h0000_01FF, 32'h0, 5000.0, {context_text, ": payload buffer emptied"},
+                      seen);
+        poll_register(REG_STATUS, 32'hE, 32'h2, 10000.0, {context_text, ": acquisition restarted"}, seen);
+        service_records();
+        bus_write(REG_IRQ_STATUS, IRQ_FRAME_DONE | IRQ_RECORD | IRQ_ERROR | IRQ_PAY_CUT);
+        wait_ns(1000.0);
+        whole_frame(1'b0);
+    endtask
+
+    task automatic run_core_reset_stream();
+        int cut;
+        bit seen;
+        deadline = $realtime + 2.0e6;
+        load_case("frame_rng");
+        fresh_start(1'b0);
+        bus_write(REG_IRQ_ENABLE, IRQ_PAY_CUT);
+        apply_setup();
+        wait_ns(1000.0);
+
+        // Word 0 taken, word 1 on offer and word 2 buffered when the core is reset
+        ready_policy = READY_COUNT;
+        payload_exact = 1'b1;
+        stream_start(0, sample_count);
+        wait_buffered(1, 250000.0, "first frame");
+        take_words(1);
+        wait_buffered(2, 60000.0, "first frame after one word was taken");
+        payload_exact = 1'b0;
+        @(negedge hclk);
+        #1;
+        if (pay_valid !== 1'b1 || pay_data !== payload_mem[1] || pay_last !== 1'b0)
+            fail($sformatf("before the core reset: pay_valid %b with %08h/%b, expected word 1 %08h on offer",
+                           pay_valid, pay_data, pay_last, payload_mem[1]));
+        offer_word = payload_mem[1];
+        offer_last_seen = 1'b0;
+        offer_taken = 1'b0;
+        offer_watch = 1'b1;
+        payload_may_vanish = 1'b1;
+        pulse_core_reset("word on offer", 1'b1, 1'b0);
+
+        // Held past the clear handshake, then taken
+        wait_ns(2000.0);
+        if (!offer_watch)
+            fail("the word on offer did not stay until pay_ready rose");
+        cut = got_words;
+        take_words(1);
+        hclk_cycles(2);
+        payload_may_vanish = 1'b0;
+        if (!offer_taken || !offer_taken_last || got_payload[cut] !== payload_mem[1])
+            fail($sformatf("word on offer through the core reset: taken %b with %08h, pay_last %b; expected %08h with pay_last",
+                           offer_taken, got_payload[cut], offer_taken_last, payload_mem[1]));
+        else
+            note("the word on offer stayed through the core reset and was taken with pay_last");
+        expect_pay_cut("word on offer");
+
+        // The receiver restarts by itself. Words 0 and 1 of the next frame are taken and
+        // nothing is on offer when the core is reset again, so the stream closes the frame
+        // with a word of zero.
+        record_pointer_reset = 1'b1;
+        poll_register(REG_PAY_STATUS, 32'h0000_01FF, 32'h0, 5000.0, "payload buffer emptied", seen);
+        poll_register(REG_STATUS, 32'hE, 32'h2, 10000.0, "acquisition restarted after the core reset", seen);
+        service_records();
+        ready_policy = READY_ALWAYS;
+        payload_base = got_words;
+        payload_checked = got_words;
+        payload_exact = 1'b1;
+        offered_count = 0;
+        stream_start(0, sample_count);
+        wait_words(payload_base + 2, 250000.0, "second cut frame");
+        hclk_cycles(20);
+        if (pay_valid !== 1'b0)
+            fail($sformatf("pay_valid is high with %08h after words 0 and 1, before word 2", pay_data));
+        payload_exact = 1'b0;
+        cut = got_words;
+        pulse_core_reset("no word on offer", 1'b0, 1'b0);
+        for (int n = 0; n < 200 && got_words == cut; n++)
+            @(negedge hclk);
+        if (got_words == cut) begin
+            fail("no closing word came after the core reset cut the frame");
+        end else begin
+            if (got_payload[cut] !== 32'h0 || got_payload_last[cut] !== 1'b1)
+                fail($sformatf("closing word %08h with pay_last %b, expected zero with pay_last", got_payload[cut],
+                               got_payload_last[cut]));
+            else
+                note("the core reset closed the open frame with a word of zero");
+            hclk_cycles(100);
+            if (got_words != cut + 1)
+                fail($sformatf("%0d words came after the closing word", got_words - cut - 1));
+        end
+        expect_pay_cut("closing word");
+        frame_after_core_reset("after the closing word");
+    endtask
+
+    // ------------------------------------------------------------------
+    // Fabric reset against the record ring and the payload buffer
+    // ------------------------------------------------------------------
+
+    // The symbol that completes payload word 0 also starts a record. Its payload word shows
+    // on pay_valid about 150 ns after the record write begins (the pointer crossing, the
+    // pointer view and the fetch), and the core sees hresetn two of its cycles late. The
+    // resets of the trials are spread over 24 ns around that estimate, since the write
+    // lasts only four core cycles.
+    localparam int      FABRIC_TRIALS = 5;
+    localparam realtime RECORD_TO_WORD_NS = 150.0;
+    localparam realtime FABRIC_STEP_NS = 6.0;
+
+    task automatic run_fabric_reset_record();
+        realtime     word_delay;
+        realtime     aim;
+        realtime     width;
+        logic [31:0] data;
+        int          waits;
+        logic        error;
+        logic        first;
+        deadline = $realtime + 3.0e6;
+        load_case("frame_rng");
+        fresh_start(1'b0);
+        apply_setup();
+        wait_ns(1000.0);
+
+        // Time of payload word 0 from the first sample
+        payload_base = got_words;
+        payload_checked = got_words;
+        payload_exact = 1'b1;
+        offered_count = 0;
+        stream_start(0, sample_count);
+        wait_words(payload_base + 1, 250000.0, "reference frame");
+        word_delay = got_payload_time[payload_base] - stream_start_time;
+        stream_abort = 1'b1;
+        stream_wait();
+        payload_exact = 1'b0;
+        note($sformatf("payload word 0 came %0.1f ns after the first sample", word_delay));
+
+        for (int trial = 0; trial < FABRIC_TRIALS; trial++) begin
+            bus_write(REG_CTRL, 32'h0);
+            wait_ns(1000.0);
+            service_records();
+            apply_registers();
+            bus_write(REG_CTRL, CTRL_CLEAR);
+            wait_ns(1000.0);
+            bus_write(REG_CTRL, CTRL_RX_EN);
+            wait_ns(1000.0);
+            payload_forbidden = 1'b0;
+            payload_base = got_words;
+            offered_count = 0;
+            stream_start(0, sample_count);
+            wait (stream_position >= 1);
+            aim = stream_start_time + word_delay - RECORD_TO_WORD_NS
+                + (trial - (FABRIC_TRIALS - 1) / 2.0) * FABRIC_STEP_NS;
+            if (aim > $realtime)
+                #(aim - $realtime);
+            else
+                fail($sformatf("trial %0d: the reset was aimed %0.1f ns in the past", trial, $realtime - aim));
+
+            hresetn = 1'b0;
+            payload_forbidden = 1'b1;
+            stream_abort = 1'b1;
+            width = 200.0 + random_range(0, 200);
+            #(width);
+            @(negedge hclk);
+            hresetn = 1'b1;
+            port_immediate = 1'b1;
+            bus_raw(1'b0, REG_FRAME_CFG, 3'd2, 32'h0, data, waits, error, first);
+            if (error !== 1'b0 || waits != 0 || data !== reset_value(REG_FRAME_CFG))
+                fail($sformatf("trial %0d: read in the first cycle after hresetn rose: FRAME_CFG %08h, %0d waits, error %b",
+                               trial, data, waits, error));
+            if (got_words != payload_base)
+                fail($sformatf("trial %0d: %0d payload words came before the reset, which was aimed at word 0",
+                               trial, got_words - payload_base));
+
+            // The interrupted record is abandoned and nothing is written after the clear
+            record_pointer_reset = 1'b1;
+            wait_ns(3000.0);
+            expect_register(REG_REC_STATUS, 32'h0, 32'h0000_FFFF,
+                            $sformatf("trial %0d, 3 us after hresetn at %0.1f ns from the first sample", trial,
+                                      aim - stream_start_time));
+            expect_register(REG_PAY_STATUS, 32'h0, 32'h0000_01FF, $sformatf("trial %0d after hresetn", trial));
+            service_records();
+            stream_wait();
+        end
+        note($sformatf("%0d fabric resets from %0.1f to %0.1f ns before payload word 0 showed", FABRIC_TRIALS,
+                       RECORD_TO_WORD_NS + (FABRIC_TRIALS - 1) / 2.0 * FABRIC_STEP_NS,
+                       RECORD_TO_WORD_NS - (FABRIC_TRIALS - 1) / 2.0 * FABRIC_STEP_NS));
+
+        // The next frame from the cleared ring and buffer comes whole
+        payload_forbidden = 1'b0;
+        apply_registers();
+        bus_write(REG_CTRL, CTRL_CLEAR);
+        wait_ns(1000.0);
+        bus_write(REG_IRQ_STATUS, IRQ_FRAME_DONE | IRQ_RECORD | IRQ_ERROR | IRQ_PAY_CUT);
+        bus_write(REG_CTRL, CTRL_RX_EN);
+        wait_ns(1000.0);
+        whole_frame(1'b0);
+    endtask
+
+    // ------------------------------------------------------------------
+    // Payload buffer filled and passed, with the read pointer at 1 and at 2
+    // ------------------------------------------------------------------
+
+    task automatic wait_produced(input int count, input int expect_buffered, input int expect_drops,
+                                 input realtime limit_ns, input string context_text);
+        logic [31:0] value;
+        int          produced;
+        realtime     start;
+        start = $realtime;
+        bus_read(REG_PAY_STATUS, value);
+        produced = got_words - payload_base + int'(value[8:0]) + int'(value[31:16]);
+        while (produced < count && $realtime - start < limit_ns) begin
+            hclk_cycles(100);
+            bus_read(REG_PAY_STATUS, value);
+            produced = got_words - payload_base + int'(value[8:0]) + int'(value[31:16]);
+        end
+
+        // PAY_DROPS comes with the status snapshot, the count through the pointer crossing
+        hclk_cycles(50);
+        bus_read(REG_PAY_STATUS, value);
+        produced = got_words - payload_base + int'(value[8:0]) + int'(value[31:16]);
+        if (produced != count || value[8:0] != expect_buffered || value[31:16] != expect_drops)
+            fail($sformatf("%s: %0d words produced, %0d buffered, PAY_DROPS %0d; expected %0d, %0d and %0d",
+                           context_text, produced, value[8:0], value[31:16], count, expect_buffered,
+                           expect_drops));
+        else
+            note($sformatf("%s: %0d words produced, %0d buffered, PAY_DROPS %0d", context_text, produced,
+                           value[8:0], value[31:16]));
+    endtask
+
+    task automatic run_payload_fill();
+        logic [31:0] value;
+        int          taken;
+        int          index;
+        deadline = $realtime + 4.5e6;
+        load_case("payload_fill");
+        fresh_start(1'b0);
+        apply_setup();
+        wait_ns(1000.0);
+
+        // The data-rate samples come at 64 MHz with clk_core at 130 MHz. That keeps the
+        // 2.03 core cycles a sample of data mode and halves the time to fill the buffer.
+        // clk_tx and tck stand still until the buffer is full, to save simulation time.
+        ready_policy = READY_COUNT;
+        quiet_clocks = 1'b1;
+        stream_start(0, sample_count);
+        wait_produced(256, 256, 0, 3.6e6, "buffer full");
+        quiet_clocks = 1'b0;
+        wait_produced(257, 256, 1, 20000.0, "word 256 into the full buffer");
+        take_words(1);
+        wait_produced(258, 256, 1, 20000.0, "word 257 with one word taken");
+        take_words(1);
+        wait_produced(259, 256, 1, 20000.0, "word 258 with two words taken");
+        wait_produced(260, 256, 2, 20000.0, "word 259 into the full buffer");
+        ready_policy = READY_ALWAYS;
+        stream_wait();
+        wait_ns(4.0 * SYMBOL_NS);
+
+        // Every word but 256 and 259 in order, pay_last on the last word of each frame
+        taken = got_words - payload_base;
+        if (taken != expected_words - 2)
+            fail($sformatf("%0d payload words taken, expected %0d of %0d with two dropped", taken,
+                           expected_words - 2, expected_words));
+        index = payload_base;
+        for (int k = 0; k < expected_words && index < got_words; k++) begin
+            if (k == 256 || k == 259)
+                continue;
+            if (got_payload[index] !== payload_mem[k]
+                    || got_payload_last[index] != (k % payload_words == payload_words - 1))
+                fail($sformatf("payload word %0d taken as %08h/%b, expected word %0d %08h/%b", index - payload_base,
+                               got_payload[index], got_payload_last[index], k, payload_mem[k],
+                               k % payload_words == payload_words - 1));
+            index++;
+        end
+        expect_register(REG_PAY_STATUS, 32'h0002_0000, 32'hFFFF_01FF, "after the buffer drained");
+        expect_register(REG_STATUS, 32'h0, STATUS_OVERRUN, "after the payload fill");
+        expect_register(REG_FIFO_OVERFLOWS, 32'h0, 32'hFFFF, "after the payload fill");
+        expect_register(REG_IRQ_STATUS, IRQ_FRAME_DONE | IRQ_ERROR, IRQ_FRAME_DONE | IRQ_ERROR,
+                        "after the payload fill");
+        note($sformatf("%0d of %0d payload words taken in order, words 256 and 259 dropped", taken,
+                       expected_words));
+    endtask
+
+    // ------------------------------------------------------------------
     // Run selection
     // ------------------------------------------------------------------
 
@@ -2407,6 +2979,10 @@ module cssrx_tb;
     localparam int RUN_FIFO_OVERFLOW = 6;
     localparam int RUN_AHB           = 7;
     localparam int RUN_TX_BUS        = 8;
+    localparam int RUN_TIGHT_ORDER   = 9;
+    localparam int RUN_CORE_STREAM   = 10;
+    localparam int RUN_FABRIC_RECORD = 11;
+    localparam int RUN_PAYLOAD_FILL  = 12;
 
     int    selected_run = RUN_NONE;
     bit    run_finished = 1'b0;
@@ -2481,8 +3057,44 @@ module cssrx_tb;
     end
 
     initial begin
+        wait (selected_run == RUN_TIGHT_ORDER);
+        run_tight_order();
+        run_finished = 1'b1;
+    end
+
+    initial begin
+        wait (selected_run == RUN_CORE_STREAM);
+        run_core_reset_stream();
+        run_finished = 1'b1;
+    end
+
+    initial begin
+        wait (selected_run == RUN_FABRIC_RECORD);
+        run_fabric_reset_record();
+        run_finished = 1'b1;
+    end
+
+    initial begin
+        wait (selected_run == RUN_PAYLOAD_FILL);
+        run_payload_fill();
+        run_finished = 1'b1;
+    end
+
+    // Runs that start from their own reset, so that they can also follow another with +then=
+    function automatic int follow_on_run(input string name);
+        case (name)
+            "tight_order":         return RUN_TIGHT_ORDER;
+            "core_reset_stream":   return RUN_CORE_STREAM;
+            "fabric_reset_record": return RUN_FABRIC_RECORD;
+            "payload_fill":        return RUN_PAYLOAD_FILL;
+            default:               return RUN_NONE;
+        endcase
+    endfunction
+
+    initial begin
         string period_text;
         real   period;
+        string then_name;
 
         rst_adc_n = 1'b0;
         rst_core_n = 1'b0;
@@ -2500,6 +3112,8 @@ module cssrx_tb;
 
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("cases=%s", case_root));
+        then_name = "";
+        void'($value$plusargs("then=%s", then_name));
         if ($value$plusargs("seed=%d", seed))
             random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
         if ($value$plusargs("period_ns=%s", period_text)) begin
@@ -2525,12 +3139,27 @@ module cssrx_tb;
             "ahb":           selected_run = RUN_AHB;
             "tx_bus":        selected_run = RUN_TX_BUS;
             default: begin
-                configured = 1'b1;
-                fail($sformatf("no run named '%s'", test_name));
-                finish_run();
+                selected_run = follow_on_run(test_name);
+                if (selected_run == RUN_NONE) begin
+                    configured = 1'b1;
+                    fail($sformatf("no run named '%s'", test_name));
+                    finish_run();
+                end
             end
         endcase
+        if (then_name != "" && follow_on_run(then_name) == RUN_NONE) begin
+            configured = 1'b1;
+            fail($sformatf("'%s' cannot follow another run", then_name));
+            finish_run();
+        end
         wait (run_finished);
+        if (then_name != "") begin
+            hclk_cycles(4);
+            note($sformatf("run %s follows", then_name));
+            run_finished = 1'b0;
+            selected_run = follow_on_run(then_name);
+            wait (run_finished);
+        end
         hclk_cycles(4);
         finish_run();
     end

@@ -36,6 +36,7 @@ package cssrx_tb_pkg;
     localparam logic [31:0] IRQ_FRAME_DONE   = 32'h1;
     localparam logic [31:0] IRQ_RECORD       = 32'h2;
     localparam logic [31:0] IRQ_ERROR        = 32'h4;
+    localparam logic [31:0] IRQ_PAY_CUT      = 32'h8;
 
     // Reset value, readable bits and writable bits of each register
     function automatic logic [15:0] register_offset(int n);
@@ -60,7 +61,7 @@ package cssrx_tb_pkg;
             REG_ACQ_ROUNDS:    return 32'h0000000F;
             REG_ACQ_THRESHOLD: return 32'hFFFFFFFF;
             REG_FRAME_CFG:     return 32'h00FFFFFF;
-            REG_IRQ_ENABLE:    return 32'h00000007;
+            REG_IRQ_ENABLE:    return 32'h0000000F;
             default:           return 32'h0;
         endcase
     endfunction
@@ -69,7 +70,7 @@ package cssrx_tb_pkg;
         case (offset)
             REG_ID:             return 32'hFFFFFFFF;
             REG_STATUS:         return 32'h0000003F;
-            REG_IRQ_STATUS:     return 32'h00000007;
+            REG_IRQ_STATUS:     return 32'h0000000F;
             REG_CAP_COUNT:      return 32'hFFFFFFFF;
             REG_CAP_CRC:        return 32'hFFFFFFFF;
             REG_FIFO_OVERFLOWS: return 32'h0000FFFF;
