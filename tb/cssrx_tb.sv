@@ -1870,6 +1870,61 @@ module cssrx_tb;
     // Domain resets alone in mid-traffic
     // ------------------------------------------------------------------
 
+    // The word on offer, checked every cycle until it is taken
+    bit          offer_watch = 1'b0;
+    logic [31:0] offer_word = 32'h0;
+    bit          offer_last_seen = 1'b0;
+    bit          offer_taken = 1'b0;
+    bit          offer_taken_last = 1'b0;
+
+    initial begin
+        forever begin
+            wait (offer_watch);
+            @(negedge hclk);
+            #1.5;
+            if (offer_watch) begin
+                if (pay_valid !== 1'b1) begin
+                    fail($sformatf("pay_valid fell while %08h was on offer", offer_word));
+                    offer_watch = 1'b0;
+                end else if (pay_data !== offer_word) begin
+                    fail($sformatf("pay_data changed from %08h to %08h while on offer", offer_word, pay_data));
+                    offer_watch = 1'b0;
+                end else if (offer_last_seen && pay_last !== 1'b1) begin
+                    fail("pay_last fell on the word on offer");
+                    offer_watch = 1'b0;
+                end else begin
+                    if (pay_last === 1'b1)
+                        offer_last_seen = 1'b1;
+                    if (pay_ready) begin
+                        offer_taken = 1'b1;
+                        offer_taken_last = pay_last;
+                        offer_watch = 1'b0;
+                    end
+                end
+            end
+        end
+    end
+
+    task automatic take_words(input int count);
+        ready_budget = count;
+        for (int n = 0; n < 200 && ready_budget > 0; n++)
+            @(negedge hclk);
+        if (ready_budget > 0) begin
+            fail($sformatf("%0d of %0d words offered within 200 cycles of pay_ready", count - ready_budget, count));
+            ready_budget = 0;
+        end
+    endtask
+
+    task automatic wait_words(input int count, input realtime limit_ns, input string context_text);
+        realtime start;
+        start = $realtime;
+        while (got_words < count && $realtime - start < limit_ns)
+            @(negedge hclk);
+        if (got_words < count)
+            fail($sformatf("%s: %0d payload words taken after %0.0f ns, expected %0d", context_text, got_words,
+                           limit_ns, count));
+    endtask
+
     localparam int DOMAIN_ADC  = 0;
     localparam int DOMAIN_CORE = 1;
     localparam int DOMAIN_HCLK = 2;
@@ -2009,6 +2064,22 @@ module cssrx_tb;
                            written_before - got_records, pay_status[8:0]));
         note($sformatf("%0d records unread and %0d payload words buffered at the reset", written_before - got_records,
                        pay_status[8:0]));
+
+        // The word on offer stays through a core reset and closes the frame, so it is
+        // checked here and not against the case
+        if (domain == DOMAIN_CORE) begin
+            payload_exact = 1'b0;
+            @(negedge hclk);
+            #1;
+            if (pay_valid !== 1'b1)
+                fail("no payload word on offer when the core reset came");
+            offer_word = pay_data;
+            offer_last_seen = 1'b0;
+            offer_taken = 1'b0;
+            offer_watch = pay_valid === 1'b1;
+        end
+        if (domain == DOMAIN_ADC)
+            payload_exact = 1'b0;
         if (domain == DOMAIN_HCLK)
             pulse_hresetn();
         else
@@ -2026,11 +2097,32 @@ module cssrx_tb;
         check_record_sequence(0, records_a, domain == DOMAIN_ADC ? written_before : 0);
         if (got_words > expected_words)
             fail($sformatf("%0d payload words for a frame that has %0d", got_words, expected_words));
-        if (domain != DOMAIN_ADC && got_words != words_before)
+        if (domain == DOMAIN_HCLK && got_words != words_before)
             fail($sformatf("%0d payload words came after the reset emptied the buffer", got_words - words_before));
+        if (domain == DOMAIN_CORE && got_words != words_before + 1)
+            fail($sformatf("%0d payload words came after the core reset, only the word on offer may", got_words -
+                           words_before));
         bus_read(REG_IRQ_STATUS, value);
         if (value[0] !== 1'b0)
             fail("IRQ_STATUS.FRAME_DONE is set for a frame that the reset ended");
+
+        // The flush ends the frame with one closing word of zero after the words written
+        if (domain == DOMAIN_ADC) begin
+            int prefix;
+            prefix = 0;
+            while (prefix < got_words && prefix < expected_words && got_payload[prefix] === payload_mem[prefix]
+                   && got_payload_last[prefix] === 1'b0)
+                prefix++;
+            if (prefix == 0)
+                fail("no payload word of the frame came before rst_adc_n, the test needs some");
+            else if (got_words != prefix + 1 || got_payload[prefix] !== 32'h0 || got_payload_last[prefix] !== 1'b1)
+                fail($sformatf("%0d words of the frame cut by rst_adc_n, then %0d more (%08h/%b first); expected one closing word of zero with pay_last",
+                               prefix, got_words - prefix, got_payload[prefix], got_payload_last[prefix]));
+            else
+                note($sformatf("the flush closed the frame after %0d words with a word of zero", prefix));
+            if (value[3] !== 1'b1)
+                fail("IRQ_STATUS.PAY_CUT is clear after the closing word of the flush");
+        end
 
         // Capture count and CRC against the samples that could have been taken
         read_capture(count, crc);
@@ -2074,7 +2166,7 @@ module cssrx_tb;
         if (domain == DOMAIN_HCLK)
             apply_configuration();
         wait_ns(1000.0);
-        bus_write(REG_IRQ_STATUS, IRQ_FRAME_DONE | IRQ_RECORD | IRQ_ERROR);
+        bus_write(REG_IRQ_STATUS, IRQ_FRAME_DONE | IRQ_RECORD | IRQ_ERROR | IRQ_PAY_CUT);
         bus_write(REG_CTRL, CTRL_RX_EN);
         wait_ns(1000.0);
         record_base = got_records;
@@ -2140,6 +2232,7 @@ module cssrx_tb;
     task automatic after_reset(input int domain);
         logic [31:0] first_count;
         bit          seen;
+        int          taken;
         case (domain)
             DOMAIN_ADC: begin
                 poll_register(REG_STATUS, 32'hE, 32'h2, 10000.0, "receiver back in acquisition after rst_adc_n",
@@ -2149,6 +2242,15 @@ module cssrx_tb;
                 poll_register(REG_REC_STATUS, 32'hFFFF_FFFF, 32'h0, 5000.0, "record ring emptied by rst_core_n",
                               seen);
                 record_pointer_reset = 1'b1;
+                taken = got_words;
+                ready_policy = READY_COUNT;
+                take_words(1);
+                ready_policy = READY_LOW;
+                hclk_cycles(2);
+                if (!offer_taken || !offer_taken_last || got_payload[taken] !== offer_word)
+                    fail($sformatf("word on offer at rst_core_n: taken %b as %08h with pay_last %b, expected %08h with pay_last",
+                                   offer_taken, got_payload[taken], offer_taken_last, offer_word));
+                expect_register(REG_IRQ_STATUS, IRQ_PAY_CUT, IRQ_PAY_CUT, "word on offer at rst_core_n taken");
                 poll_register(REG_PAY_STATUS, 32'hFFFF_01FF, 32'h0, 5000.0, "payload buffer emptied by rst_core_n",
                               seen);
                 hclk_cycles(2);
@@ -2570,41 +2672,6 @@ module cssrx_tb;
     // Core reset against the payload stream
     // ------------------------------------------------------------------
 
-    // The word on offer, checked every cycle until it is taken
-    bit          offer_watch = 1'b0;
-    logic [31:0] offer_word = 32'h0;
-    bit          offer_last_seen = 1'b0;
-    bit          offer_taken = 1'b0;
-    bit          offer_taken_last = 1'b0;
-
-    initial begin
-        forever begin
-            wait (offer_watch);
-            @(negedge hclk);
-            #1.5;
-            if (offer_watch) begin
-                if (pay_valid !== 1'b1) begin
-                    fail($sformatf("pay_valid fell while %08h was on offer", offer_word));
-                    offer_watch = 1'b0;
-                end else if (pay_data !== offer_word) begin
-                    fail($sformatf("pay_data changed from %08h to %08h while on offer", offer_word, pay_data));
-                    offer_watch = 1'b0;
-                end else if (offer_last_seen && pay_last !== 1'b1) begin
-                    fail("pay_last fell on the word on offer");
-                    offer_watch = 1'b0;
-                end else begin
-                    if (pay_last === 1'b1)
-                        offer_last_seen = 1'b1;
-                    if (pay_ready) begin
-                        offer_taken = 1'b1;
-                        offer_taken_last = pay_last;
-                        offer_watch = 1'b0;
-                    end
-                end
-            end
-        end
-    end
-
     task automatic wait_buffered(input int count, input realtime limit_ns, input string context_text);
         logic [31:0] value;
         realtime     start;
@@ -2617,26 +2684,6 @@ module cssrx_tb;
         if (int'(value[8:0]) < count)
             fail($sformatf("%s: PAY_STATUS shows %0d words buffered after %0.0f ns, expected %0d", context_text,
                            value[8:0], limit_ns, count));
-    endtask
-
-    task automatic take_words(input int count);
-        ready_budget = count;
-        for (int n = 0; n < 200 && ready_budget > 0; n++)
-            @(negedge hclk);
-        if (ready_budget > 0) begin
-            fail($sformatf("%0d of %0d words offered within 200 cycles of pay_ready", count - ready_budget, count));
-            ready_budget = 0;
-        end
-    endtask
-
-    task automatic wait_words(input int count, input realtime limit_ns, input string context_text);
-        realtime start;
-        start = $realtime;
-        while (got_words < count && $realtime - start < limit_ns)
-            @(negedge hclk);
-        if (got_words < count)
-            fail($sformatf("%s: %0d payload words taken after %0.0f ns, expected %0d", context_text, got_words,
-                           limit_ns, count));
     endtask
 
     // rst_core_n pulse from a falling hclk edge, released at a random phase, with a read in
