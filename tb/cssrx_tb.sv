@@ -619,8 +619,7 @@ module cssrx_tb;
     bit          stream_abort = 1'b0;
     realtime     stream_start_time = 0.0;
 
-    // Tight order: mode_data rises exactly 16 us after the clk_adc edge that takes the
-    // first data-rate sample
+    // Tight order: mode_data rises exactly 16 us after the first slow clk_adc edge
     localparam realtime DATA_MODE_EARLIEST_NS = 16000.0;
     event    slow_edge;
     realtime slow_edge_time = 0.0;
@@ -1870,7 +1869,7 @@ module cssrx_tb;
     // Domain resets alone in mid-traffic
     // ------------------------------------------------------------------
 
-    // The word on offer, checked every cycle until it is taken
+    // Word on offer until taken
     bit          offer_watch = 1'b0;
     logic [31:0] offer_word = 32'h0;
     bit          offer_last_seen = 1'b0;
@@ -2065,8 +2064,7 @@ module cssrx_tb;
         note($sformatf("%0d records unread and %0d payload words buffered at the reset", written_before - got_records,
                        pay_status[8:0]));
 
-        // The word on offer stays through a core reset and closes the frame, so it is
-        // checked here and not against the case
+        // Word on offer at the core reset
         if (domain == DOMAIN_CORE) begin
             payload_exact = 1'b0;
             @(negedge hclk);
@@ -2106,7 +2104,7 @@ module cssrx_tb;
         if (value[0] !== 1'b0)
             fail("IRQ_STATUS.FRAME_DONE is set for a frame that the reset ended");
 
-        // The flush ends the frame with one closing word of zero after the words written
+        // Closing word of the flush
         if (domain == DOMAIN_ADC) begin
             int prefix;
             prefix = 0;
@@ -2577,14 +2575,14 @@ module cssrx_tb;
         start_bench(data_mode);
     endtask
 
-    // Every setup write below the reference table except CTRL
+    // Setup registers without CTRL
     task automatic apply_registers();
         for (int n = 0; n < setup_count; n++)
             if (setup_mem[n][47:32] < REF_TABLE_BASE && setup_mem[n][47:32] != REG_CTRL)
                 bus_write(setup_mem[n][47:32], setup_mem[n][31:0]);
     endtask
 
-    // A whole case frame from a flushed receiver, checked against the case
+    // Whole case frame
     task automatic whole_frame(input bit data_mode);
         ready_policy = READY_ALWAYS;
         payload_base = got_words;
@@ -2607,9 +2605,8 @@ module cssrx_tb;
     // Rate order at its tightest
     // ------------------------------------------------------------------
 
-    // The last ranging symbol of tight_order is handed over only after its 79 overlap
-    // samples have come at 32 MHz, and mode_data rises exactly 16 us after clk_adc slowed.
-    // REC_STATUS is read back to back in between, to see when that symbol's record lands.
+    // REC_STATUS is read back to back between the drop and mode_data, to see when the
+    // record of the last ranging symbol lands.
     task automatic run_tight_order();
         logic [31:0] pointers;
         int          ranging_records;
@@ -2686,8 +2683,7 @@ module cssrx_tb;
                            value[8:0], limit_ns, count));
     endtask
 
-    // rst_core_n pulse from a falling hclk edge, released at a random phase, with a read in
-    // the first hclk cycle after the release
+    // Core reset, then a read in the first cycle after it
     task automatic pulse_core_reset(input string context_text, input bit expect_cut_flag,
                                     input logic cut_flag);
         logic [31:0] data;
@@ -2729,7 +2725,7 @@ module cssrx_tb;
         expect_register(REG_IRQ_STATUS, 32'h0, IRQ_PAY_CUT, {context_text, ": PAY_CUT after W1C"});
     endtask
 
-    // After a core reset the receiver restarts by itself, and the next frame must come whole
+    // Next frame after a core reset
     task automatic frame_after_core_reset(input string context_text);
         bit seen;
         record_pointer_reset = 1'b1;
@@ -2753,7 +2749,7 @@ module cssrx_tb;
         apply_setup();
         wait_ns(1000.0);
 
-        // Word 0 taken, word 1 on offer and word 2 buffered when the core is reset
+        // Word 1 on offer, word 2 buffered
         ready_policy = READY_COUNT;
         payload_exact = 1'b1;
         stream_start(0, sample_count);
@@ -2788,9 +2784,7 @@ module cssrx_tb;
             note("the word on offer stayed through the core reset and was taken with pay_last");
         expect_pay_cut("word on offer");
 
-        // The receiver restarts by itself. Words 0 and 1 of the next frame are taken and
-        // nothing is on offer when the core is reset again, so the stream closes the frame
-        // with a word of zero.
+        // Words 0 and 1 taken, nothing on offer
         record_pointer_reset = 1'b1;
         poll_register(REG_PAY_STATUS, 32'h0000_01FF, 32'h0, 5000.0, "payload buffer emptied", seen);
         poll_register(REG_STATUS, 32'hE, 32'h2, 10000.0, "acquisition restarted after the core reset", seen);
@@ -2853,7 +2847,7 @@ module cssrx_tb;
         apply_setup();
         wait_ns(1000.0);
 
-        // Time of payload word 0 from the first sample
+        // Reference time of word 0
         payload_base = got_words;
         payload_checked = got_words;
         payload_exact = 1'b1;
@@ -2903,7 +2897,7 @@ module cssrx_tb;
                 fail($sformatf("trial %0d: %0d payload words came before the reset, which was aimed at word 0",
                                trial, got_words - payload_base));
 
-            // The interrupted record is abandoned and nothing is written after the clear
+            // Nothing written after the clear
             record_pointer_reset = 1'b1;
             wait_ns(3000.0);
             expect_register(REG_REC_STATUS, 32'h0, 32'h0000_FFFF,
@@ -2917,7 +2911,7 @@ module cssrx_tb;
                        RECORD_TO_WORD_NS + (FABRIC_TRIALS - 1) / 2.0 * FABRIC_STEP_NS,
                        RECORD_TO_WORD_NS - (FABRIC_TRIALS - 1) / 2.0 * FABRIC_STEP_NS));
 
-        // The next frame from the cleared ring and buffer comes whole
+        // Next frame whole
         payload_forbidden = 1'b0;
         apply_registers();
         bus_write(REG_CTRL, CTRL_CLEAR);
@@ -2987,7 +2981,7 @@ module cssrx_tb;
         stream_wait();
         wait_ns(4.0 * SYMBOL_NS);
 
-        // Every word but 256 and 259 in order, pay_last on the last word of each frame
+        // Words kept, in order
         taken = got_words - payload_base;
         if (taken != expected_words - 2)
             fail($sformatf("%0d payload words taken, expected %0d of %0d with two dropped", taken,
