@@ -357,6 +357,8 @@ module cssrx_tb;
         string folder;
         string files[6];
         bit    missing;
+        int    errors_before;
+        errors_before = errors;
         folder = {case_root, "/", name};
         files = '{"setup.hex", "samples.hex", "counts.hex", "records.hex", "payload.hex", "status.hex"};
         missing = 1'b0;
@@ -408,7 +410,7 @@ module cssrx_tb;
         if (setup_count == 0 || setup_mem[setup_count - 1][47:32] != REG_CTRL
                 || (setup_mem[setup_count - 1][31:0] & CTRL_RX_EN) == 0)
             fail($sformatf("case %s: setup.hex does not end with a CTRL write that sets RX_EN", name));
-        if (errors != 0)
+        if (errors != errors_before)
             finish_run();
 
         note($sformatf("case %s: %0d setup writes, %0d samples, %0d records, %0d payload words (%0d a frame)",
