@@ -2956,9 +2956,9 @@ module cssrx_tb;
     endtask
 
     task automatic run_payload_fill();
-        logic [31:0] value;
         int          taken;
         int          index;
+        int          wrong;
         deadline = $realtime + 4.5e6;
         load_case("payload_fill");
         fresh_start(1'b0);
@@ -2989,14 +2989,17 @@ module cssrx_tb;
             fail($sformatf("%0d payload words taken, expected %0d of %0d with two dropped", taken,
                            expected_words - 2, expected_words));
         index = payload_base;
+        wrong = 0;
         for (int k = 0; k < expected_words && index < got_words; k++) begin
             if (k == 256 || k == 259)
                 continue;
             if (got_payload[index] !== payload_mem[k]
-                    || got_payload_last[index] != (k % payload_words == payload_words - 1))
+                    || got_payload_last[index] != (k % payload_words == payload_words - 1)) begin
                 fail($sformatf("payload word %0d taken as %08h/%b, expected word %0d %08h/%b", index - payload_base,
                                got_payload[index], got_payload_last[index], k, payload_mem[k],
                                k % payload_words == payload_words - 1));
+                wrong++;
+            end
             index++;
         end
         expect_register(REG_PAY_STATUS, 32'h0002_0000, 32'hFFFF_01FF, "after the buffer drained");
@@ -3004,8 +3007,9 @@ module cssrx_tb;
         expect_register(REG_FIFO_OVERFLOWS, 32'h0, 32'hFFFF, "after the payload fill");
         expect_register(REG_IRQ_STATUS, IRQ_FRAME_DONE | IRQ_ERROR, IRQ_FRAME_DONE | IRQ_ERROR,
                         "after the payload fill");
-        note($sformatf("%0d of %0d payload words taken in order, words 256 and 259 dropped", taken,
-                       expected_words));
+        if (wrong == 0 && taken == expected_words - 2)
+            note($sformatf("%0d of %0d payload words taken in order, words 256 and 259 dropped", taken,
+                           expected_words));
     endtask
 
     // ------------------------------------------------------------------
