@@ -145,3 +145,33 @@ Test
 Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]`` on ``tck`` with
 ``test_mode`` and ``scan_en`` high. In functional operation hold
 ``test_mode`` and ``scan_en`` low.
+
+With ``test_mode`` high every clock root is driven by ``tck``, and the core
+clock mux is held on its ranging input, which then carries ``tck`` as well.
+The tester enters test mode in this order:
+
+#. Start ``tck`` with ``scan_en`` low, then raise ``test_mode``.
+#. Let at least 8 ``tck`` cycles pass before the first shift cycle.
+#. Raise ``scan_en`` and shift, with ``test_mode`` held high through shift
+   and capture.
+
+The wait covers the handover of the glitch-free mux when ``mode_data`` was
+high. Its enable chains run on falling edges, which are all ``tck`` edges in
+test mode. The data side drops its enable at the second falling edge after
+``test_mode`` rose, and the ranging side raises its own at the second falling
+edge after that. ``clk_core`` misses two ``tck`` cycles in between and runs
+steadily from the fourth falling edge. The other four cycles are margin for a
+``test_mode`` edge that is asynchronous to ``tck`` and for enable flops left
+in any state by the switch of the test muxes.
+
+During shift all four reset ports must be held high. In test mode
+``rst_adc_n``, ``rst_core_n`` and ``rst_tx_n`` bypass their synchronizers, and
+``hresetn`` always acts directly, so a low reset clears the flops of its
+domain and breaks every chain that passes through them. ``mode_data``, the
+functional clock inputs and the other functional inputs may take any value,
+because the test muxes block the functional clocks and ``mode_data`` does not
+reach the core clock mux in test mode.
+
+To leave test mode, lower ``scan_en`` and then ``test_mode`` with both core
+clock inputs running, and assert every functional reset before normal
+operation starts.

@@ -332,11 +332,13 @@ anything it clocks. ``clk_core`` comes from a glitch-free mux of the two
 test-muxed core inputs. Each input has a two-flop enable chain on its falling
 edge; the chain of one input waits for the other's enable to fall, so an
 enable only ever changes while its clock is low. The mux has no reset and its
-flops are not scanned, so a core reset never cuts a clock phase. The test
-muxes and the mux output stage are pairs of NAND2 gates, so that rise and fall
-delays cancel: a 130 MHz phase is 3.846 ns and the switchover limit 3.8 ns,
-which leaves 46 ps, of which the duty-cycle error from the clock port to the
-mux output may take 30 ps at any corner.
+flops are not scanned, so a core reset never cuts a clock phase. In test mode
+its select is held on the ranging input, so ``clk_core`` runs on ``tck``
+whatever ``mode_data`` does. The test muxes and the mux output stage are pairs
+of NAND2 gates, so that rise and fall delays cancel: a 130 MHz phase is 3.846
+ns and the switchover limit 3.8 ns, which leaves 46 ps, of which the
+duty-cycle error from the clock port to the mux output may take 30 ps at any
+corner.
 
 Each domain has a reset synchronizer with asynchronous assertion and
 synchronous release; in test mode the port reset passes directly. Shared

@@ -63,10 +63,14 @@ module clock_ctrl (
     );
 
     // Core clock select
+    // Test mode holds the select on the ranging side. Both mux inputs carry tck then, and a
+    // toggling mode_data would otherwise stop clk_core for a handover in the middle of a shift.
+    wire core_select = mode_data & ~test_mode;
+
     clk_gf_mux u_core_mux (
         .clk_rng   (clk_rng_t),
         .clk_dat   (clk_dat_t),
-        .sel       (mode_data),
+        .sel       (core_select),
         .clk_out   (clk_core),
         .dat_active(core_rate_raw)
     );
