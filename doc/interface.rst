@@ -202,12 +202,13 @@ Register map
        whether the buffer kept it or not.
        [1] RECORD, a record was written. [2] ERROR, any of OVERRUN,
        FIFO_OVERFLOWS, RX_FAILS, REC_DROPS or PAY_DROPS changed, including
-       when CLEAR zeroes a count
+       when CLEAR zeroes a count. [3] PAY_CUT, the stream delivered a word
+       that closed a frame early (see Payload stream)
    * - 0x020
      - IRQ_ENABLE
      - RW
      - 0
-     - [2:0] enables for the IRQ_STATUS bits; ``irq`` is high while any
+     - [3:0] enables for the IRQ_STATUS bits; ``irq`` is high while any
        enabled status bit is set
    * - 0x024
      - CAP_COUNT
@@ -345,6 +346,33 @@ delivers at least one word every three ``hclk`` cycles while words are
 buffered and ``pay_ready`` is high. When the buffer is full a new word is
 dropped and PAY_DROPS counts it.
 
+A word on offer stays on ``pay_data`` with ``pay_valid`` high until it is
+taken, whatever reset of another domain arrives in the meantime. Only
+``hresetn``, the stream's own reset, withdraws it. Words that are buffered but
+not yet on offer are lost when a reset empties the buffer.
+
+A frame can end early, and the stream then still closes it with ``pay_last``
+so that the receiver never joins it to the next frame. There are two cases:
+
+* The core ends a frame early (RX_EN cleared, or ``rst_adc_n`` alone) after
+  some of its payload words were written. It then writes one closing word of
+  zero with the last flag into the buffer. If the buffer is full, the closing
+  word waits for space. If the buffer is emptied in the meantime, nothing is
+  written, because the stream or the receiver's own reset then closes the
+  frame.
+* ``rst_core_n`` empties the buffer while a frame is open on the stream. A
+  frame is open once one of its words has been taken or is on offer, until a
+  word with ``pay_last`` has been taken or is on offer. The word on offer then
+  gets ``pay_last``. If no word is on offer, the stream offers one closing
+  word of zero with ``pay_last``.
+
+When the stream delivers a word that closed a frame in either way
+(``pay_valid`` and ``pay_ready`` high), IRQ_STATUS.PAY_CUT is set, so software
+can tell a cut frame from a whole one. For example, with ``pay_ready`` held low
+and the first word of a frame on offer, a pulse on ``rst_core_n`` leaves that
+word on offer with ``pay_last`` now high. When ``pay_ready`` rises it is taken
+once, PAY_CUT is set, and the next word on the stream starts a new frame.
+
 Interrupt
 ~~~~~~~~~
 
@@ -376,30 +404,45 @@ both pointers are zero. No entry is ever delivered twice.
      - Samples in the FIFO and samples offered during the reset and the
        handshake are lost. The core sees the FIFO clear, capture drops its
        partial symbol, and the receiver returns to acquisition (the frame in
-       progress ends without FRAME_DONE). Records already written stay
+       progress ends without FRAME_DONE, and with a closing word if some of
+       its payload words were written). Records already written stay
        readable. CAP_COUNT, CAP_CRC and FIFO_OVERFLOWS keep counting from
        where they were
    * - rst_core_n
      - All core state returns to reset: the FIFO, the record ring and the
        payload buffer are emptied, the counters clear, clk_core keeps
-       running. The configuration on the fabric side is unchanged and is
-       copied into the core again, so with RX_EN set the receiver restarts
-       acquisition by itself
+       running. The word on offer on the stream stays, and a frame open on
+       the stream is closed as described under Payload stream. The
+       configuration on the fabric side is unchanged and is copied into the
+       core again, so with RX_EN set the receiver restarts acquisition by
+       itself
    * - hresetn
      - Registers return to their reset values, so RX_EN clears and the core
        stops receiving within 16 ``hclk`` cycles after the reset ends. The
        record ring and the payload buffer are emptied. ``pay_valid`` is low
-       from the reset until the first new word
+       from the reset until the first new word. If the core is inside a
+       frame's payload when its side of the buffer is cleared, it discards
+       the rest of that frame. Those words are neither written nor counted in
+       PAY_DROPS, and the next frame is written whole. FRAME_DONE and the
+       records of the frame are not affected
    * - rst_tx_n
      - ``tx_dout`` is zero as stated under Transmit bus; nothing else changes
 
 While a domain is in reset, or its side of a shared buffer is in the clear
-handshake, its port takes no transfer: samples are dropped, ``pay_valid`` is
-low, and an AHB access in the fabric reset is not possible by AHB rules.
-The first access after a reset ends is served normally: a sample offered on
-the first ``clk_adc`` edge after the front-end handshake ends is taken; an
-AHB transfer in the first cycle after ``hresetn`` rises completes with
-reset values.
+handshake, its port takes no new transfer: samples are dropped, the stream
+offers no word from the buffer (a word already on offer stays, and a closing
+word may be offered), and an AHB access in the fabric reset is not possible
+by AHB rules. The first access after a reset ends is served normally: a
+sample offered on the first ``clk_adc`` edge after the front-end handshake
+ends is taken; an AHB transfer in the first cycle after ``hresetn`` rises
+completes with reset values; a ``pay_ready`` handshake in the first cycle
+after the handshake of a core reset ends takes the word on offer exactly
+once.
+
+A record that is being written when the record ring is emptied is abandoned.
+Its remaining words are not written and REC_WPTR does not count it, so the
+next record is written at the cleared pointer and no partial record ever lies
+between REC_RPTR and REC_WPTR.
 
 Requests on one resource
 ------------------------
@@ -423,7 +466,10 @@ Requests on one resource
      - the new record is dropped, REC_DROPS counts it
    * - payload buffer full
      - the new word is dropped, PAY_DROPS counts it; ``pay_last`` still marks
-       the last word of the frame if that word was kept
+       the last word of the frame if that word was kept, and a frame whose
+       last word was dropped ends on the stream without ``pay_last``. A
+       closing word waits for space instead, and a payload word that comes
+       while it waits is dropped and counted
    * - FIFO full
      - the new sample is dropped, FIFO_OVERFLOWS counts it; CAP_COUNT does not
    * - configuration write while receiving

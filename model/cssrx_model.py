@@ -505,12 +505,22 @@ class Tracking:
         last = word is not None and end == "frame"
         return {"record": record, "word": word, "last": last, "end": end, "detail": detail}
 
+    def cut(self):
+        # A flush ends the frame. Once a payload word is out, the core writes a closing word of
+        # zero with the last and cut flags, so that the stream still ends the frame.
+        closing = None
+        if self.active and len(self.bytes) >= 4:
+            closing = (0, True, True)
+        self.active = False
+        return closing
+
 
 # Receiver
 
 @dataclass
 class Outcome:
     records: list = field(default_factory=list)
+    # (word, last, cut) in stream order
     payload: list = field(default_factory=list)
     status: list = field(default_factory=list)
     symbols: list = field(default_factory=list)
@@ -538,9 +548,12 @@ class Receiver:
         self.count = 0
         self.crc = MASK32
         self.slot_cycles = 0
+        self.stopped = False
         self.outcome = Outcome()
 
     def take(self, rate, xi, xq):
+        if self.stopped:
+            raise ModelError("the model does not follow the receiver after a flush")
         self.count = (self.count + 1) & MASK32
         self.crc = crc_sample(self.crc, sample_word(xi, xq))
         yi, yq = self.derotator.rotate(xi, xq, rate)
@@ -572,11 +585,21 @@ class Receiver:
             self.outcome.records.append(step["record"])
             self.outcome.tracked.append(step["detail"])
             if step["word"] is not None:
-                self.outcome.payload.append((step["word"], step["last"]))
+                self.outcome.payload.append((step["word"], step["last"], False))
             if step["end"] == "frame":
                 self.outcome.frames_done.append(symbol.handover)
             if step["end"] is not None:
                 self.acquisition.track_done(symbol.index)
+
+    # Payload side of a flush (RX_EN cleared, or rst_adc_n alone) after the samples taken.
+    # Capture and acquisition restart in a way that the model does not follow, so no sample
+    # may come after it. Resets that empty the payload buffer act by timing and are left to
+    # the testbench.
+    def flush(self):
+        closing = self.tracking.cut()
+        if closing is not None:
+            self.outcome.payload.append(closing)
+        self.stopped = True
 
     def status(self):
         fails = (self.tracking.fails & MASK16) << 16 | (self.acquisition.fails & MASK16)

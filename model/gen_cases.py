@@ -259,7 +259,7 @@ def render_switchover(switchover):
                for segment in segments for rate, i, q in segment.samples]
     records = [word for segment in segments for record in segment.outcome.records
                for word in record]
-    payload = [word for segment in segments for word, _ in segment.outcome.payload]
+    payload = [word for segment in segments for word, _, _ in segment.outcome.payload]
     counts = [len(samples), len(records) // 4, len(payload), switchover.config.payload_words,
               len(segments), switchover.config.num_lanes]
     table = []
@@ -470,7 +470,7 @@ def render(case):
     outcome = case.outcome
     samples = [rate << 24 | model.sample_word(i, q) for rate, i, q in case.samples]
     records = [word for record in outcome.records for word in record]
-    payload = [word for word, _ in outcome.payload]
+    payload = [word for word, _, _ in outcome.payload]
     counts = [len(case.samples), len(outcome.records), len(payload), case.config.payload_words]
     return {
         "setup.hex": hex_lines(setup_writes(case), 12),

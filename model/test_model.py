@@ -168,9 +168,42 @@ def test_correlation_against_direct_sum():
 def test_payload_decoded():
     for name in gen_cases.CASE_NAMES:
         outcome = case(name).outcome
-        words = [word for word, _ in outcome.payload]
+        words = [word for word, _, _ in outcome.payload]
         assert unpack(words) == case(name).frame.payload, name
-        assert [last for _, last in outcome.payload] == [False, False, False, True], name
+        assert [last for _, last, _ in outcome.payload] == [False, False, False, True], name
+        assert not any(cut for _, _, cut in outcome.payload), name
+
+
+def flushed_after(name, stop):
+    # Run a case until stop(outcome) holds, then flush
+    item = case(name)
+    ref_re, ref_im = air.reference_table()
+    receiver = model.Receiver(ref_re, ref_im, item.config)
+    for rate, xi, xq in item.samples:
+        if stop(receiver.outcome):
+            break
+        receiver.take(rate, xi, xq)
+    receiver.flush()
+    return item, receiver
+
+
+def test_flush_closes_frame():
+    item, receiver = flushed_after("frame_rng", lambda outcome: len(outcome.payload) == 2)
+    words = [word for word, _, _ in item.outcome.payload]
+    assert receiver.outcome.payload == [(words[0], False, False), (words[1], False, False), (0, True, True)]
+    try:
+        receiver.take(0, 0, 0)
+    except model.ModelError:
+        pass
+    else:
+        raise AssertionError("the model took a sample after a flush")
+
+
+def test_flush_without_payload_word():
+    _, receiver = flushed_after("frame_rng", lambda outcome: len(outcome.records) == 3)
+    assert receiver.outcome.payload == []
+    item, receiver = flushed_after("frame_data", lambda outcome: False)
+    assert receiver.outcome.payload == item.outcome.payload
 
 
 def test_timing_matches_delay():
@@ -238,7 +271,7 @@ def test_nothing_saturates():
 def test_other_lane_counts():
     for lanes in (16, 24, 32):
         item = case("frame_rng", lanes)
-        words = [word for word, _ in item.outcome.payload]
+        words = [word for word, _, _ in item.outcome.payload]
         assert unpack(words) == item.frame.payload, lanes
 
 

@@ -63,8 +63,9 @@ module ahb_regs (
     output     [8:0]  rec_rd_addr,
     input      [31:0] rec_rd_q,
 
-    // Payload buffer fill
-    input      [8:0]  pay_count
+    // Payload buffer
+    input      [8:0]  pay_count,
+    input             pay_cut_event
 );
 
     localparam [31:0] BLOCK_ID = 32'h4353_5258;
@@ -163,22 +164,22 @@ module ahb_regs (
     assign cfg_clear = write_registers & (data_index == 5'd1) & hwdata[1];
 
     // Interrupt
-    reg  [2:0] irq_status;
-    reg  [2:0] irq_enable;
+    reg  [3:0] irq_status;
+    reg  [3:0] irq_enable;
     reg  [7:0] rec_wptr_seen;
     wire       record_event = ~rec_clear & (rec_wptr != rec_wptr_seen);
-    wire [2:0] irq_clear = (write_registers & (data_index == 5'd7)) ? hwdata[2:0] : 3'b000;
+    wire [3:0] irq_clear = (write_registers & (data_index == 5'd7)) ? hwdata[3:0] : 4'b0000;
 
     always @(posedge hclk or negedge rst_n) begin
         if (!rst_n) begin
-            irq_status <= 3'b000;
-            irq_enable <= 3'b000;
+            irq_status <= 4'b0000;
+            irq_enable <= 4'b0000;
             rec_wptr_seen <= 8'd0;
         end else begin
             rec_wptr_seen <= rec_wptr;
-            irq_status <= (irq_status & ~irq_clear) | {error_event, record_event, frame_event};
+            irq_status <= (irq_status & ~irq_clear) | {pay_cut_event, error_event, record_event, frame_event};
             if (write_registers & (data_index == 5'd8)) begin
-                irq_enable <= hwdata[2:0];
+                irq_enable <= hwdata[3:0];
             end
         end
     end
@@ -210,8 +211,8 @@ module ahb_regs (
             5'd4:    register_data = {28'd0, cfg_acq_rounds};
             5'd5:    register_data = cfg_acq_threshold;
             5'd6:    register_data = {8'd0, cfg_sfd_wait, cfg_payload_words, cfg_sfd_pattern};
-            5'd7:    register_data = {29'd0, irq_status};
-            5'd8:    register_data = {29'd0, irq_enable};
+            5'd7:    register_data = {28'd0, irq_status};
+            5'd8:    register_data = {28'd0, irq_enable};
             5'd9:    register_data = stat_cap_count;
             5'd10:   register_data = stat_cap_crc;
             5'd11:   register_data = {16'd0, stat_fifo_overflows};

@@ -526,6 +526,7 @@ module cssrx #(
     wire [7:0]  pay_wr_addr;
     wire [31:0] pay_wr_data;
     wire        pay_wr_last;
+    wire        pay_wr_cut;
     wire [8:0]  pay_wptr;
     wire [8:0]  pay_rptr_core;
     wire        pay_clear_core;
@@ -570,6 +571,7 @@ module cssrx #(
         .pay_wr_addr  (pay_wr_addr),
         .pay_wr_data  (pay_wr_data),
         .pay_wr_last  (pay_wr_last),
+        .pay_wr_cut   (pay_wr_cut),
         .pay_wptr     (pay_wptr),
         .pay_rptr     (pay_rptr_core),
         .pay_clear    (pay_clear_core),
@@ -669,6 +671,7 @@ module cssrx #(
         .pay_wr_en      (pay_wr_en),
         .pay_wr_addr    (pay_wr_addr),
         .pay_wr_last    (pay_wr_last),
+        .pay_wr_cut     (pay_wr_cut),
         .pay_rptr_core  (pay_rptr_core),
         .pay_clear_core (pay_clear_core),
         .pay_rd_en      (pay_rd_en),

@@ -73,6 +73,7 @@ module hclk_side #(
     input         pay_wr_en,
     input  [7:0]  pay_wr_addr,
     input         pay_wr_last,
+    input         pay_wr_cut,
     output [8:0]  pay_rptr_core,
     output        pay_clear_core,
     output        pay_rd_en,
@@ -122,6 +123,7 @@ module hclk_side #(
     wire [8:0]  pay_rptr_h;
     wire        pay_clear_h;
     wire [8:0]  pay_count;
+    wire        pay_cut_event;
     wire        bridge_clear_h;
     wire        bridge_clear_c;
 
@@ -175,7 +177,8 @@ module hclk_side #(
         .rec_rd_en          (rec_rd_en),
         .rec_rd_addr        (rec_rd_addr),
         .rec_rd_q           (rec_rd_q),
-        .pay_count          (pay_count)
+        .pay_count          (pay_count),
+        .pay_cut_event      (pay_cut_event)
     );
 
     // Core rate status
@@ -302,6 +305,7 @@ module hclk_side #(
         .wptr       (pay_wptr_h),
         .rptr       (pay_rptr_h),
         .count      (pay_count),
+        .cut_taken  (pay_cut_event),
         .pay_rd_en  (pay_rd_en),
         .pay_rd_addr(pay_rd_addr),
         .pay_rd_q   (pay_rd_q),
@@ -312,7 +316,8 @@ module hclk_side #(
         .clk_core   (clk_core),
         .pay_wr_en  (pay_wr_en),
         .pay_wr_addr(pay_wr_addr),
-        .pay_wr_last(pay_wr_last)
+        .pay_wr_last(pay_wr_last),
+        .pay_wr_cut (pay_wr_cut)
     );
 
 endmodule

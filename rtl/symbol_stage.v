@@ -47,6 +47,7 @@ module symbol_stage #(
     output     [7:0]   pay_wr_addr,
     output     [31:0]  pay_wr_data,
     output             pay_wr_last,
+    output             pay_wr_cut,
     output     [8:0]   pay_wptr,
     input      [8:0]   pay_rptr,
     input              pay_clear,
@@ -597,36 +598,69 @@ module symbol_stage #(
     assign rec_wptr = rec_wptr_q;
 
     // Payload writer
+    // A frame that ends early after some of its words were written gets a closing word of
+    // zero with the last and cut flags. After the buffer is cleared inside a payload, the
+    // rest of that frame is discarded, since the stream has already dropped its start.
     reg  [8:0]  pay_wptr_q;
     reg  [15:0] pay_drops_q;
+    reg         frame_written;
+    reg         closing;
+    reg         discard;
 
     wire        pay_full = (pay_wptr_q[8] != pay_rptr[8]) && (pay_wptr_q[7:0] == pay_rptr[7:0]);
-    wire        word_ready = symbol_ready && word_complete && !flush;
-    wire        pay_write = word_ready && !pay_clear && !pay_full;
+    wire        word_ready = symbol_ready && word_complete && !flush && !discard;
+    // A word that meets a pending closing word is dropped and counted. That takes a buffer
+    // left full from the cut until the next frame's first word.
+    wire        word_blocked = pay_full || closing;
+    wire        pay_write = word_ready && !pay_clear && !word_blocked;
+    wire        closing_write = closing && !pay_clear && !pay_full;
+    wire        frame_cut = flush && frame_written && !pay_clear;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            pay_wptr_q  <= 9'd0;
-            pay_drops_q <= 16'd0;
+            pay_wptr_q    <= 9'd0;
+            pay_drops_q   <= 16'd0;
+            frame_written <= 1'b0;
+            closing       <= 1'b0;
+            discard       <= 1'b0;
         end else begin
             if (pay_clear) begin
                 pay_wptr_q <= 9'd0;
-            end else if (pay_write) begin
+            end else if (pay_write || closing_write) begin
                 pay_wptr_q <= pay_wptr_q + 9'd1;
+            end
+
+            if (pay_clear || session_end || flush) begin
+                frame_written <= 1'b0;
+            end else if (pay_write) begin
+                frame_written <= 1'b1;
+            end
+
+            if (pay_clear || closing_write) begin
+                closing <= 1'b0;
+            end else if (frame_cut) begin
+                closing <= 1'b1;
+            end
+
+            if (pay_clear && active && in_payload) begin
+                discard <= 1'b1;
+            end else if (res_valid && opens_session) begin
+                discard <= 1'b0;
             end
 
             if (cap_clear) begin
                 pay_drops_q <= 16'd0;
-            end else if (word_ready && !pay_clear && pay_full) begin
+            end else if (word_ready && !pay_clear && word_blocked) begin
                 pay_drops_q <= pay_drops_q + 16'd1;
             end
         end
     end
 
-    assign pay_wr_en = pay_write;
+    assign pay_wr_en = pay_write || closing_write;
     assign pay_wr_addr = pay_wptr_q[7:0];
-    assign pay_wr_data = {symbol_byte, word_low};
-    assign pay_wr_last = last_word;
+    assign pay_wr_data = closing_write ? 32'd0 : {symbol_byte, word_low};
+    assign pay_wr_last = closing_write || last_word;
+    assign pay_wr_cut = closing_write;
     assign pay_wptr = pay_wptr_q;
 
     assign track_done = track_done_q;

@@ -83,8 +83,8 @@ reason = "FIFO words, read only after the synchronized Gray write pointer shows 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_hclk_side.u_payload.last_flags"]
-reason = "last-word flags of the payload buffer, read only after the synchronized Gray write pointer shows the word written"
+from = ["u_hclk_side.u_payload.last_flags", "u_hclk_side.u_payload.cut_flags"]
+reason = "last-word and cut flags of the payload buffer, read only after the synchronized Gray write pointer shows the word written"
 
 [[crossing]]
 scheme = "qualified"
