@@ -136,3 +136,37 @@ flow report that covers the finding; ``tb`` runs are those of
        synchronous clear through a synchronizer, and the side in reset holds
        until that clear is acknowledged (``xdom_clear``).
      - sign-off crossing check on the netlist, and tb reset runs
+   * - R2-3
+     - The last ranging symbol was correlated at 65 MHz: with ``mode_data``
+       rising as soon as the front end slowed, the bank fell behind capture.
+     - high
+     - The rate change into data mode waits 16 us after ``clk_adc`` drops,
+       so the core finishes the ranging symbols at 130 MHz first.
+     - tb ``tight_order``: the last ranging symbol's 79 overlap samples come
+       at 32 MHz and ``mode_data`` rises exactly 16 us after the drop;
+       STATUS.OVERRUN stays clear and records match the model. tb
+       ``wrong_order`` sets STATUS.OVERRUN
+   * - R2-4
+     - ``rst_core_n`` alone withdrew a payload word on offer with
+       ``pay_ready`` low, and the receiver on ``hclk`` joined the next frame
+       to the fragment. ``hresetn`` alone let the core write the tail of the
+       interrupted frame as if it were a frame. A flush in mid-payload left
+       a frame with no ``pay_last``.
+     - high
+     - The word on offer is held until taken. A frame cut by a core reset or
+       a flush is closed with ``pay_last`` (on the word on offer or on a
+       closing word of zero) and marked by IRQ_STATUS.PAY_CUT. After its
+       pointer is cleared, the core discards the rest of the frame, and the
+       record writer abandons the record in progress.
+     - tb ``core_reset_stream``, ``reset_core``, ``fabric_reset_record`` and
+       ``reset_adc``, each with an access in the first cycle after the reset
+       ends, against the model
+   * - R2-5
+     - ``mode_data`` toggling during scan shift stopped ``clk_core`` for
+       several ``tck`` cycles while the other roots kept shifting.
+     - medium
+     - The core clock select is ``mode_data`` gated by ``test_mode``, so it
+       is constant in test mode, and the tester waits 8 ``tck`` cycles after
+       ``test_mode`` rises before shifting.
+     - ``make scan-shift`` with ``mode_data`` toggling at random during
+       shift, and ``make mode-constants`` (the select reads 0 in shift mode)
