@@ -318,6 +318,7 @@ class Acquisition:
         self.mode = None
         self.tracking = False
         self.last = None
+        self.skipped = 0
         self.accumulator = [[None] * ACCUMULATOR_WORDS for _ in range(4)]
         self.peak = 0
         self.peak_value = 0
@@ -329,7 +330,10 @@ class Acquisition:
 
     def start(self, index, mode):
         if self.tracking:
-            if 0 < (index - self.last) % 256 <= 2:
+            # Only the two symbols right after the search are ignored, not their
+            # namesakes 256 symbols later.
+            if self.skipped < 2 and 0 < (index - self.last) % 256 <= 2:
+                self.skipped += 1
                 return 0, ROLE_IGNORE
             return 0, ROLE_TRACK
         j = (index - self.first) % 256
@@ -399,6 +403,7 @@ class Acquisition:
         self.peak_value = best
         self.tracking = True
         self.last = index
+        self.skipped = 0
         return outcome
 
     def track_done(self, index):

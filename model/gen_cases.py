@@ -589,6 +589,14 @@ Every file holds one hexadecimal value per line and is read with
 Only symbols whose samples and overlap were delivered in full produce a
 record, so the testbench must wait at least four symbol periods after the
 last sample before it reads records and status.
+
+Hand-off read-back
+------------------
+
+``handoff_missing_port.sdc`` is written by hand, not by the generator. It
+constrains a port that ``cssrx`` does not have. ``make handoff-fails`` reads it
+after the ranging constraints and passes only if the netlist read-back fails on
+it with the timer's "not found" warning.
 """
 
 
