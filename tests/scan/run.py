@@ -1,56 +1,20 @@
 #!/usr/bin/env python3
 """Scan shift test of a stitched cssrx netlist, against the chains traced in the netlist."""
 
-import argparse
-import os
 import re
-import subprocess
 import sys
-import time
-from collections import defaultdict, namedtuple
+from collections import namedtuple
 from pathlib import Path
 
-ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "common"))
+from netlist_bench import (INVERT_CELLS, PASS_CELLS, Netlist, argument_parser, parse_arguments,  # noqa: E402
+                           simulate, write_file_list)
+
 BENCH = Path(__file__).resolve().parent / "scan_shift_tb.sv"
 CHAINS = 8
 MIN_COMPARED = 64
 EXTRA_CYCLES = 256
-
-INSTANCE = re.compile(r"^\s*(sg13g2_\w+|RM_IHPSG13_\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;",
-                      re.MULTILINE | re.DOTALL)
-PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)")
-ASSIGN = re.compile(r"^\s*assign\s+(\\\S+\s|[^=\s]+)\s*=\s*(\\\S+\s|[^;\s]+)\s*;", re.MULTILINE)
-PASS_CELLS = re.compile(r"^sg13g2_(buf|dlygate)\w*$")
-INVERT_CELLS = re.compile(r"^sg13g2_inv_\w+$")
 LATCH_CELLS = re.compile(r"^sg13g2_dl[lh]\w*$")
-
-
-def plain(name):
-    return name.strip().lstrip("\\").strip()
-
-
-# The simulator command from the make include, or the project's wrapper
-def simulator():
-    command = os.environ.get("NETLIST_SIM", str(ROOT / "tools" / "netlist_sim.sh"))
-    return str(Path(command).resolve()) if os.sep in command else command
-
-
-def kit_models():
-    pdk = os.environ.get("PDK_ROOT")
-    if not pdk:
-        raise SystemExit("FAIL: PDK_ROOT is not set, so the kit's cell models cannot be found")
-    cells = Path(pdk) / "ihp-sg13g2" / "libs.ref" / "sg13g2_stdcell" / "verilog"
-    srams = Path(pdk) / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram" / "verilog"
-    files = [cells / "sg13g2_udp.v", cells / "sg13g2_stdcell.v",
-             srams / "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
-             srams / "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
-             srams / "RM_IHPSG13_2P_512x32_c2_bm_bist.v",
-             srams / "RM_IHPSG13_2P_256x32_c2_bm_bist.v",
-             srams / "RM_IHPSG13_1P_256x48_c2_bm_bist.v"]
-    missing = [str(path) for path in files if not path.exists()]
-    if missing:
-        raise SystemExit("FAIL: kit models missing: " + ", ".join(missing))
-    return files
 
 
 # Netlist structure
@@ -58,38 +22,13 @@ def kit_models():
 Chain = namedtuple("Chain", "flops latches inverted repeaters broken")
 
 
-class Netlist:
+class ScanNetlist(Netlist):
     def __init__(self, text):
-        self.cells = {}
-        self.pins = {}
-        self.loads = defaultdict(list)
-        self.alias = {}
-        for match in ASSIGN.finditer(text):
-            self._join(plain(match.group(1)), plain(match.group(2)))
-        for match in INSTANCE.finditer(text):
-            cell, name = match.group(1), plain(match.group(2))
-            pins = {pin: self.net(net) for pin, net in PIN.findall(match.group(3))}
-            self.cells[name] = cell
-            self.pins[name] = pins
-            for pin, net in pins.items():
-                self.loads[net].append((name, pin))
+        super().__init__(text)
         self.scan_flops = [name for name, pins in self.pins.items()
                            if "SCD" in pins and "CLK" in pins]
         self.registers = [name for name, pins in self.pins.items()
                           if "CLK" in pins and ("Q" in pins or "Q_N" in pins) and "D" in pins]
-
-    def _root(self, net):
-        while net in self.alias:
-            net = self.alias[net]
-        return net
-
-    def _join(self, a, b):
-        a, b = self._root(a), self._root(b)
-        if a != b:
-            self.alias[a] = b
-
-    def net(self, name):
-        return self._root(plain(name))
 
     # Next chain elements seen from a net, through buffers, delay cells and inverters. Each
     # comes with its polarity against the net and the number of repeaters passed.
@@ -165,19 +104,11 @@ def measure(pattern, seen):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--netlist", type=Path, required=True, help="scan-stitched netlist of cssrx")
-    parser.add_argument("--out", type=Path, default=ROOT / "build" / "cssrx" / "netlist_tests" / "scan")
-    parser.add_argument("--seed", type=int, default=1)
-    args = parser.parse_args()
-    args.out = args.out.resolve()
-
-    if not args.netlist.exists():
-        print(f"FAIL: netlist not found: {args.netlist}")
-        return 1
-    netlist = Netlist(args.netlist.read_text(errors="replace"))
-    print(f"netlist {args.netlist}: {len(netlist.cells)} cells, {len(netlist.registers)} flops, "
-          f"{len(netlist.scan_flops)} of them scan flops")
+    parser = argument_parser(__doc__, "scan")
+    args = parse_arguments(parser)
+    netlist = ScanNetlist("\n".join(path.read_text(errors="replace") for path in args.netlist))
+    print(f"netlist {' '.join(str(path) for path in args.netlist)}: {len(netlist.cells)} cells, "
+          f"{len(netlist.registers)} flops, {len(netlist.scan_flops)} of them scan flops")
 
     problems = []
     traced = [netlist.trace(chain) for chain in range(CHAINS)]
@@ -192,20 +123,13 @@ def main():
     cycles = bound + EXTRA_CYCLES
 
     args.out.mkdir(parents=True, exist_ok=True)
-    sources = kit_models() + [args.netlist.resolve(), BENCH]
-    (args.out / "files.f").write_text("\n".join(["+define+FUNCTIONAL"] + [str(p) for p in sources]) + "\n")
-    command = [simulator(),
-               str(args.out / "files.f"), "scan_shift_tb", str(args.seed), f"+cycles={cycles}",
-               f"+seed={args.seed}"]
-    start = time.monotonic()
+    file_list = write_file_list(args.out, args.netlist, BENCH)
+    plusargs = [f"+cycles={cycles}"]
     log = args.out / "scan.log"
-    with open(log, "w") as handle:
-        result = subprocess.run(command, cwd=args.out, stdout=handle, stderr=subprocess.STDOUT)
-    seconds = time.monotonic() - start
-    text = log.read_text(errors="replace")
+    code, text, seconds = simulate(file_list, "scan_shift_tb", args.seed, log, plusargs)
     print(f"shift run: {cycles} tck cycles at 25 MHz, {seconds:.0f} s, log {log}")
-    if result.returncode != 0 or "SCAN done" not in text:
-        problems.append(f"the shift simulation did not finish (exit {result.returncode})")
+    if code != 0 or "SCAN done" not in text:
+        problems.append(f"the shift simulation did not finish (exit {code})")
 
     pattern = {}
     seen = {}

@@ -7,82 +7,18 @@ module scan_shift_tb;
     localparam int      MAX_CYCLES = 65536;
     localparam int      SETTLE_CYCLES = 16;
 
-    logic        clk_adc = 1'b0;
-    logic        rst_adc_n = 1'b1;
-    logic        adc_valid = 1'b0;
-    logic        adc_rate = 1'b0;
-    logic [11:0] adc_i = 12'h0;
-    logic [11:0] adc_q = 12'h0;
-    logic        clk_core_rng = 1'b0;
-    logic        clk_core_dat = 1'b0;
-    logic        rst_core_n = 1'b1;
-    logic        mode_data = 1'b0;
-    logic        clk_tx = 1'b0;
-    logic        rst_tx_n = 1'b1;
-    logic [95:0] tx_din = 96'h0;
-    wire  [95:0] tx_dout;
-    logic        hclk = 1'b0;
-    logic        hresetn = 1'b1;
-    logic        hsel = 1'b0;
-    logic [15:0] haddr = 16'h0;
-    logic [1:0]  htrans = 2'b00;
-    logic        hwrite = 1'b0;
-    logic [2:0]  hsize = 3'd2;
-    logic [31:0] hwdata = 32'h0;
-    wire         hreadyout;
-    wire         hresp;
-    wire  [31:0] hrdata;
-    wire         irq;
-    wire  [31:0] pay_data;
-    wire         pay_valid;
-    wire         pay_last;
-    logic        pay_ready = 1'b0;
-    logic        tck = 1'b0;
-    logic        test_mode = 1'b1;
-    logic        scan_en = 1'b1;
-    logic [7:0]  scan_in = 8'h0;
-    wire  [7:0]  scan_out;
+    `include "cssrx_dut.svh"
 
-    // Functional clocks stay low, resets stay released: in test mode tck drives every root and
-    // each domain reset follows its port
-    cssrx dut (
-        .clk_adc     (clk_adc),
-        .rst_adc_n   (rst_adc_n),
-        .adc_valid   (adc_valid),
-        .adc_rate    (adc_rate),
-        .adc_i       (adc_i),
-        .adc_q       (adc_q),
-        .clk_core_rng(clk_core_rng),
-        .clk_core_dat(clk_core_dat),
-        .rst_core_n  (rst_core_n),
-        .mode_data   (mode_data),
-        .clk_tx      (clk_tx),
-        .rst_tx_n    (rst_tx_n),
-        .tx_din      (tx_din),
-        .tx_dout     (tx_dout),
-        .hclk        (hclk),
-        .hresetn     (hresetn),
-        .hsel        (hsel),
-        .haddr       (haddr),
-        .htrans      (htrans),
-        .hwrite      (hwrite),
-        .hsize       (hsize),
-        .hwdata      (hwdata),
-        .hready      (hreadyout),
-        .hreadyout   (hreadyout),
-        .hresp       (hresp),
-        .hrdata      (hrdata),
-        .irq         (irq),
-        .pay_data    (pay_data),
-        .pay_valid   (pay_valid),
-        .pay_last    (pay_last),
-        .pay_ready   (pay_ready),
-        .tck         (tck),
-        .test_mode   (test_mode),
-        .scan_en     (scan_en),
-        .scan_in     (scan_in),
-        .scan_out    (scan_out)
-    );
+    // Functional clocks stay low and the port resets are released from the start: in test mode
+    // tck drives every root and each domain reset follows its port
+    initial begin
+        rst_adc_n = 1'b1;
+        rst_core_n = 1'b1;
+        rst_tx_n = 1'b1;
+        hresetn = 1'b1;
+        test_mode = 1'b1;
+        scan_en = 1'b1;
+    end
 
     bit   pattern [0:7][0:MAX_CYCLES-1];
     logic seen    [0:7][0:MAX_CYCLES-1];

@@ -4,14 +4,6 @@
 
 module switchover_tb;
 
-    localparam realtime CORE_RNG_HALF = 3.846;
-    localparam realtime CORE_DAT_HALF = 7.6925;
-    localparam realtime ADC_RNG_HALF  = 7.8125;
-    localparam realtime ADC_DAT_HALF  = 15.625;
-    localparam realtime HCLK_HALF     = 10.0;
-    localparam realtime TX_HALF       = 7.8125;
-    localparam realtime TCK_HALF      = 20.0;
-
     localparam realtime PHASE_LIMIT   = 3.8;
     localparam realtime SETTLE_NS     = 16000.0;
     localparam realtime DWELL_NS      = 1000.0;
@@ -23,100 +15,15 @@ module switchover_tb;
     localparam int SEGMENT_DEPTH = 32;
     localparam int MAX_MESSAGES  = 30;
 
-    localparam logic [15:0] REG_CTRL           = 16'h004;
-    localparam logic [15:0] REG_STATUS         = 16'h008;
-    localparam logic [15:0] REG_CAP_COUNT      = 16'h024;
-    localparam logic [15:0] REG_CAP_CRC        = 16'h028;
-    localparam logic [15:0] REG_FIFO_OVERFLOWS = 16'h02C;
-    localparam logic [15:0] REG_SLOT_CYCLES    = 16'h030;
-    localparam logic [15:0] REG_ACQ_PEAK       = 16'h034;
-    localparam logic [15:0] REG_ACQ_PEAK_VALUE = 16'h038;
-    localparam logic [15:0] REG_RX_FAILS       = 16'h03C;
-    localparam logic [15:0] REG_REC_STATUS     = 16'h040;
-    localparam logic [15:0] REG_REC_RELEASE    = 16'h044;
-    localparam logic [15:0] RECORD_BASE        = 16'h800;
+    `include "cssrx_dut.svh"
+    `include "bench_common.svh"
 
-    // Ports
-    logic        clk_adc = 1'b0;
-    logic        rst_adc_n = 1'b0;
-    logic        adc_valid = 1'b0;
-    logic        adc_rate = 1'b0;
-    logic [11:0] adc_i = 12'h0;
-    logic [11:0] adc_q = 12'h0;
-    logic        clk_core_rng = 1'b0;
-    logic        clk_core_dat = 1'b0;
-    logic        rst_core_n = 1'b0;
-    logic        mode_data = 1'b0;
-    logic        clk_tx = 1'b0;
-    logic        rst_tx_n = 1'b0;
-    logic [95:0] tx_din = 96'h0;
-    wire  [95:0] tx_dout;
-    logic        hclk = 1'b0;
-    logic        hresetn = 1'b0;
-    logic        hsel = 1'b0;
-    logic [15:0] haddr = 16'h0;
-    logic [1:0]  htrans = 2'b00;
-    logic        hwrite = 1'b0;
-    logic [2:0]  hsize = 3'd2;
-    logic [31:0] hwdata = 32'h0;
-    wire         hreadyout;
-    wire         hresp;
-    wire  [31:0] hrdata;
-    wire         irq;
-    wire  [31:0] pay_data;
-    wire         pay_valid;
-    wire         pay_last;
-    logic        pay_ready = 1'b1;
-    logic        tck = 1'b0;
-    logic        test_mode = 1'b0;
-    logic        scan_en = 1'b0;
-    logic [7:0]  scan_in = 8'h0;
-    wire  [7:0]  scan_out;
-
-    cssrx dut (
-        .clk_adc     (clk_adc),
-        .rst_adc_n   (rst_adc_n),
-        .adc_valid   (adc_valid),
-        .adc_rate    (adc_rate),
-        .adc_i       (adc_i),
-        .adc_q       (adc_q),
-        .clk_core_rng(clk_core_rng),
-        .clk_core_dat(clk_core_dat),
-        .rst_core_n  (rst_core_n),
-        .mode_data   (mode_data),
-        .clk_tx      (clk_tx),
-        .rst_tx_n    (rst_tx_n),
-        .tx_din      (tx_din),
-        .tx_dout     (tx_dout),
-        .hclk        (hclk),
-        .hresetn     (hresetn),
-        .hsel        (hsel),
-        .haddr       (haddr),
-        .htrans      (htrans),
-        .hwrite      (hwrite),
-        .hsize       (hsize),
-        .hwdata      (hwdata),
-        .hready      (hreadyout),
-        .hreadyout   (hreadyout),
-        .hresp       (hresp),
-        .hrdata      (hrdata),
-        .irq         (irq),
-        .pay_data    (pay_data),
-        .pay_valid   (pay_valid),
-        .pay_last    (pay_last),
-        .pay_ready   (pay_ready),
-        .tck         (tck),
-        .test_mode   (test_mode),
-        .scan_en     (scan_en),
-        .scan_in     (scan_in),
-        .scan_out    (scan_out)
-    );
+    initial pay_ready = 1'b1;
 
     // Reporting
     int  errors = 0;
     bit  wrong_order = 1'b0;
     bit  finished = 1'b0;
-    int unsigned random_state = 32'h2545_f491;
 
     function automatic void fail(input string message);
         errors++;
@@ -128,24 +35,6 @@ module switchover_tb;
 
     function automatic void note(input string message);
         $display("[%0.3f ns] %s", $realtime, message);
-    endfunction
-
-    function automatic int unsigned random_next();
-        random_state ^= random_state << 13;
-        random_state ^= random_state >> 17;
-        random_state ^= random_state << 5;
-        return random_state;
-    endfunction
-
-    // Uniform in [low, high] ns with 1 ps steps
-    function automatic realtime random_ns(input realtime low, input realtime high);
-        int unsigned span;
-        span = int'((high - low) * 1000.0);
-        return low + 0.001 * (random_next() % (span + 1));
-    endfunction
-
-    function automatic int random_range(input int low, input int high);
-        return low + int'(random_next() % unsigned'(high - low + 1));
     endfunction
 
     // Clocks
@@ -197,35 +86,9 @@ module switchover_tb;
         end
     end
 
-    initial begin
-        #(random_ns(0.0, 2.0 * HCLK_HALF));
-        forever begin
-            hclk = 1'b1;
-            #(HCLK_HALF);
-            hclk = 1'b0;
-            #(HCLK_HALF);
-        end
-    end
-
-    initial begin
-        #(random_ns(0.0, 2.0 * TX_HALF));
-        forever begin
-            clk_tx = 1'b1;
-            #(TX_HALF);
-            clk_tx = 1'b0;
-            #(TX_HALF);
-        end
-    end
-
-    initial begin
-        #(random_ns(0.0, 2.0 * TCK_HALF));
-        forever begin
-            tck = 1'b1;
-            #(TCK_HALF);
-            tck = 1'b0;
-            #(TCK_HALF);
-        end
-    end
+    initial run_clock(hclk, HCLK_HALF);
+    initial run_clock(clk_tx, TX_HALF);
+    initial run_clock(tck, TCK_HALF);
 
     always @(negedge clk_tx)
         tx_din <= {random_next(), random_next(), random_next()};
@@ -352,38 +215,20 @@ module switchover_tb;
     endtask
 
     // AHB-Lite
-    // Every transfer starts on a falling hclk edge with the bus idle. The slave's outputs are
-    // read at falling edges, half a cycle clear of the rising edge at which they change.
     semaphore bus = new(1);
     int stuck_transfers = 0;
 
     task automatic transfer(input bit write, input logic [15:0] address, input logic [31:0] data,
                             output logic [31:0] read_data);
-        int waits;
-        @(negedge hclk);
-        hsel = 1'b1;
-        htrans = 2'b10;
-        haddr = address;
-        hwrite = write;
-        hsize = 3'd2;
-        @(negedge hclk);
-        hsel = 1'b0;
-        htrans = 2'b00;
-        hwrite = 1'b0;
-        hwdata = write ? data : 32'h0;
-        waits = 0;
-        while (hreadyout !== 1'b1 && waits < 1000) begin
-            @(negedge hclk);
-            waits++;
-        end
-        if (waits >= 1000) begin
+        bit completed;
+        ahb_transfer(write, address, data, read_data, completed);
+        if (!completed) begin
             stuck_transfers++;
             fail($sformatf("transfer to %03h never completed, so the bus is lost", address));
             finish_run();
         end
         if (hresp !== 1'b0)
             fail($sformatf("transfer to %03h got hresp %b", address, hresp));
-        read_data = hrdata;
         if (!write && $isunknown(read_data))
             fail($sformatf("read of %03h returned %h", address, read_data));
     endtask
@@ -816,7 +661,7 @@ module switchover_tb;
         if (!$value$plusargs("case=%s", folder))
             folder = "tests/cases/switchover";
         if ($value$plusargs("seed=%d", seed))
-            random_state = random_state ^ (32'h9E37_79B9 * seed);
+            seed_random(seed);
         wrong_order = $test$plusargs("wrong_order");
         load_case(folder);
 
@@ -825,14 +670,7 @@ module switchover_tb;
         #(1000.0);
         phase_armed = 1'b1;
         #(random_ns(500.0, 1500.0));
-        rst_core_n = 1'b1;
-        #(random_ns(0.0, 500.0));
-        rst_adc_n = 1'b1;
-        #(random_ns(0.0, 500.0));
-        rst_tx_n = 1'b1;
-        @(posedge hclk);
-        #(1.0);
-        hresetn = 1'b1;
+        release_resets(500.0);
         #(2000.0);
 
         for (int n = 0; n < setup_count; n++)

@@ -3,156 +3,16 @@
 
 module xcheck_tb;
 
-    localparam realtime CORE_RNG_HALF = 3.846;
-    localparam realtime CORE_DAT_HALF = 7.6925;
-    localparam realtime ADC_HALF      = 7.8125;
-    localparam realtime HCLK_HALF     = 10.0;
-    localparam realtime TX_HALF       = 7.8125;
-    localparam realtime TCK_HALF      = 20.0;
-
-    localparam logic [15:0] REG_CTRL       = 16'h004;
-    localparam logic [15:0] REG_ACQ_ROUNDS = 16'h010;
-    localparam logic [15:0] REG_IRQ_ENABLE = 16'h020;
-    localparam logic [15:0] REG_LAST       = 16'h048;
-    localparam logic [15:0] RECORD_BASE    = 16'h800;
-    localparam logic [15:0] REF_TABLE      = 16'h1000;
-
-    logic        clk_adc = 1'b0;
-    logic        rst_adc_n = 1'b0;
-    logic        adc_valid = 1'b0;
-    logic        adc_rate = 1'b0;
-    logic [11:0] adc_i = 12'h0;
-    logic [11:0] adc_q = 12'h0;
-    logic        clk_core_rng = 1'b0;
-    logic        clk_core_dat = 1'b0;
-    logic        rst_core_n = 1'b0;
-    logic        mode_data = 1'b0;
-    logic        clk_tx = 1'b0;
-    logic        rst_tx_n = 1'b0;
-    logic [95:0] tx_din = 96'h0;
-    wire  [95:0] tx_dout;
-    logic        hclk = 1'b0;
-    logic        hresetn = 1'b0;
-    logic        hsel = 1'b0;
-    logic [15:0] haddr = 16'h0;
-    logic [1:0]  htrans = 2'b00;
-    logic        hwrite = 1'b0;
-    logic [2:0]  hsize = 3'd2;
-    logic [31:0] hwdata = 32'h0;
-    wire         hreadyout;
-    wire         hresp;
-    wire  [31:0] hrdata;
-    wire         irq;
-    wire  [31:0] pay_data;
-    wire         pay_valid;
-    wire         pay_last;
-    logic        pay_ready = 1'b0;
-    logic        tck = 1'b0;
-    logic        test_mode = 1'b0;
-    logic        scan_en = 1'b0;
-    logic [7:0]  scan_in = 8'h0;
-    wire  [7:0]  scan_out;
-
-    cssrx dut (
-        .clk_adc     (clk_adc),
-        .rst_adc_n   (rst_adc_n),
-        .adc_valid   (adc_valid),
-        .adc_rate    (adc_rate),
-        .adc_i       (adc_i),
-        .adc_q       (adc_q),
-        .clk_core_rng(clk_core_rng),
-        .clk_core_dat(clk_core_dat),
-        .rst_core_n  (rst_core_n),
-        .mode_data   (mode_data),
-        .clk_tx      (clk_tx),
-        .rst_tx_n    (rst_tx_n),
-        .tx_din      (tx_din),
-        .tx_dout     (tx_dout),
-        .hclk        (hclk),
-        .hresetn     (hresetn),
-        .hsel        (hsel),
-        .haddr       (haddr),
-        .htrans      (htrans),
-        .hwrite      (hwrite),
-        .hsize       (hsize),
-        .hwdata      (hwdata),
-        .hready      (hreadyout),
-        .hreadyout   (hreadyout),
-        .hresp       (hresp),
-        .hrdata      (hrdata),
-        .irq         (irq),
-        .pay_data    (pay_data),
-        .pay_valid   (pay_valid),
-        .pay_last    (pay_last),
-        .pay_ready   (pay_ready),
-        .tck         (tck),
-        .test_mode   (test_mode),
-        .scan_en     (scan_en),
-        .scan_in     (scan_in),
-        .scan_out    (scan_out)
-    );
-
-    int unsigned random_state = 32'h6d2b_79f5;
-
-    function automatic int unsigned random_next();
-        random_state ^= random_state << 13;
-        random_state ^= random_state >> 17;
-        random_state ^= random_state << 5;
-        return random_state;
-    endfunction
-
-    function automatic realtime random_ns(input realtime low, input realtime high);
-        return low + 0.001 * (random_next() % (int'((high - low) * 1000.0) + 1));
-    endfunction
+    `include "cssrx_dut.svh"
+    `include "bench_common.svh"
 
     // Clocks, all running from the start at random phases
-    initial begin
-        #(random_ns(0.0, 2.0 * CORE_RNG_HALF));
-        forever begin
-            clk_core_rng = ~clk_core_rng;
-            #(CORE_RNG_HALF);
-        end
-    end
-
-    initial begin
-        #(random_ns(0.0, 2.0 * CORE_DAT_HALF));
-        forever begin
-            clk_core_dat = ~clk_core_dat;
-            #(CORE_DAT_HALF);
-        end
-    end
-
-    initial begin
-        #(random_ns(0.0, 2.0 * ADC_HALF));
-        forever begin
-            clk_adc = ~clk_adc;
-            #(ADC_HALF);
-        end
-    end
-
-    initial begin
-        #(random_ns(0.0, 2.0 * HCLK_HALF));
-        forever begin
-            hclk = ~hclk;
-            #(HCLK_HALF);
-        end
-    end
-
-    initial begin
-        #(random_ns(0.0, 2.0 * TX_HALF));
-        forever begin
-            clk_tx = ~clk_tx;
-            #(TX_HALF);
-        end
-    end
-
-    initial begin
-        #(random_ns(0.0, 2.0 * TCK_HALF));
-        forever begin
-            tck = ~tck;
-            #(TCK_HALF);
-        end
-    end
+    initial run_clock(clk_core_rng, CORE_RNG_HALF);
+    initial run_clock(clk_core_dat, CORE_DAT_HALF);
+    initial run_clock(clk_adc, ADC_RNG_HALF);
+    initial run_clock(hclk, HCLK_HALF);
+    initial run_clock(clk_tx, TX_HALF);
+    initial run_clock(tck, TCK_HALF);
 
     // Known stimulus on every data input
     bit streaming = 1'b0;
@@ -217,29 +77,13 @@ module xcheck_tb;
 
     task automatic transfer(input bit write, input logic [15:0] address, input logic [31:0] data,
                             output logic [31:0] read_data);
-        int waits;
-        @(negedge hclk);
-        hsel = 1'b1;
-        htrans = 2'b10;
-        haddr = address;
-        hwrite = write;
-        hsize = 3'd2;
-        @(negedge hclk);
-        hsel = 1'b0;
-        htrans = 2'b00;
-        hwrite = 1'b0;
-        hwdata = write ? data : 32'h0;
-        waits = 0;
-        while (hreadyout !== 1'b1 && waits < 1000) begin
-            @(negedge hclk);
-            waits++;
-        end
-        if (waits >= 1000) begin
+        bit completed;
+        ahb_transfer(write, address, data, read_data, completed);
+        if (!completed) begin
             stuck++;
             $display("[%0.3f ns] ERROR transfer to %03h never completed, so the bus is lost", $realtime, address);
             report();
         end
-        read_data = hrdata;
     endtask
 
     task automatic bus_write(input logic [15:0] address, input logic [31:0] data);
@@ -307,18 +151,11 @@ module xcheck_tb;
         static string domains [4] = '{"rst_adc_n", "rst_core_n", "hresetn", "rst_tx_n"};
         int    seed;
         if ($value$plusargs("seed=%d", seed))
-            random_state ^= 32'h9E37_79B9 * seed;
+            seed_random(seed);
 
         // Power-up reset of every domain with all clocks running
         #(2000.0);
-        rst_core_n = 1'b1;
-        #(random_ns(0.0, 300.0));
-        rst_adc_n = 1'b1;
-        #(random_ns(0.0, 300.0));
-        rst_tx_n = 1'b1;
-        @(posedge hclk);
-        #(1.0);
-        hresetn = 1'b1;
+        release_resets(300.0);
         #(1000.0);
         armed = 1'b1;
         read_all("after power-up");
