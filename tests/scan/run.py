@@ -7,8 +7,8 @@ from collections import namedtuple
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "common"))
-from netlist_bench import (INVERT_CELLS, PASS_CELLS, Netlist, argument_parser, parse_arguments,  # noqa: E402
-                           simulate, write_file_list)
+from netlist_bench import (CORE_CLOCK, INVERT_CELLS, PASS_CELLS, Netlist, argument_parser,  # noqa: E402
+                           find_core_clock, parse_arguments, simulate, write_file_list)
 
 BENCH = Path(__file__).resolve().parent / "scan_shift_tb.sv"
 CHAINS = 8
@@ -105,6 +105,8 @@ def measure(pattern, seen):
 
 def main():
     parser = argument_parser(__doc__, "scan")
+    parser.add_argument("--mode-data", choices=("toggled", "held"), default="toggled",
+                        help="mode_data toggled at random during shift, or held")
     args = parse_arguments(parser)
     netlist = ScanNetlist("\n".join(path.read_text(errors="replace") for path in args.netlist))
     print(f"netlist {' '.join(str(path) for path in args.netlist)}: {len(netlist.cells)} cells, "
@@ -123,13 +125,27 @@ def main():
     cycles = bound + EXTRA_CYCLES
 
     args.out.mkdir(parents=True, exist_ok=True)
-    file_list = write_file_list(args.out, args.netlist, BENCH)
-    plusargs = [f"+cycles={cycles}"]
+    cell, probe = find_core_clock(args.netlist, args.out)
+    if probe is None:
+        print(f"FAIL: no cell {CORE_CLOCK} in the netlist, so the clk_core edges cannot be counted")
+        return 1
+    file_list = write_file_list(args.out, args.netlist, BENCH, [args.out])
+    plusargs = [f"+cycles={cycles}"] + (["+hold_mode_data"] if args.mode_data == "held" else [])
     log = args.out / "scan.log"
     code, text, seconds = simulate(file_list, "scan_shift_tb", args.seed, log, plusargs)
     print(f"shift run: {cycles} tck cycles at 25 MHz, {seconds:.0f} s, log {log}")
     if code != 0 or "SCAN done" not in text:
         problems.append(f"the shift simulation did not finish (exit {code})")
+    for line in re.findall(r"^SCAN (?:test_mode|mode_data|clk_core) .*$", text, re.MULTILINE):
+        print(f"  {line}")
+    toggles = re.search(r"^SCAN mode_data toggled, \d+ toggles, (\d+) of them during shift$", text, re.MULTILINE)
+    if args.mode_data == "toggled" and not (toggles and int(toggles.group(1)) > 0):
+        problems.append("mode_data did not toggle during shift, so the run does not test it")
+    edges = re.search(r"^SCAN clk_core rose (\d+) times in (\d+) tck cycles of shift$", text, re.MULTILINE)
+    if not edges or int(edges.group(2)) == 0:
+        problems.append("the clk_core edges during shift were not counted")
+    elif edges.group(1) != edges.group(2):
+        problems.append(f"clk_core rose {edges.group(1)} times in {edges.group(2)} tck cycles of shift")
 
     pattern = {}
     seen = {}
