@@ -75,3 +75,44 @@ cssrx dut (
     .scan_in     (scan_in),
     .scan_out    (scan_out)
 );
+
+// Port resets released one after another with random gaps, hresetn just after a rising hclk
+// edge as AMBA requires
+task automatic release_resets(input realtime gap);
+    rst_core_n = 1'b1;
+    #(random_ns(0.0, gap));
+    rst_adc_n = 1'b1;
+    #(random_ns(0.0, gap));
+    rst_tx_n = 1'b1;
+    @(posedge hclk);
+    #(1.0);
+    hresetn = 1'b1;
+endtask
+
+// AHB-Lite
+// Every transfer starts on a falling hclk edge with the bus idle. The slave's outputs are read at
+// falling edges, half a cycle clear of the rising edge at which they change.
+localparam int AHB_WAIT_LIMIT = 1000;
+
+task automatic ahb_transfer(input bit write, input logic [15:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output bit completed);
+    int waits;
+    @(negedge hclk);
+    hsel = 1'b1;
+    htrans = 2'b10;
+    haddr = address;
+    hwrite = write;
+    hsize = 3'd2;
+    @(negedge hclk);
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    hwdata = write ? data : 32'h0;
+    waits = 0;
+    while (hreadyout !== 1'b1 && waits < AHB_WAIT_LIMIT) begin
+        @(negedge hclk);
+        waits++;
+    end
+    completed = waits < AHB_WAIT_LIMIT;
+    read_data = hrdata;
+endtask

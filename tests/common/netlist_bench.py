@@ -5,7 +5,7 @@ import os
 import re
 import subprocess
 import time
-from collections import defaultdict
+from collections import defaultdict, deque
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
@@ -17,6 +17,8 @@ PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)")
 ASSIGN = re.compile(r"^\s*assign\s+(\\\S+\s|[^=\s]+)\s*=\s*(\\\S+\s|[^;\s]+)\s*;", re.MULTILINE)
 PASS_CELLS = re.compile(r"^sg13g2_(buf|dlygate)\w*$")
 INVERT_CELLS = re.compile(r"^sg13g2_inv_\w+$")
+CLOCK_GATES = re.compile(r"^sg13g2_s?lgcp_\w+$")
+OUTPUT_PINS = re.compile(r"^(X|Y|Z|Q|Q_N|GCLK|L_HI|L_LO|[AB]_DOUT.*)$")
 
 
 def plain(name):
@@ -139,6 +141,35 @@ class Netlist:
 
     def net(self, name):
         return self._root(plain(name))
+
+    # Leaf pins of a clock tree from a driving pin, through buffers, inverters and clock gates.
+    # Each leaf comes with the number of cells passed, its polarity and whether a gate is on the way.
+    def clock_leaves(self, instance, pin):
+        leaves = []
+        start = self.pins.get(instance, {}).get(pin)
+        if start is None:
+            return leaves
+        frontier = deque([(start, 0, False, False)])
+        seen = set()
+        while frontier:
+            net, depth, inverted, gated = frontier.popleft()
+            if net in seen:
+                continue
+            seen.add(net)
+            for name, load_pin in self.loads.get(net, []):
+                cell = self.cells[name]
+                if OUTPUT_PINS.match(load_pin):
+                    continue
+                if load_pin == "A" and PASS_CELLS.match(cell) and "X" in self.pins[name]:
+                    frontier.append((self.pins[name]["X"], depth + 1, inverted, gated))
+                elif load_pin == "A" and INVERT_CELLS.match(cell) and "Y" in self.pins[name]:
+                    frontier.append((self.pins[name]["Y"], depth + 1, not inverted, gated))
+                elif load_pin == "CLK" and CLOCK_GATES.match(cell) and "GCLK" in self.pins[name]:
+                    leaves.append((name, load_pin, depth, inverted, gated))
+                    frontier.append((self.pins[name]["GCLK"], depth + 1, inverted, True))
+                elif (name, load_pin) != (instance, pin):
+                    leaves.append((name, load_pin, depth, inverted, gated))
+        return leaves
 
 
 def read_netlists(paths):

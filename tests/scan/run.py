@@ -138,7 +138,8 @@ def main():
         problems.append(f"the shift simulation did not finish (exit {code})")
     for line in re.findall(r"^SCAN (?:test_mode|mode_data|clk_core) .*$", text, re.MULTILINE):
         print(f"  {line}")
-    toggles = re.search(r"^SCAN mode_data toggled, \d+ toggles, (\d+) of them during shift$", text, re.MULTILINE)
+    toggles = re.search(r"^SCAN mode_data toggled, \d+ toggles, (\d+) of them during shift$", text,
+                        re.MULTILINE)
     if args.mode_data == "toggled" and not (toggles and int(toggles.group(1)) > 0):
         problems.append("mode_data did not toggle during shift, so the run does not test it")
     edges = re.search(r"^SCAN clk_core rose (\d+) times in (\d+) tck cycles of shift$", text, re.MULTILINE)

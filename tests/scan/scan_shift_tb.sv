@@ -9,8 +9,8 @@ module scan_shift_tb;
     localparam realtime TOGGLE_MIN_NS = 200.0;
     localparam realtime TOGGLE_MAX_NS = 4000.0;
 
-    `include "cssrx_dut.svh"
     `include "bench_common.svh"
+    `include "cssrx_dut.svh"
 
     bit   pattern [0:7][0:MAX_CYCLES-1];
     logic seen    [0:7][0:MAX_CYCLES-1];
@@ -147,8 +147,8 @@ module scan_shift_tb;
         shifting = 1'b0;
 
         $display("SCAN cycles %0d, tck period %0.1f ns", cycles, 2.0 * TCK_HALF);
-        $display("SCAN test_mode rose at %0.3f ns with mode_data %b, first shift edge at %0.3f ns, %0d tck edges between",
-                 test_mode_time, entry_mode_data, shift_time, ENTRY_CYCLES);
+        $display("SCAN test_mode rose at %0.3f ns with mode_data %b, first shift edge at %0.3f ns, %0d %s",
+                 test_mode_time, entry_mode_data, shift_time, ENTRY_CYCLES, "tck edges between");
         $display("SCAN mode_data %s, %0d toggles, %0d of them during shift",
                  $test$plusargs("hold_mode_data") ? "held" : "toggled", toggles, shift_toggles);
         $display("SCAN clk_core rose %0d times in %0d tck cycles of shift", core_edges, tck_edges);

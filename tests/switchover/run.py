@@ -1,13 +1,16 @@
 #!/usr/bin/env python3
 """Switchover test of a cssrx netlist: a wrong-order run, then the full run."""
 
+import os
 import re
 import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "common"))
-from netlist_bench import (CORE_CLOCK, ROOT, argument_parser, find_core_clock, parse_arguments,  # noqa: E402
-                           simulate, write_file_list)
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from netlist_bench import (CORE_CLOCK, ROOT, argument_parser, find_core_clock, missing_files,  # noqa: E402
+                           parse_arguments, read_netlists, simulate, write_file_list)
+from clock_points import clock_points, write_clock_points  # noqa: E402
 
 BENCH = Path(__file__).resolve().parent / "switchover_tb.sv"
 CASE = ROOT / "tests" / "cases" / "switchover"
@@ -15,8 +18,12 @@ MIN_CHANGES = 200
 
 ZERO_DELAY_NOTE = """\
 Note: this is a zero-delay simulation, so the phase figures show only logic
-glitches of the glitch-free mux. The duty-cycle error from cell and wire delays
-at the mux is covered by static timing, not here."""
+glitches of the glitch-free mux. Cell and wire delays come in with --sdf, or on
+the clock path alone with make switchover-clock-path."""
+
+DELAY_NOTE = """\
+Note: cell and wire delays come from {sdf} ({select} values). Timing checks
+only report, so a violation does not turn a flop's output unknown."""
 
 
 # Lanes of the netlist, by the generate names of the bank, against those of the case
@@ -28,7 +35,7 @@ def lane_counts(netlists, case):
 
 
 def report_lines(text):
-    keep = ("FIGURE", "ERROR", "PASS", "FAIL", "watchdog", "frame ")
+    keep = ("FIGURE", "ERROR", "PASS", "FAIL", "watchdog", "frame ", "DELAYS", "TIMING CHECKS")
     return [line for line in text.splitlines() if any(word in line for word in keep)]
 
 
@@ -36,7 +43,14 @@ def main():
     parser = argument_parser(__doc__, "switchover")
     parser.add_argument("--case", type=Path, default=CASE, help="case folder")
     parser.add_argument("--only", choices=("wrong_order", "full"), help="run one of the two")
+    parser.add_argument("--sdf", type=Path, help="delays of the netlist; without it the run has none")
+    parser.add_argument("--delays", choices=("min", "typ", "max"), default="max",
+                        help="which of the SDF's values the run takes")
     args = parse_arguments(parser)
+
+    if args.sdf and missing_files([args.sdf]):
+        print(f"FAIL: SDF not found: {args.sdf}")
+        return 1
     if not (args.case / "samples.hex").exists():
         print("FAIL: the switchover case is missing; generate it with model/gen_cases.py --switchover")
         return 1
@@ -48,9 +62,11 @@ def main():
         print(f"FAIL: {CORE_CLOCK} is a {cell}, not the NAND2 of the mux output stage")
         return 1
 
-    file_list = write_file_list(args.out, args.netlist, BENCH, [args.out])
+    points, leaves = clock_points(read_netlists(args.netlist), probe)
+    write_clock_points(args.out, points)
+    file_list = write_file_list(args.out, args.netlist, BENCH, [args.out, BENCH.parent])
     print(f"netlist {' '.join(str(path) for path in args.netlist)}")
-    print(f"clk_core observed at {probe} ({cell})")
+    print(f"clk_core observed at {probe} ({cell}) and at {len(points) - 1} of its {leaves} leaves")
     netlist_lanes, case_lanes = lane_counts(args.netlist, args.case)
     if case_lanes is None:
         print("FAIL: the case does not give its lane count; regenerate it")
@@ -63,6 +79,14 @@ def main():
         return 1
     else:
         print(f"lanes: {netlist_lanes}, as in the case")
+
+    # Delays are handed to the simulator command through its environment
+    if args.sdf:
+        os.environ["NETLIST_SIM_SDF"] = str(args.sdf.resolve())
+        os.environ["NETLIST_SIM_SDF_VALUES"] = args.delays
+        os.environ["NETLIST_SIM_SDF_SCOPE"] = "switchover_tb.dut"
+    else:
+        os.environ.pop("NETLIST_SIM_SDF", None)
 
     failed = False
     runs = [("wrong_order", ["+wrong_order"], "WRONG ORDER PASS"), ("full", [], "SWITCHOVER PASS")]
@@ -77,6 +101,9 @@ def main():
             changes = re.search(r"FIGURE mode_changes (\d+)", text)
             if not changes or int(changes.group(1)) < MIN_CHANGES:
                 passed = False
+        if args.sdf and not re.search(r"^DELAYS \w+ values of ", text, re.MULTILINE):
+            print("  the simulator command did not report the delays as annotated")
+            passed = False
         print(f"\n{name} run, seed {args.seed}: {seconds:.0f} s, log {log}")
         for line in report_lines(text)[-40:]:
             print(f"  {line}")
@@ -84,7 +111,7 @@ def main():
         failed |= not passed
 
     print()
-    print(ZERO_DELAY_NOTE)
+    print(DELAY_NOTE.format(sdf=args.sdf, select=args.delays) if args.sdf else ZERO_DELAY_NOTE)
     print(f"\nswitchover: {'FAIL' if failed else 'PASS'}")
     return 1 if failed else 0
 

@@ -15,8 +15,8 @@ module switchover_tb;
     localparam int SEGMENT_DEPTH = 32;
     localparam int MAX_MESSAGES  = 30;
 
-    `include "cssrx_dut.svh"
     `include "bench_common.svh"
+    `include "cssrx_dut.svh"
 
     initial pay_ready = 1'b1;
 
@@ -37,39 +37,10 @@ module switchover_tb;
         $display("[%0.3f ns] %s", $realtime, message);
     endfunction
 
-    // Clocks
-    // Each core input can stretch one low phase by a random slip, which moves its phase against
-    // the other input and against mode_data without ever shortening a phase.
-    realtime rng_slip = 0.0;
-    realtime dat_slip = 0.0;
+    `include "core_clocks.svh"
+
     realtime adc_half = ADC_RNG_HALF;
     realtime adc_gap = 0.0;
-
-    initial begin
-        realtime slip;
-        #(random_ns(0.0, 2.0 * CORE_RNG_HALF));
-        forever begin
-            clk_core_rng = 1'b1;
-            #(CORE_RNG_HALF);
-            clk_core_rng = 1'b0;
-            slip = rng_slip;
-            rng_slip = 0.0;
-            #(CORE_RNG_HALF + slip);
-        end
-    end
-
-    initial begin
-        realtime slip;
-        #(random_ns(0.0, 2.0 * CORE_DAT_HALF));
-        forever begin
-            clk_core_dat = 1'b1;
-            #(CORE_DAT_HALF);
-            clk_core_dat = 1'b0;
-            slip = dat_slip;
-            dat_slip = 0.0;
-            #(CORE_DAT_HALF + slip);
-        end
-    end
 
     // clk_adc takes a new rate after its next low phase and an optional gap
     initial begin
@@ -93,69 +64,9 @@ module switchover_tb;
     always @(negedge clk_tx)
         tx_din <= {random_next(), random_next(), random_next()};
 
-    // Phase check at the mux output
-    // A zero-width pulse fires both edge blocks in one time step and shows as a phase of 0 ns.
-    wire     core_clock = `CORE_CLOCK_PROBE;
-    bit      phase_armed = 1'b0;
-    realtime last_rise = -1.0;
-    realtime last_fall = -1.0;
-    realtime min_high = 1.0e9;
-    realtime min_low = 1.0e9;
-    realtime max_high = 0.0;
-    realtime max_low = 0.0;
-    realtime min_high_at = 0.0;
-    realtime min_low_at = 0.0;
-    int      high_phases = 0;
-    int      low_phases = 0;
-    int      short_phases = 0;
-    int      unknown_clock = 0;
-
-    always @(posedge core_clock) begin
-        if (phase_armed && core_clock === 1'b1 && last_fall >= 0.0) begin
-            realtime length;
-            length = $realtime - last_fall;
-            low_phases++;
-            if (length < min_low) begin
-                min_low = length;
-                min_low_at = $realtime;
-            end
-            if (length > max_low)
-                max_low = length;
-            if (length < PHASE_LIMIT) begin
-                short_phases++;
-                fail($sformatf("clk_core low phase of %0.3f ns ended here", length));
-            end
-        end
-        if (core_clock === 1'b1)
-            last_rise = $realtime;
-    end
-
-    always @(negedge core_clock) begin
-        if (phase_armed && core_clock === 1'b0 && last_rise >= 0.0) begin
-            realtime length;
-            length = $realtime - last_rise;
-            high_phases++;
-            if (length < min_high) begin
-                min_high = length;
-                min_high_at = $realtime;
-            end
-            if (length > max_high)
-                max_high = length;
-            if (length < PHASE_LIMIT) begin
-                short_phases++;
-                fail($sformatf("clk_core high phase of %0.3f ns ended here", length));
-            end
-        end
-        if (core_clock === 1'b0)
-            last_fall = $realtime;
-    end
-
-    always @(core_clock) begin
-        if (phase_armed && core_clock !== 1'b0 && core_clock !== 1'b1) begin
-            unknown_clock++;
-            fail("clk_core is unknown");
-        end
-    end
+    // Phase check at the mux output and at leaves of the clk_core tree
+    `include "clock_points.svh"
+    `include "clock_phase_check.svh"
 
     // Case files
     logic [47:0] setup_mem   [0:1023];
@@ -346,7 +257,6 @@ module switchover_tb;
     // and where the next return to 64 MHz is. mode_data rises 16 us after the drop at the
     // earliest, and falls again a little ahead of the return, which waits until
     // STATUS.CORE_RATE reads 0.
-    int      mode_changes = 0;
     int      stream_index = 0;
     int      return_index = -1;
     bit      core_rate_low = 1'b1;
@@ -355,21 +265,6 @@ module switchover_tb;
     int      pauses = 0;
     event    dropped;
     realtime longest_poll = 0.0;
-
-    task automatic slip_core_clocks();
-        rng_slip = random_ns(0.0, 2.0 * CORE_RNG_HALF);
-        dat_slip = random_ns(0.0, 2.0 * CORE_DAT_HALF);
-    endtask
-
-    realtime mode_time = 0.0;
-
-    task automatic set_mode(input logic value);
-        slip_core_clocks();
-        #(random_ns(0.0, 2.0 * CORE_DAT_HALF));
-        mode_data = value;
-        mode_changes++;
-        mode_time = $realtime;
-    endtask
 
     task automatic wait_core_rate_low();
         logic [31:0] status;
@@ -627,9 +522,10 @@ module switchover_tb;
         $display("FIGURE records %0d of %0d, mismatches %0d", records_seen, record_count, record_mismatches);
         $display("FIGURE payload_words %0d of %0d", words_seen, word_count);
         $display("FIGURE clk_core high phases %0d, shortest %0.3f ns at %0.3f ns, longest %0.3f ns",
-                 high_phases, min_high, min_high_at, max_high);
+                 high_phases[0], min_high[0], min_high_at[0], max_high[0]);
         $display("FIGURE clk_core low phases %0d, shortest %0.3f ns at %0.3f ns, longest %0.3f ns",
-                 low_phases, min_low, min_low_at, max_low);
+                 low_phases[0], min_low[0], min_low_at[0], max_low[0]);
+        report_clock_points();
         $display("FIGURE phases under %0.1f ns %0d, unknown clk_core %0d", PHASE_LIMIT, short_phases, unknown_clock);
         $display("FIGURE stream pauses %0d, %0.0f ns in all; longest CORE_RATE wait %0.0f ns", pauses, pause_ns,
                  longest_poll);
@@ -737,8 +633,9 @@ module switchover_tb;
             fail($sformatf("only %0d mode changes", mode_changes));
         if (stuck_transfers != 0)
             fail($sformatf("%0d AHB transfers never completed", stuck_transfers));
-        if (high_phases == 0 || low_phases == 0)
-            fail("no clk_core phase was measured");
+        for (int p = 0; p < CLOCK_POINTS; p++)
+            if (high_phases[p] == 0 || low_phases[p] == 0)
+                fail($sformatf("no clk_core phase was measured at %s", clock_point_name[p]));
         finish_run();
     end
 

@@ -3,8 +3,8 @@
 
 module xcheck_tb;
 
-    `include "cssrx_dut.svh"
     `include "bench_common.svh"
+    `include "cssrx_dut.svh"
 
     // Clocks, all running from the start at random phases
     initial run_clock(clk_core_rng, CORE_RNG_HALF);
