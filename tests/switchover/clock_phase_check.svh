@@ -2,6 +2,8 @@
 // Point 0 is the mux output and the others are leaves of the clk_core tree, as the runner
 // picked them. A zero-width pulse fires both edge blocks in one time step and shows as a
 // phase of 0 ns. The including bench gives fail() and PHASE_LIMIT.
+// Edges fall on whole picoseconds, so a phase is compared half a picosecond below the limit, which
+// keeps the rounding of the subtraction from failing a phase of exactly 3.8 ns.
 
 bit      phase_armed = 1'b0;
 realtime min_high [CLOCK_POINTS] = '{default: 1.0e9};
@@ -30,7 +32,7 @@ for (genvar p = 0; p < CLOCK_POINTS; p++) begin : g_point
             end
             if (length > max_low[p])
                 max_low[p] = length;
-            if (length < PHASE_LIMIT) begin
+            if (length < PHASE_LIMIT - 0.0005) begin
                 short_phases++;
                 fail($sformatf("clk_core low phase of %0.3f ns at %s ended here", length,
                                clock_point_name[p]));
@@ -51,7 +53,7 @@ for (genvar p = 0; p < CLOCK_POINTS; p++) begin : g_point
             end
             if (length > max_high[p])
                 max_high[p] = length;
-            if (length < PHASE_LIMIT) begin
+            if (length < PHASE_LIMIT - 0.0005) begin
                 short_phases++;
                 fail($sformatf("clk_core high phase of %0.3f ns at %s ended here", length,
                                clock_point_name[p]));
@@ -84,9 +86,9 @@ task automatic report_clock_points();
                  clock_point_name[p], high_phases[p], min_high[p], low_phases[p], min_low[p]);
     end
     if (CLOCK_POINTS > 1) begin
-        $display({"FIGURE clk_core leaves %0d, shortest high %0.3f ns at %s (%0.3f ns), ",
-                  "shortest low %0.3f ns at %s (%0.3f ns)"},
-                 CLOCK_POINTS - 1, min_high[high_at], clock_point_name[high_at], min_high_at[high_at],
-                 min_low[low_at], clock_point_name[low_at], min_low_at[low_at]);
+        $write("FIGURE clk_core leaves %0d, shortest high %0.3f ns at %s (%0.3f ns), ", CLOCK_POINTS - 1,
+               min_high[high_at], clock_point_name[high_at], min_high_at[high_at]);
+        $display("shortest low %0.3f ns at %s (%0.3f ns)", min_low[low_at], clock_point_name[low_at],
+                 min_low_at[low_at]);
     end
 endtask
