@@ -72,6 +72,15 @@ record of each run is the file named in the first column.
      - 0 (router), DRC deck clean
      - 1.847
      - 53ecf93
+   * - ``009-switchover-delays``
+     - routed clock path with delays
+     -
+     -
+     -
+     -
+     -
+     -
+     - 9c9e2ec
 
 RTL freeze
 ----------
