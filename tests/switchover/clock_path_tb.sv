@@ -4,11 +4,9 @@
 
 module clock_path_tb;
 
-    localparam realtime PHASE_LIMIT  = 3.8;
     localparam realtime DWELL_MIN_NS = 1000.0;
     localparam realtime DWELL_MAX_NS = 3000.0;
     localparam realtime RATE_WINDOW  = 500.0;
-    localparam int      MAX_MESSAGES = 30;
 
     `include "bench_common.svh"
 
@@ -25,17 +23,6 @@ module clock_path_tb;
         .test_mode   (test_mode),
         .mode_data   (mode_data)
     );
-
-    // Reporting
-    int errors = 0;
-
-    function automatic void fail(input string message);
-        errors++;
-        if (errors <= MAX_MESSAGES)
-            $display("[%0.3f ns] ERROR %s", $realtime, message);
-        if (errors == MAX_MESSAGES)
-            $display("[%0.3f ns] further errors are counted but not shown", $realtime);
-    endfunction
 
     // Clocks and phase check
     `include "core_clocks.svh"

@@ -1,10 +1,25 @@
-// Phase check of clk_core at the clock points of clock_points.svh
+// Phase check of clk_core at the clock points of clock_points.svh, and the bench's error count
 // Point 0 is the mux output and the others are leaves of the clk_core tree, as the runner
 // picked them. A zero-width pulse fires both edge blocks in one time step and shows as a
-// phase of 0 ns. The including bench gives fail() and PHASE_LIMIT.
+// phase of 0 ns.
 // Edges fall on whole picoseconds, so a phase is compared half a picosecond below the limit, which
 // keeps the rounding of the subtraction from failing a phase of exactly 3.8 ns.
 
+localparam realtime PHASE_LIMIT  = 3.8;
+localparam int      MAX_MESSAGES = 30;
+
+// Errors of the whole bench, the first 30 shown
+int errors = 0;
+
+function automatic void fail(input string message);
+    errors++;
+    if (errors <= MAX_MESSAGES)
+        $display("[%0.3f ns] ERROR %s", $realtime, message);
+    if (errors == MAX_MESSAGES)
+        $display("[%0.3f ns] further errors are counted but not shown", $realtime);
+endfunction
+
+// Phases
 bit      phase_armed = 1'b0;
 realtime min_high [CLOCK_POINTS] = '{default: 1.0e9};
 realtime min_low [CLOCK_POINTS] = '{default: 1.0e9};

@@ -4,7 +4,6 @@
 
 module switchover_tb;
 
-    localparam realtime PHASE_LIMIT   = 3.8;
     localparam realtime SETTLE_NS     = 16000.0;
     localparam realtime DWELL_NS      = 1000.0;
     localparam realtime RECORD_WAIT_NS = 200000.0;
@@ -13,7 +12,6 @@ module switchover_tb;
     localparam int RECORD_DEPTH  = 4096;
     localparam int PAYLOAD_DEPTH = 1024;
     localparam int SEGMENT_DEPTH = 32;
-    localparam int MAX_MESSAGES  = 30;
 
     `include "bench_common.svh"
     `include "cssrx_dut.svh"
@@ -21,17 +19,8 @@ module switchover_tb;
     initial pay_ready = 1'b1;
 
     // Reporting
-    int  errors = 0;
     bit  wrong_order = 1'b0;
     bit  finished = 1'b0;
-
-    function automatic void fail(input string message);
-        errors++;
-        if (errors <= MAX_MESSAGES)
-            $display("[%0.3f ns] ERROR %s", $realtime, message);
-        if (errors == MAX_MESSAGES)
-            $display("[%0.3f ns] further errors are counted but not shown", $realtime);
-    endfunction
 
     function automatic void note(input string message);
         $display("[%0.3f ns] %s", $realtime, message);
