@@ -26,8 +26,8 @@ XCHECK_RUN = python3 tests/xcheck/run.py --netlist $(XCHECK_NETLIST) \
 # Routed delays
 # SDF of the routed netlist at the slow and the fast corner, from the parasitics that a whole
 # sign-off run extracted. The slow corner is simulated with the SDF's max values, the fast one
-# with its min values.
-ROUTED_NETLIST      ?= build/cssrx/eqcheck/final/cssrx.v
+# with its min values. ROUTED_NETLIST is the routed netlist that the top Makefile's includes
+# write from the final DEF.
 SIGNOFF_PARASITICS  ?= build/signoff/full/parasitics
 SDF_DIR             ?= $(NETLIST_TEST_DIR)/sdf
 SWITCHOVER_DELAYS   ?= max
