@@ -33,8 +33,10 @@ simulator took the delays, Icarus Verilog and Verilator were not tried.
 
 The whole netlist with delays is too slow for the full run. The wrong-order
 run (159 us of operation) took 375 s on one core with the slow SDF, against
-9 s without delays, so the 7.02 ms of the full run would take about four and
-a half hours a corner. We therefore ran the mode changes on the clock path
+47 s without delays on the same netlist. At that pace the 7.02 ms of the full
+run would take at least four and a half hours a corner, and the full run is
+busier than the wrong-order run (without delays it simulates a third as many
+microseconds a second). We therefore ran the mode changes on the clock path
 with delays, and the full run with samples, records and payload stays without
 delays.
 
