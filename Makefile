@@ -47,10 +47,11 @@ $(call content,$(NETLIST)): $(NETLIST)
 
 FLOORPLAN_INPUTS := $(NETLIST) $(FLOW_SDC) flow/config.mk flow/tracks.tcl flow/fastroute.tcl \
   flow/scan_swap.tcl flow/scan_rules.tcl flow/pins.tcl flow/floorplan.tcl flow/rows.tcl flow/pdn.tcl
-PLACE_INPUTS     := flow/scan_stitch.tcl flow/place_repair.tcl flow/region_members.tcl
+PLACE_INPUTS     := flow/scan_stitch.tcl flow/place_repair.tcl flow/region_members.tcl \
+  flow/clock_mux_sizing.tcl
 CTS_INPUTS       := flow/cts_prepare.tcl flow/cts_repair.tcl flow/port_buffers.tcl \
-  flow/region_members.tcl
-ROUTE_INPUTS     := flow/route_capacity.tcl flow/route_repair.tcl
+  flow/region_members.tcl flow/clock_mux_sizing.tcl
+ROUTE_INPUTS     := flow/route_capacity.tcl flow/route_repair.tcl flow/clock_mux_sizing.tcl
 
 # Database to DEF, for the open tools that cannot read the flow's database
 define write_def

@@ -7,5 +7,6 @@ source [file join [file dirname [info script]] port_buffers.tcl]
 estimate_parasitics -placement
 repair_timing -setup -hold -setup_margin 0.0 -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -repair_tns $::env(TNS_END_PERCENT)
+source [file join [file dirname [info script]] clock_mux_sizing.tcl]
 source [file join [file dirname [info script]] region_members.tcl]
 detailed_placement

@@ -7,5 +7,7 @@ read_sdc $::env(CSSRX_FLOW_SDC)
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0 -repair_tns $::env(TNS_END_PERCENT) \
   -sequence "unbuffer,sizeup,swap,buffer"
+# The flow's detailed placement, which comes next, legalizes the mux cells resized here.
+source [file join [file dirname [info script]] clock_mux_sizing.tcl]
 report_worst_slack -max -digits 3
 report_tns -digits 3
