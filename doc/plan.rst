@@ -339,6 +339,10 @@ of NAND2 gates, so that rise and fall delays cancel: a 130 MHz phase is 3.846
 ns and the switchover limit 3.8 ns, which leaves 46 ps, of which the
 duty-cycle error from the clock port to the mux output may take 30 ps at any
 corner.
+The delays cancel only while both cells of a pair are the same master with
+similar loads, so the layout sizes the cells of each mux together after every
+repair, and any other load on a test mux output ahead of the glitch-free mux
+is kept at its weakest master.
 
 Each domain has a reset synchronizer with asynchronous assertion and
 synchronous release; in test mode the port reset passes directly. Shared

@@ -72,6 +72,15 @@ record of each run is the file named in the first column.
      - 0 (router), DRC deck clean
      - 1.847
      - 53ecf93
+   * - ``008-duty-cycle``
+     - routed, GDS (duty-cycle error)
+     - +0.349
+     - 0
+     - +0.023
+     - as 004
+     - 0 (router)
+     - 1.846
+     - d1e499e
    * - ``009-switchover-delays``
      - routed clock path with delays
      -
