@@ -193,11 +193,38 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       }
       incr index
     }
-    if {$best < 0} {
-      utl::error FLW 937 "scan_stitch.tcl: chain $chain has no flop with a reset below [lindex $key 1]"
+    if {$best >= 0} {
+      set last [lindex $flops $best]
+      lset chains $chain [concat [lreplace $flops $best $best] [list $last]]
+    } else {
+      # A chain may hold only lane flops, which have no reset. The nearest flop with a reset of
+      # the same group in a later chain then trades places with the last flop.
+      set donor -1
+      for {set other [expr {$chain + 1}]} {$other < $chain_count} {incr other} {
+        set index 0
+        foreach flop [lindex $chains $other] {
+          if {[dict get $group_of $flop] eq $key && [has_reset $flop]} {
+            lassign [location $flop] x y
+            set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+            if {$donor < 0 || $distance < $best_distance} {
+              set donor $other
+              set best $index
+              set best_distance $distance
+            }
+          }
+          incr index
+        }
+      }
+      if {$donor < 0} {
+        utl::error FLW 937 "scan_stitch.tcl: chain $chain has no flop with a reset below [lindex $key 1]"
+      }
+      set found [lindex $chains $donor $best]
+      lset chains $donor $best $last
+      lset chains $chain end $found
+      set last $found
+      utl::info FLW 939 [format "scan_stitch.tcl: chain %d ends on a flop of chain %d, %.0f um away" \
+        $chain $donor $best_distance]
     }
-    set last [lindex $flops $best]
-    lset chains $chain [concat [lreplace $flops $best $best] [list $last]]
   }
   if {[is_scan_excluded [plain_name $last] $scan_excluded]} {
     utl::error FLW 938 "scan_stitch.tcl: chain $chain would end on [plain_name $last], which stays out of the chains"
