@@ -16,7 +16,7 @@ endif
 NETLIST  ?= $(BUILD)/synth/$(DESIGN).v
 FLOW_SDC ?= constraints/$(DESIGN)_flow.sdc
 MODE_SDC ?= constraints/$(DESIGN)_ranging.sdc
-REPORT_THREADS ?= 8
+REPORT_THREADS ?= 6
 
 # Layout flow
 # Each stage runs the flow's own steps unconditionally. Whether a stage is redone is decided
@@ -46,7 +46,8 @@ FORCE:
 $(call content,$(NETLIST)): $(NETLIST)
 
 FLOORPLAN_INPUTS := $(NETLIST) $(FLOW_SDC) flow/config.mk flow/tracks.tcl flow/fastroute.tcl \
-  flow/scan_swap.tcl flow/scan_rules.tcl flow/pins.tcl flow/floorplan.tcl flow/rows.tcl flow/pdn.tcl
+  flow/scan_swap.tcl flow/scan_rules.tcl flow/pins.tcl flow/sram_columns.tcl flow/floorplan.tcl \
+  flow/rows.tcl flow/pdn.tcl
 PLACE_INPUTS     := flow/scan_stitch.tcl flow/place_repair.tcl flow/region_members.tcl \
   flow/clock_mux_sizing.tcl
 CTS_INPUTS       := flow/cts_prepare.tcl flow/cts_repair.tcl flow/port_buffers.tcl \
@@ -80,6 +81,13 @@ $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(call content,$(PLACE_INPUTS
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(call content,$(CTS_INPUTS))
 	$(FLOW) do-cts
 	$(call write_def,4_cts)
+
+# Global route alone, to judge congestion before detailed routing
+.PHONY: global-route
+global-route: $(RESULTS)/5_1_grt.odb
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(call content,$(ROUTE_INPUTS))
+	$(FLOW) do-5_1_grt
 
 $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(call content,$(ROUTE_INPUTS))
 	$(FLOW) do-route

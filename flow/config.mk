@@ -33,7 +33,7 @@ export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 
-export NUM_CORES = 8
+export NUM_CORES = 6
 
 # Reports
 # test_mode selects every clock root ahead of its reference pin, which stalls the stock
@@ -41,11 +41,14 @@ export NUM_CORES = 8
 export SKIP_REPORT_METRICS = 1
 
 # Floorplan
-# 2.05 mm2 of cells after scan, tree and repair plus 1.52 mm2 of SRAM at 62% utilization
-# gives 5.8 mm2 of core at 1.3:1. The core is 5771 sites by 564 rows (2770.08 x 2131.92 um),
-# with a margin of 21 sites and 3 rows for the pins, so the die is 2790.24 x 2154.60 um (6.01 mm2).
-export DIE_AREA  = 0 0 2790.24 2154.60
-export CORE_AREA = 10.08 11.34 2780.16 2143.26
+# The routed block of run 006 had 1.847 mm2 of cells without fill and 1.523 mm2 of SRAM, which
+# need 5.435 mm2 of core at 62%. The die is held to 5.54 mm2 at 1.28 to 1.32:1, so with the 10 um
+# pin margin (21 sites, 3 rows) the largest core at 1.3:1 is 5550 sites by 540 rows
+# (2664.00 x 2041.20 um, 5.438 mm2), 61.97% used. The die is 2684.16 x 2063.88 um (5.5398 mm2).
+# The payload flag array (about 1.5% more cells) has to fit in the regions' spare density, since
+# the outline cannot grow.
+export DIE_AREA  = 0 0 2684.16 2063.88
+export CORE_AREA = 10.08 11.34 2674.08 2052.54
 
 export MAKE_TRACKS         = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL       = $(FLOW_DIR)/fastroute.tcl

@@ -13,15 +13,15 @@ set row_site [[lindex [$block getRows] 0] getSite]
 set site_width [ord::dbu_to_microns [$row_site getWidth]]
 set row_height [ord::dbu_to_microns [$row_site getHeight]]
 
-set channel 70.0
+source [file join [file dirname [info script]] sram_columns.tcl]
 set pin_halo 4.0
-set halo 10.0
 set capture_reach 30.0
 
-# Cell density of the regions before repair, which adds some 10%. The lanes are regular and
-# take 57% so that the symbol strip east of them can be kept at 55%, where it was the most
-# congested area of the die at 61%.
-set lane_density 0.57
+# Cell density of the regions before repair, which adds some 10%. The west lane bands fill the
+# room between the west column and the corridor, and that sets the lane density, which may not
+# pass 60%. The symbol strip is kept at 55%, since at 61% it was the most congested area of the
+# die.
+set lane_limit 0.60
 set strip_density 0.55
 
 # Instance names without the escapes of the netlist
@@ -83,37 +83,16 @@ proc place_sram {wrapper x y orient} {
   $inst setPlacementStatus FIRM
 }
 
-# West column
-# Ping and pong pairs face their pins into a shared channel. ref_table sits alone above the
-# pong pair, its pins facing north into the front-end logic, with that band as its channel.
-# The 10 um between ref_table and sb_pong_even is one keep-out, too short for a row.
-set sram_height [macro_height sb_ping_even]
-set x $core_x0
-place_sram sb_ping_even $x [expr {$core_y1 - $sram_height}] R0
-place_sram sb_ping_odd $x [expr {$core_y1 - 2 * $sram_height - $channel}] MX
-place_sram sb_pong_odd $x $core_y0 MX
-place_sram sb_pong_even $x [expr {$core_y0 + $sram_height + $channel}] R0
-place_sram ref_table $x [expr {$core_y0 + 2 * $sram_height + $channel + $halo}] MX
-
-# East column
-# The accumulator pairs take the top and bottom, records over payload the middle, and the two
-# free bands between them are of equal height. Both ports of records and of payload open into
-# one channel, and all their nets but the stream data leave it by its west end. At 70 um that
-# end ran 7% over capacity in global routing, so this channel is 100 um high.
-set record_channel 100.0
-set east_stack [expr {4 * $sram_height + 2 * $channel + [macro_height records] + $record_channel \
-  + [macro_height payload]}]
-set band [expr {($core_y1 - $core_y0 - $east_stack) / 2.0}]
-proc east_x {wrapper} {
-  return [expr {$::core_x1 - [macro_width $wrapper]}]
+# SRAM columns
+# Every SRAM stands at the core's west or east edge. The 10 um between ref_table and
+# sb_pong_even, and between payload and acc_ref2, is one keep-out, too short for a row.
+set columns [sram_columns $core_y0 $core_y1 $channel $halo]
+foreach wrapper {sb_ping_even sb_ping_odd sb_pong_even sb_pong_odd ref_table} {
+  place_sram $wrapper $core_x0 {*}[dict get $columns $wrapper]
 }
-place_sram acc_ref0 [east_x acc_ref0] [expr {$core_y1 - $sram_height}] R0
-place_sram acc_ref1 [east_x acc_ref1] [expr {$core_y1 - 2 * $sram_height - $channel}] MX
-place_sram acc_ref3 [east_x acc_ref3] $core_y0 MX
-place_sram acc_ref2 [east_x acc_ref2] [expr {$core_y0 + $sram_height + $channel}] R0
-set payload_y [expr {$core_y0 + 2 * $sram_height + $channel + $band}]
-place_sram payload [east_x payload] $payload_y MX
-place_sram records [east_x records] [expr {$payload_y + [macro_height payload] + $record_channel}] R0
+foreach wrapper {acc_ref0 acc_ref1 acc_ref2 acc_ref3 records payload} {
+  place_sram $wrapper [expr {$core_x1 - [macro_width $wrapper]}] {*}[dict get $columns $wrapper]
+}
 
 # Keep-outs
 # Cells stay 10 um from an SRAM's plain edges and 4 um from its pin edge, clipped to the core.
@@ -349,55 +328,96 @@ make_region tx_corridor EXCLUSIVE [list [list $corridor_x0 $core_y0 $corridor_x1
   $tx_flops
 utl::info FLW 915 "floorplan.tcl: transmit corridor x $corridor_x0 to $corridor_x1, [llength $tx_flops] flops"
 
-# Clock mux
-# The glitch-free mux is the root of the clk_core tree, at the die centre west of the corridor.
-# The west lanes leave a column free for it.
-set mux_width 40.0
-set mux_x1 [expr {$corridor_x0 - $halo}]
-make_region clock_mux INCLUSIVE [list [list [expr {$mux_x1 - $mux_width}] \
-  [expr {$centre_y - $mux_width / 2}] $mux_x1 [expr {$centre_y + $mux_width / 2}]]] $clock_mux
-
 # Lane groups
-# Half of the groups go west of the corridor and half east, each half stacked with its
-# highest group at the top, since the sample chain runs down from the top lane of each half.
-# The groups of a half share its height equally, and every band is as wide as the largest
-# group needs at the lane density.
+# Samples and results run down the lane chain, from the top lane of each half, and the results
+# of the east half continue into the top west lane. The east half is stacked upwards from its top
+# lane, so its chain ends at the top of the die, and its last group (lanes NH to NH+3) stands west
+# of the corridor on top of the west half. The chain then crosses the corridor once, at the top,
+# between neighbouring groups, and the east side keeps room beside the lanes for the symbol
+# strip. The glitch-free mux takes a notch at the die centre from the west bands next to it.
 set west_edge [expr {$core_x0 + [macro_width sb_ping_even] + $halo}]
 set east_edge [expr {$core_x1 - [macro_width payload] - $halo}]
 set half [expr {$group_count / 2}]
-set band_height [expr {($core_y1 - $core_y0) / $half}]
-set lane_width 0.0
+set west_groups [list $half]
+for {set group [expr {$half - 1}]} {$group >= 0} {incr group -1} {
+  lappend west_groups $group
+}
+set east_groups {}
+for {set group [expr {$half + 1}]} {$group < $group_count} {incr group} {
+  lappend east_groups $group
+}
+set west_height [expr {($core_y1 - $core_y0) / [llength $west_groups]}]
+set east_height [expr {($core_y1 - $core_y0) / [llength $east_groups]}]
+set largest 0.0
 dict for {group insts} $lane_groups {
-  set width [expr {[cell_area $insts] / ($lane_density * $band_height)}]
-  set lane_width [expr {max($lane_width, $width)}]
+  set largest [expr {max($largest, [cell_area $insts])}]
 }
-set lane_width [expr {ceil($lane_width / $site_width) * $site_width}]
-for {set group 0} {$group < $group_count} {incr group} {
-  set slot [expr {$group % $half}]
-  set y0 [expr {$core_y0 + $slot * $band_height}]
-  set y1 [expr {$y0 + $band_height}]
-  if {$group < $half} {
-    set x1 [expr {$mux_x1 - $mux_width - $halo}]
-    set x0 [expr {$x1 - $lane_width}]
-    if {$x0 < $west_edge} {
-      utl::error FLW 924 [format "floorplan.tcl: the west lanes need %.1f um, %.1f um left" \
-        $lane_width [expr {$x1 - $west_edge}]]
-    }
-  } else {
-    set x0 [expr {$corridor_x1 + $halo}]
-    set x1 [expr {$x0 + $lane_width}]
+set mux_width 40.0
+set mux_x1 [expr {$corridor_x0 - $halo}]
+set west_width [snap [expr {$mux_x1 - $west_edge}] $site_width]
+set lane_density [expr {$largest / ($west_width * $west_height)}]
+if {$lane_density > $lane_limit} {
+  utl::error FLW 924 [format "floorplan.tcl: the west lanes would be %.0f%% filled, at most %.0f%%" \
+    [expr {100.0 * $lane_density}] [expr {100.0 * $lane_limit}]]
+}
+set east_width [expr {ceil($largest / ($lane_density * $east_height) / $site_width) * $site_width}]
+set mux_box [list [expr {$mux_x1 - $mux_width}] [expr {$centre_y - $mux_width / 2}] $mux_x1 \
+  [expr {$centre_y + $mux_width / 2}]]
+make_region clock_mux INCLUSIVE [list $mux_box] $clock_mux
+set notch [list [expr {$mux_x1 - $mux_width - $halo}] [expr {$centre_y - $mux_width / 2 - $halo}] \
+  $mux_x1 [expr {$centre_y + $mux_width / 2 + $halo}]]
+
+# A box less a hole, as up to four boxes
+proc cut_box {box hole} {
+  lassign $box x0 y0 x1 y1
+  lassign $hole hx0 hy0 hx1 hy1
+  if {$hx0 >= $x1 || $hx1 <= $x0 || $hy0 >= $y1 || $hy1 <= $y0} {
+    return [list $box]
   }
-  make_region lane_group_$group INCLUSIVE [list [list $x0 $y0 $x1 $y1]] \
-    [dict get $lane_groups $group]
+  set boxes {}
+  if {$hy0 > $y0} {
+    lappend boxes [list $x0 $y0 $x1 $hy0]
+  }
+  if {$hy1 < $y1} {
+    lappend boxes [list $x0 $hy1 $x1 $y1]
+  }
+  set my0 [expr {max($y0, $hy0)}]
+  set my1 [expr {min($y1, $hy1)}]
+  if {$hx0 > $x0} {
+    lappend boxes [list $x0 $my0 $hx0 $my1]
+  }
+  if {$hx1 < $x1} {
+    lappend boxes [list $hx1 $my0 $x1 $my1]
+  }
+  return $boxes
 }
-utl::info FLW 916 "floorplan.tcl: $group_count lane groups, bands [format %.1f $lane_width] x [format %.1f $band_height] um"
+
+set west_x0 [expr {$mux_x1 - $west_width}]
+set slot [llength $west_groups]
+foreach group $west_groups {
+  incr slot -1
+  set y0 [expr {$core_y0 + $slot * $west_height}]
+  set box [list $west_x0 $y0 $mux_x1 [expr {$y0 + $west_height}]]
+  make_region lane_group_$group INCLUSIVE [cut_box $box $notch] [dict get $lane_groups $group]
+}
+set east_x0 [expr {$corridor_x1 + $halo}]
+set east_x1 [expr {$east_x0 + $east_width}]
+set slot [llength $east_groups]
+foreach group $east_groups {
+  incr slot -1
+  set y0 [expr {$core_y0 + $slot * $east_height}]
+  make_region lane_group_$group INCLUSIVE [list [list $east_x0 $y0 $east_x1 \
+    [expr {$y0 + $east_height}]]] [dict get $lane_groups $group]
+}
+utl::info FLW 916 [format "floorplan.tcl: %d lane groups, west bands %.1f x %.1f um, east bands %.1f x %.1f um, %.0f%% filled before repair" \
+  $group_count $west_width $west_height $east_width $east_height \
+  [expr {100.0 * $lane_density}]]
 
 # Symbol stage and acquisition
-# The east column leaves too little free area for them, so they take the strip of the centre
-# between the east lanes and the east column. Where that strip is too small for their cells
-# at the region density, it also takes the free band of the east column between records and
-# acc_ref1, beside the accumulators that acquisition reads and writes.
-set strip_x0 [expr {$corridor_x1 + $halo + $lane_width + $halo}]
+# They take the strip between the east lanes and the east column. Where that strip is too small
+# for their cells at the region density, it also takes the free band of the east column between
+# records and acc_ref1, beside the accumulators that acquisition reads and writes.
+set strip_x0 [expr {$east_x1 + $halo}]
 set strip_width [expr {$east_edge - $strip_x0}]
 if {$strip_width < 20.0} {
   utl::error FLW 917 [format "floorplan.tcl: %.1f um left east of the lanes for the symbol strip" \

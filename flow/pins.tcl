@@ -96,23 +96,29 @@ place_run south $core_in [expr {$tx_start - 20.0 - [llength $core_in] * $core_pi
 set test_ports [port_list {tck test_mode scan_en scan_in scan_out}]
 place_run south $test_ports [expr {$tx_out_end + 20.0}] 1.92 {Metal2}
 
+# Bands beside the SRAM columns, as floorplan.tcl places them
+source [file join [file dirname [info script]] sram_columns.tcl]
+set core [$block getCoreArea]
+set columns [sram_columns [ord::dbu_to_microns [$core yMin]] [ord::dbu_to_microns [$core yMax]] \
+  $channel $halo]
+
 # West: front end
-# Centred on the die's mid-height, in the band of front-end logic between sb_ping_odd and
-# ref_table.
+# Centred on the band of front-end logic between ref_table and sb_ping_odd, which also holds the
+# capture and window feeds of the sample buffers.
+lassign [dict get $columns west_band] band_y0 band_y1
 set adc_ports [port_list {clk_adc rst_adc_n adc_valid adc_rate adc_i adc_q}]
 set adc_pitch 2.52
-place_run west $adc_ports [expr {$centre_y - [llength $adc_ports] * $adc_pitch / 2.0}] \
+place_run west $adc_ports [expr {($band_y0 + $band_y1 - [llength $adc_ports] * $adc_pitch) / 2.0}] \
   $adc_pitch {Metal3}
 
 # East: AHB-Lite slave and payload stream
-# Centred at 32% of the height, beside payload and the free band below it where the fabric
-# logic is placed.
+# Centred on the channel between payload and records, where the fabric logic is placed.
+lassign [dict get $columns fabric_band] band_y0 band_y1
 set fabric_ports [port_list {hclk hresetn hsel haddr htrans hwrite hsize hwdata hready hreadyout
   hresp hrdata irq pay_data pay_valid pay_last pay_ready}]
 set fabric_pitch 1.26
-set fabric_centre [expr {$die_y0 + 0.32 * ($die_y1 - $die_y0)}]
-place_run east $fabric_ports [expr {$fabric_centre - [llength $fabric_ports] * $fabric_pitch / 2.0}] \
-  $fabric_pitch {Metal3}
+place_run east $fabric_ports \
+  [expr {($band_y0 + $band_y1 - [llength $fabric_ports] * $fabric_pitch) / 2.0}] $fabric_pitch {Metal3}
 
 # Every port must have a place
 foreach bterm [$block getBTerms] {
