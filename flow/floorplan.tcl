@@ -392,13 +392,26 @@ proc cut_box {box hole} {
   return $boxes
 }
 
+# The nets between the front-end band and the ping and pong channels pass sb_ping_odd and
+# sb_pong_even on their east side, where Metal2 and Metal4 are blocked over the macros. The lane
+# bands leave them a routing gap there, since with the lanes at the keep-out the corner of
+# sb_ping_odd was the tightest area of the die in global routing.
 set west_x0 [expr {$mux_x1 - $west_width}]
+set feed_gap 20.0
+set ping [bbox_microns [dict get $macros sb_ping_odd]]
+set pong [bbox_microns [dict get $macros sb_pong_even]]
+set holes [list $notch \
+  [list $west_x0 [expr {[lindex $ping 1] - $halo}] [expr {$west_x0 + $feed_gap}] [lindex $ping 3]] \
+  [list $west_x0 [lindex $pong 1] [expr {$west_x0 + $feed_gap}] [expr {[lindex $pong 3] + $halo}]]]
 set slot [llength $west_groups]
 foreach group $west_groups {
   incr slot -1
   set y0 [expr {$core_y0 + $slot * $west_height}]
-  set box [list $west_x0 $y0 $mux_x1 [expr {$y0 + $west_height}]]
-  make_region lane_group_$group INCLUSIVE [cut_box $box $notch] [dict get $lane_groups $group]
+  set boxes [list [list $west_x0 $y0 $mux_x1 [expr {$y0 + $west_height}]]]
+  foreach hole $holes {
+    set boxes [concat {*}[lmap box $boxes {cut_box $box $hole}]]
+  }
+  make_region lane_group_$group INCLUSIVE $boxes [dict get $lane_groups $group]
 }
 set east_x0 [expr {$corridor_x1 + $halo}]
 set east_x1 [expr {$east_x0 + $east_width}]
