@@ -131,6 +131,12 @@ $(REPORTS)/$(REPORT_STAGE)_%.rpt: $(RESULTS)/$(REPORT_STAGE).odb flow/stage_repo
 	  > $(REPORTS)/$(REPORT_STAGE)_$*.log 2>&1 || { tail -n 30 $(REPORTS)/$(REPORT_STAGE)_$*.log; exit 1; }
 	sed -n '1,/^clock /p;/^clock /,/^$$/p' $@ | uniq
 
+# Cell and SRAM area and utilization of the routed layout, or of UTILIZATION_DB
+UTILIZATION_DB ?= $(RESULTS)/6_final.odb
+.PHONY: utilization
+utilization:
+	DB_FILE=$(abspath $(UTILIZATION_DB)) $(OPENROAD_EXE) -exit $(CURDIR)/flow/utilization.tcl
+
 # Floorplan and scan targets held against the placed design
 .PHONY: check-floorplan
 check-floorplan: $(RESULTS)/3_place.odb
