@@ -143,15 +143,20 @@ check-floorplan: $(RESULTS)/3_place.odb
 	DEF_FILE=$(RESULTS)/3_place.def CONFIG_FILE=flow/config.mk CHECK_STAGE=place \
 	  openroad -no_init -no_splash -exit flow/check_floorplan.tcl
 
-# Layout picture
-.PHONY: picture
-picture: $(BUILD)/$(DESIGN)_placed.png
+# Floorplan check cases, cut from the floorplan DEF
+.PHONY: floorplan-cases
+floorplan-cases: $(RESULTS)/2_floorplan.odb
+	python3 tests/make_floorplan_cases.py good $(RESULTS)/2_floorplan.def tests/cases/floorplan_good.def
 
-$(BUILD)/$(DESIGN)_placed.png: $(RESULTS)/3_place.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$(RESULTS)/3_place.def IMAGE_FILE=$(abspath $@) \
+# Layout picture of the placed design, or of the DEF in PICTURE_DEF, coloured by the placed groups
+PICTURE_DEF ?= $(RESULTS)/3_place.def
+.PHONY: picture
+picture: $(RESULTS)/3_place.odb
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(abspath $(PICTURE_DEF)) GROUP_DEF=$(RESULTS)/3_place.def \
+	  IMAGE_FILE=$(abspath $(BUILD)/$(DESIGN)_placed.png) \
 	  openroad -no_init -no_splash -gui -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/picture.log; exit 1; }
-	@ls -l $@ $(basename $@)_density.png
+	@ls -l $(BUILD)/$(DESIGN)_placed.png $(BUILD)/$(DESIGN)_placed_density.png
 
 # Constraints and taps on the placed design, before routing
 .PHONY: early

@@ -81,19 +81,20 @@ while {[gets $config line] >= 0} {
 close $config
 
 # Outline
+# At most 5.54 mm2, 1.28 to 1.32 times as wide as high
 set width [expr {$die_x1 - $die_x0}]
 set height [expr {$die_y1 - $die_y0}]
 set die_area [expr {$width * $height / 1e6}]
 set aspect [expr {$width / $height}]
-if {$die_area < 7.0} {
-  pass [format "die %.2f x %.2f um, %.3f mm2 (under 7)" $width $height $die_area]
+if {$die_area <= 5.54} {
+  pass [format "die %.2f x %.2f um, %.4f mm2 (at most 5.54)" $width $height $die_area]
 } else {
-  fail [format "die area %.3f mm2, limit 7" $die_area]
+  fail [format "die area %.4f mm2, limit 5.54" $die_area]
 }
-if {abs($aspect - 1.3) <= 0.05} {
-  pass [format "aspect %.3f (1.3 wide)" $aspect]
+if {$aspect >= 1.28 && $aspect <= 1.32} {
+  pass [format "aspect %.4f (1.28 to 1.32)" $aspect]
 } else {
-  fail [format "aspect %.3f, target 1.3 wide" $aspect]
+  fail [format "aspect %.4f, outside 1.28 to 1.32" $aspect]
 }
 
 # Instances by kind
@@ -119,7 +120,7 @@ foreach inst [$block getInsts] {
 
 # Utilization
 # Cells and SRAMs over the core. 62% is the target once the tree and repair are in, so the
-# placed design must stay below it.
+# placed design must stay below it, and above 55%, or the outline is larger than the cells need.
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
 set utilization_text [format "utilization %.1f%% (cells %.3f mm2, SRAMs %.3f mm2, core %.3f mm2)" \
@@ -129,10 +130,10 @@ if {$stage eq "floorplan"} {
   puts "--   $utilization_text, not judged before placement"
 } elseif {[llength $cells] == 0 || $unplaced > 0} {
   fail "utilization: $unplaced of [llength $cells] cells unplaced"
-} elseif {$utilization <= 0.62 && $utilization >= 0.45} {
+} elseif {$utilization <= 0.62 && $utilization >= 0.55} {
   pass $utilization_text
 } else {
-  fail "$utilization_text, expected 45% to 62%"
+  fail "$utilization_text, expected 55% to 62%"
 }
 
 # SRAM columns and orientation

@@ -21,17 +21,61 @@ gui::set_display_controls "Misc/Scale bar" visible true
 # Units in colour
 # Cells of the fences and regions by their group: lanes west and east of the corridor, the
 # clk_tx flops and the symbol strip. Then by hierarchical name the front end, the fabric side
-# and the feeds to the lanes.
+# and the feeds to the lanes. The regions are removed before the clock tree, so for a later
+# stage the groups are read from the placed DEF in GROUP_DEF.
 set block [ord::get_db_block]
-set lane_groups [lsort -dictionary [lmap group [$block getGroups] {
-  expr {[string match lane_group_* [$group getName]] ? [$group getName] : [continue]}
-}]]
-set half [expr {[llength $lane_groups] / 2}]
+set die [$block getDieArea]
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
+
+proc groups_of_def {path} {
+  set groups [dict create]
+  set file [open $path]
+  set inside 0
+  set text ""
+  while {[gets $file line] >= 0} {
+    if {[regexp {^GROUPS } $line]} {
+      set inside 1
+    } elseif {[regexp {^END GROUPS} $line]} {
+      break
+    } elseif {$inside} {
+      append text " $line"
+    }
+  }
+  close $file
+  foreach entry [split $text ";"] {
+    set words [regexp -all -inline {\S+} $entry]
+    if {[lindex $words 0] ne "-"} {
+      continue
+    }
+    set plus [lsearch -exact $words +]
+    set members [lrange $words 2 [expr {$plus < 0 ? "end" : $plus - 1}]]
+    dict set groups [lindex $words 1] $members
+  }
+  return $groups
+}
+
+set groups [dict create]
+if {[info exists ::env(GROUP_DEF)] && $::env(GROUP_DEF) ne ""} {
+  set groups [groups_of_def $::env(GROUP_DEF)]
+} else {
+  foreach group [$block getGroups] {
+    dict set groups [$group getName] [lmap inst [$group getInsts] {$inst getName}]
+  }
+}
+
+# A lane group is west or east of the corridor by the mean x of its cells.
 set coloured [dict create]
-foreach group [$block getGroups] {
-  set name [$group getName]
+dict for {name members} $groups {
+  set insts [lmap member $members {
+    set inst [$block findInst $member]
+    expr {$inst eq "NULL" ? [continue] : $inst}
+  }]
   if {[string match lane_group_* $name]} {
-    set colour [expr {[lsearch $lane_groups $name] < $half ? 0 : 1}]
+    set sum 0.0
+    foreach inst $insts {
+      set sum [expr {$sum + [lindex [$inst getLocation] 0]}]
+    }
+    set colour [expr {[llength $insts] > 0 && $sum / [llength $insts] < $centre_x ? 0 : 1}]
   } elseif {$name eq "tx_corridor"} {
     set colour 2
   } elseif {$name eq "symbol_strip"} {
@@ -39,7 +83,7 @@ foreach group [$block getGroups] {
   } else {
     continue
   }
-  foreach inst [$group getInsts] {
+  foreach inst $insts {
     gui::highlight_inst [$inst getName] $colour
     dict set coloured [$inst getId] 1
   }
@@ -64,7 +108,6 @@ foreach inst [$block getInsts] {
 
 # The viewer has no window here, so each picture is given its area, the whole die. The width
 # keeps the file small enough to commit.
-set die [$block getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {
   ord::dbu_to_microns $value
 }]

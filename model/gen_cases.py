@@ -597,6 +597,18 @@ Hand-off read-back
 constrains a port that ``cssrx`` does not have. ``make handoff-fails`` reads it
 after the ranging constraints and passes only if the netlist read-back fails on
 it with the timer's "not found" warning.
+
+Floorplan cases
+---------------
+
+``floorplan_good.def`` holds the outline, rows, regions, SRAMs and pins of the
+flow's floorplan, without cells or nets, and ``tests/run_floorplan_check.sh``
+expects the floorplan check to pass on it. It is written by ``make
+floorplan-cases`` (``tests/make_floorplan_cases.py good``) from
+``2_floorplan.def`` and must be regenerated whenever the floorplan changes.
+The failing case is not kept here: the same script writes it into
+``build/floorplan_cases/`` by turning ``sb_ping_even`` to R90, and the check
+must fail on it and name that macro.
 """
 
 
