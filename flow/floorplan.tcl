@@ -129,6 +129,13 @@ foreach {upper lower} {sb_ping_even sb_ping_odd sb_pong_even sb_pong_odd acc_ref
   $blockage setSoft
 }
 
+# Rows around the SRAMs
+# A row that holds a placed cell is never cut, so the rows are cut here, before the capture
+# registers go in. ref_table and payload stand at the same height, and the capture rows above
+# ref_table once kept their rails across payload, shorted to its Metal1. rows.tcl cuts with the
+# same halos.
+source [file join [file dirname [info script]] rows.tcl]
+
 # Read-data capture registers
 # Each register that an SRAM output feeds is placed in the row next to its pin, at the pin's x
 # position, and held there. Bits too close for one row take the next row out. The path from the
