@@ -373,28 +373,99 @@ clock's period and ``set_false_path -hold``.
 Floorplan
 ---------
 
-The die follows from the cell area. With about 2.05 mm2 of cells after scan,
-clock tree and repair, and 1.52 mm2 of macros, 62% utilization needs a core of
-about 5.8 mm2, so about 2.77 x 2.13 mm at 1.3:1, under the 7 mm2 limit.
+The die follows from the cell area. The routed layout of the frozen RTL
+(run 006) holds 1.847 mm2 of standard cells without fill and 1.523 mm2 of
+SRAM, so 62% utilization needs 5.435 mm2 of core. The die may cover at most
+5.54 mm2 at 1.28 to 1.32:1, and the pins keep a margin of 10 um (21 sites,
+3 rows) on every side. With the core on the site and row grid (0.48 um,
+3.78 um), the largest core at 1.3:1 is 5550 sites by 540 rows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - figure
+     - value
+   * - core
+     - 2664.00 x 2041.20 um, 5.438 mm2, at (10.08, 11.34) um
+   * - die
+     - 2684.16 x 2063.88 um, 5.5398 mm2, 1.3005:1
+   * - utilization of the run 006 cells
+     - 61.97%
+   * - with the payload flag array (+1.5% of cells)
+     - 62.5%
+
+The outline cannot grow for the payload flag array, so its 0.028 mm2 is held
+in the spare density of the symbol strip and the fabric channel, both about
+40% filled before repair.
 
 Macros stand in a column on each side, in pairs whose pin edges face a shared
-channel of about 70 um (the upper macro R0, the lower MX), so that the read
-data capture registers sit within 30 um of the pins. Macros are never rotated,
+channel of 80 um (the upper macro R0, the lower MX), so that the read data
+capture registers sit within 30 um of the pins. Macros are never rotated,
 since their pins are on Metal2. The west column holds the four sample buffers
 and the reference table, which stands alone mirrored with its pins facing
-north into the front-end logic and its own channel. The east column holds the
-four accumulators, the record ring and the payload buffer. The front end
-(FIFO, derotator, capture) sits between the west column and the west edge
-pins; the fabric side sits by the east pins.
+north into the front-end band between it and sb_ping_odd. The front end
+(FIFO, derotator, capture) and the feeds sit in that band, and the west pins
+are centred on it. In the east column the accumulator pairs take the top and
+bottom. Payload stands on acc_ref2, with one 10 um keep-out between their
+plain edges, and records stands above payload. Their pins face one channel
+that is half of the column's free height (318 um) and holds the fabric logic,
+which reads both, with the east pins centred on it. The symbol stage writes
+both from the west end of that channel. The other half is the band between
+records and acc_ref1.
 
-The transmit bus crosses at the centre line in a fence about 60 um wide that
-holds only its 192 flops and their hold buffers. The bus routes on Metal2 and
-Metal4 and the lane traffic across it on Metal3 and Metal5. The lanes form a
-regular grid of lane groups, half on each side of the corridor; the sample
-chain crosses it once, through one register. The east column leaves only
-about 0.48 mm2 free, so symbol_stage and most of acquisition go in a strip of
-the centre next to it. The glitch-free mux sits at the centre, just west of
-the corridor, as the root of the clk_core tree.
+The transmit bus crosses at the centre line in a fence 60 um wide that holds
+only its 192 flops and their hold buffers. The bus routes on Metal2 and Metal4
+and the lane traffic across it on Metal3 and Metal5.
+
+The lanes form a grid of lane groups of four lanes. Samples and results move
+down the lane chain from the top lane of each half, and the results of the
+east half continue into the top west lane. The east half is therefore stacked
+upwards from its top lane, so that its chain ends at the top of the die, and
+its last group (lanes 20 to 23) stands west of the corridor on top of the
+west half. The chain then crosses the corridor once, at the top, between
+neighbouring groups, and the feed (samples, preloads, reference and group
+controls) crosses once through the corridor registers. With five groups on
+each side, the east side would have kept only 53 um beside the lanes for the
+symbol strip, which with the band below acc_ref1 would have been 75% filled,
+while the west side had 0.5 mm2 more free area than the east. One group moved
+west balances the two sides.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 42 15 15
+
+   * - region
+     - place and size
+     - filled before repair
+     - filled once placed
+   * - lane groups 5, 4 to 0 (top down)
+     - west of the corridor, 596.2 x 340.2 um each
+     - 59%
+     - 57 to 58%
+   * - lane groups 6 to 9 (top down)
+     - east of the corridor, 397.4 x 510.3 um each
+     - 59%
+     - 55 to 57%
+   * - symbol strip
+     - 172.0 um east of the lanes, and the band below acc_ref1
+     - 41%
+     - 40%
+   * - transmit corridor
+     - 60 um at the centre line
+     -
+     - 10%
+
+The west bands fill the room from the west column's keep-out to the
+corridor, which sets the lane density. It may not pass 60% before repair,
+which leaves the lanes at about 57% once placed. The east bands use the same
+density. Symbol_stage and most of acquisition take the strip between the east
+lanes and the east column, and the band below acc_ref1 beside the
+accumulators that acquisition reads and writes. The glitch-free mux sits at
+the die centre, just west of the corridor, as the root of the clk_core tree,
+in a notch of the two west bands beside it. The west bands also leave a 20 um
+routing gap beside sb_ping_odd and sb_pong_even, where the nets between the
+front-end band and the ping and pong channels pass the macros.
 
 Power grid
 ----------
