@@ -228,7 +228,12 @@ ns and 0.01 ns. ``make sram-paths``: tightest read path +0.352 ns (acc_ref1).
 clk_core_rng, shortest clk_core phase 3.842 ns. The floorplan check passes
 on the placed design (regions 55 to 58% for the lanes, 40% for the strip,
 scan hops 27.0 um on average) and on ``floorplan_good.def``, and fails on the
-copy with sb_ping_even turned to R90.
+copy with sb_ping_even turned to R90. ``doc/cssrx_placed.png`` is drawn from
+the routed layout by ``make picture PICTURE_DEF=build/cssrx/final/cssrx.def``.
+
+``make early`` passed its sdc, constrained and exceptions groups on the
+placed design, and ``make eqcheck`` proved the routed netlist, with its
+restitched scan chains, equal to the RTL (exit 0).
 
 Not done
 --------
@@ -236,6 +241,5 @@ Not done
 The global route still ends 16 tracks over the reserved capacity on 14 gcell
 edges; each has free tracks, and detailed routing closed with no violation.
 The next step there is the TopMetal1 stripe beside the east column. No whole
-sign-off run, DRC, LVS, IR drop, equivalence check or netlist simulation was
-run on this layout. The payload flag array is not in the RTL yet, so the
+sign-off run, DRC, LVS, IR drop or netlist simulation was run on this layout. The payload flag array is not in the RTL yet, so the
 1.5% of cells held for it has not been placed.
