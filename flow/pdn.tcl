@@ -23,7 +23,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # rail stays near 1.1% against the 3% allowed.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 75.6 -spacing 33.8 -offset 13.6
+# The offset puts a stripe on the keep-out beside each SRAM column, where there are no rows and
+# so no via stacks. At 13.6 um the via stacks stood in the busiest vertical routing beside both
+# columns, which ran over the routing capacity there.
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 75.6 -spacing 33.8 -offset 9.0
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # SRAM grid
