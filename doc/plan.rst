@@ -442,11 +442,11 @@ west balances the two sides.
    * - lane groups 5, 4 to 0 (top down)
      - west of the corridor, 596.2 x 340.2 um each
      - 59%
-     - 57 to 58%
+     - 57 to 59%
    * - lane groups 6 to 9 (top down)
      - east of the corridor, 397.4 x 510.3 um each
      - 59%
-     - 55 to 57%
+     - 56 to 57%
    * - symbol strip
      - 172.0 um east of the lanes, and the band below acc_ref1
      - 41%

@@ -3,9 +3,10 @@ Floorplan at the locked outline
 
 The frozen netlist (104,084 cells, 11 SRAMs) was laid out on the locked
 outline of 2684.16 x 2063.88 um (5.5398 mm2, 1.3005:1), whose derivation is
-in ``doc/plan.rst``, Floorplan. Every run used 6 threads. Five floorplans were
+in ``doc/plan.rst``, Floorplan. Every run used 6 threads. Six floorplans were
 judged at placement and at a global route after the clock tree (``make
-global-route``), and the last was routed and finished (``make final``).
+global-route``), and the last three were routed and finished (``make
+final``). The figures below are of the last, run 6.
 
 Lane split
 ----------
@@ -46,8 +47,8 @@ acquisition reads and writes both accumulators. The SRAM channels went from
 The densest area was then the south-east corner of sb_ping_odd, which the
 router put at 110% of its detailed-routing capacity. The nets between the
 front-end band and the ping channel pass sb_ping_odd on its east side, and the
-west lanes now reached its keep-out. A 20 um gap in the lane bands beside sb_ping_odd and
-sb_pong_even brought it to 106%.
+west lanes now reached its keep-out. A 20 um gap in the lane bands beside
+sb_ping_odd and sb_pong_even brought it to 106%.
 
 That layout routed with three Metal1 shorts between the supply rails and
 payload, at y 665.06 to 673.06 um along the whole macro. ref_table and
@@ -92,57 +93,72 @@ are placed. The router's own messages for each run are kept in
      - 16 tracks, 14 edges
      - 104%
      - 0 violations
+   * - 6
+     - TopMetal1 stripes 4.6 um further west
+     - 10 tracks, 9 edges
+     - 99%
+     - 0 violations
 
-Excerpt of the congestion report of run 5 after the last repair, binned by
+Run 5 still ran 16 tracks over the reserved capacity on 14 edges, most of
+them in the gcell column at x 1951 um, between the symbol strip and the east
+column, where the via stacks of a TopMetal1 stripe left 11 of 19 vertical
+tracks beside the corners of acc_ref1 and payload. The stripe beside the west
+column stood likewise on the edge of the west lanes, in the routing gap by
+sb_ping_odd. The stripes moved 4.6 um west (offset 9.0 um instead of 13.6 um),
+which puts one on the keep-out beside each SRAM column, where there are no
+rows and so no via stacks.
+
+Excerpt of the congestion report of run 6 after the last repair, binned by
 100 um, with one of its gcell edges::
 
     direction  x (um)  y (um)  tracks over  edges
-    vertical     1900    1500            9      7
-    vertical     1900     600            3      2
+    horizontal   1900    1700            2      1
+    vertical     1900     300            2      1
     vertical     1900     900            2      2
+    vertical     1900    1500            2      2
     horizontal   1900     900            1      1
-    vertical      700    1500            1      1
+    vertical     1900     600            1      1
 
-    violation type: Vertical congestion
-        comment: capacity:11 usage:13 congestion:2
-        bbox = (1951.2000, 1526.4000) - (1958.4000, 1533.6000) on Layer -
+    violation type: Horizontal congestion
+        comment: capacity:18 usage:20 congestion:2
+        bbox = (1980.0000, 1749.6000) - (1987.2000, 1756.8000) on Layer -
 
-    Metal2  33.55%  Metal3  27.84%  Metal4  31.82%  Metal5  20.89%  total 26.88%
+    Metal2  33.40%  Metal3  27.20%  Metal4  31.46%  Metal5  20.96%  total 26.66%
 
-The densest area, at 104% of the detailed-routing capacity, is still the
-corner of sb_ping_odd at (748.8, 1540.8) um, and no part of the die is above
-100%. No gcell edge is short of physical tracks. The remaining 16 tracks lie mostly
-in the gcell column at x 1951 um, between the symbol strip and the east
-column, where the via stacks of a TopMetal1 stripe leave 11 of 19 vertical
-tracks, beside the corners of acc_ref1 and payload.
+Every remaining edge lies within 100 um of the west edge of the east column,
+at the mouths of the accumulator channels and the corners of the fabric
+channel, and none is short of physical tracks. The densest area, at 99% of
+the detailed-routing capacity, is at (1915.2, 1540.8) um beside the corner of
+acc_ref1, and no part of the die is above 100%.
 
 Timing
 ------
 
-From ``make place-report`` on run 5 (ranging, slow corner, ideal clocks)::
+From ``make place-report`` on run 6 (ranging, slow corner, ideal clocks)::
 
-    worst slack max -0.421
-    tns max -0.545
-    clk_core       u_hclk_side.u_bridge.payload_words[7]$_DFFE_PP0P_/D  -0.421
-    clk_core       u_bank.info_window[12]$_DFFE_PP0P_/RESET_B             1.803
+    worst slack max 0.167
+    tns max 0.000
+    clk_core       u_bank.info_window[2]$_DFFE_PP0P_/D                    0.167
+    hclk           u_hclk_side.u_bridge.payload_words[7]$_DFFE_PP0P_/D   2.162
 
-Two configuration paths of the bridge miss at placement, from ``load_c``
-through a chain of 1.2 to 1.4 ns slews on size-1 drivers. Repair after the
-tree mends them, and the SRAM read paths stay at +0.224 ns with the capture
-registers at the pins. After the tree (``make stage-report
-REPORT_STAGE=4_cts``, placement parasitics) ranging setup was +0.405 ns and
-hold +0.100 ns at the fast corner; the repair during global routing found no
-setup violation. Run 2 had +0.250 ns after the tree, its worst paths the
-lane multipliers (``term_re`` of lane 12).
+The SRAM read paths follow at +0.224 ns, with the capture registers at the
+pins. Run 5 had missed at placement by 0.421 ns on two configuration paths of
+the bridge (``load_c`` to ``payload_words``), through 1.2 to 1.4 ns slews on
+size-1 drivers, which repair after the tree mended. After the tree (``make
+stage-report REPORT_STAGE=4_cts``, placement parasitics) run 6 had ranging
+setup +0.396 ns, hold +0.101 ns at the fast corner, and shift hold +0.028 ns at
+the fast corner; the repair during global routing found no setup violation.
+Run 2 had +0.250 ns after the tree, its worst paths the lane multipliers
+(``term_re`` of lane 12).
 
 Routed figures
 --------------
 
 ``signoff run signoff/cssrx.toml --only macros,grid,routing,slack -D
 build=build/cssrx -j 6 --out build/signoff/fp_layout`` passed all four
-groups (grid 7 of 7, macros 15 of 15, routing 6 of 6 with 0 router
-violations, slack 81 of 81). Worst slack in ns; total negative slack is 0
-everywhere:
+groups on run 6 (grid 7 of 7, macros 15 of 15, routing 6 of 6 with 0
+router violations, slack 81 of 81). Worst slack in ns; total negative slack
+is 0 everywhere:
 
 .. list-table::
    :header-rows: 1
@@ -155,42 +171,43 @@ everywhere:
      - hold typical
      - hold fast
    * - ranging
-     - +0.361
-     - +2.107
-     - +2.610
-     - +0.282
-     - +0.164
-     - +0.102
+     - +0.392
+     - +2.098
+     - +2.604
+     - +0.249
+     - +0.189
+     - +0.109
    * - data
-     - +4.748
-     - +5.672
-     - +6.197
-     - +0.282
-     - +0.164
-     - +0.102
+     - +4.435
+     - +5.700
+     - +6.219
+     - +0.249
+     - +0.189
+     - +0.109
    * - shift
-     - +0.657
-     - +1.508
-     - +1.968
-     - +0.283
-     - +0.164
-     - +0.102
+     - +0.788
+     - +1.581
+     - +2.024
+     - +0.324
+     - +0.189
+     - +0.103
 
-The worst setup path is the read of acc_ref1 into ``b_q[26]``, the worst hold
-path ``u_coef_feed.write_ref[1]`` into the byte mask of ref_table.
+The worst setup path is the read of sb_pong_even into ``b_q[1]``, the worst
+hold path ``shadow_freq_step[7]`` to ``freq_step[7]`` in the bridge (shift,
+fast corner).
 
 ``make utilization`` on ``6_final.odb``::
 
-    standard cells              1848137     119130
+    standard cells              1825363     118175
     SRAMs                       1522968         11
-    fill (left out)             1957072     189598
+    fill (left out)             1979846     192147
     core                        5437757
     die 2684.16 x 2063.88 um, 5539784 um2, 1.3005:1
-    utilization 61.99% ((cells + SRAMs) / core)
+    utilization 61.58% ((cells + SRAMs) / core)
 
-The same script gives 1,846,602 um2 and 57.06% on the routed layout of run
-006, and fails on a missing database (``FLW-0970``) and on a file that is no
-database (``ORD-0054``).
+Run 5 had 1,848,137 um2 and 61.99%. The same script gives 1,846,602 um2
+and 57.06% on the routed layout of run 006, and fails on a missing database
+(``FLW-0970``) and on a file that is no database (``ORD-0054``).
 
 .. list-table::
    :header-rows: 1
@@ -203,32 +220,33 @@ database (``ORD-0054``).
      - 2684.16 x 2063.88 um, 5.540 mm2
    * - utilization
      - 57.06%
-     - 61.99%
+     - 61.58%
    * - cells without fill
      - 1.847 mm2
-     - 1.848 mm2
+     - 1.825 mm2
    * - wire
      - 7.05 m
-     - 6.60 m
+     - 6.59 m
    * - setup, ranging slow
      - +0.333 ns
-     - +0.361 ns
+     - +0.392 ns
    * - hold, fast
      - +0.108 ns (ranging), +0.032 ns (shift)
-     - +0.102 ns
+     - +0.109 ns (ranging), +0.103 ns (shift)
    * - router violations
      - 0
      - 0
 
 Own reports on the routed layout: ``make clock-report`` gives clk_core 2.36 ns
-of insertion in ranging and 2.38 ns in data mode with 0.36 ns of skew, the
-SRAM clock pins 0.24 to 0.32 ns ahead of their neighbours, and clk_adc 0.95
-ns and 0.01 ns. ``make sram-paths``: tightest read path +0.352 ns (acc_ref1).
-``make duty-report``: 11.6 ps on clk_core_dat at the slow corner, 4.2 ps on
-clk_core_rng, shortest clk_core phase 3.842 ns. The floorplan check passes
-on the placed design (regions 55 to 58% for the lanes, 40% for the strip,
-scan hops 27.0 um on average) and on ``floorplan_good.def``, and fails on the
-copy with sb_ping_even turned to R90. ``doc/cssrx_placed.png`` is drawn from
+of insertion in ranging and 2.23 ns in data mode with 0.42 ns of skew, the
+SRAM clock pins 0.25 to 0.38 ns ahead of their neighbours, and clk_adc 0.81
+ns and 0.01 ns. ``make sram-paths``: tightest read path +0.369 ns (acc_ref0
+and sb_pong_even). ``make duty-report``: 13.0 ps on clk_core_dat at the slow
+corner, 5.8 ps on clk_core_rng, shortest clk_core phase 3.840 ns. The
+floorplan check passes on the placed design (60.6% utilization, regions 56 to
+59% for the lanes, 40% for the strip, scan hops 27.2 um on average) and on
+``floorplan_good.def``, and fails on the copy with sb_ping_even turned to
+R90. ``doc/cssrx_placed.png`` is drawn from
 the routed layout by ``make picture PICTURE_DEF=build/cssrx/final/cssrx.def``.
 
 ``make early`` passed its sdc, constrained and exceptions groups on the
@@ -238,8 +256,10 @@ restitched scan chains, equal to the RTL (exit 0).
 Not done
 --------
 
-The global route still ends 16 tracks over the reserved capacity on 14 gcell
-edges; each has free tracks, and detailed routing closed with no violation.
-The next step there is the TopMetal1 stripe beside the east column. No whole
-sign-off run, DRC, LVS, IR drop or netlist simulation was run on this layout. The payload flag array is not in the RTL yet, so the
-1.5% of cells held for it has not been placed.
+The global route still ends 10 tracks over the reserved capacity on 9 gcell
+edges, all along the west edge of the east column; each has free tracks, and
+detailed routing closed with no violation. The accumulator channel mouths and
+the corners of the fabric channel are where to look next. No whole sign-off
+run, DRC, LVS, IR drop or netlist simulation was run on this layout. The
+payload flag array is not in the RTL yet, so the 1.5% of cells held for it
+has not been placed.

@@ -91,14 +91,14 @@ record of each run is the file named in the first column.
      -
      - 9c9e2ec
    * - ``007-outline-62``
-     - routed, GDS, at the 5.54 mm2 outline (61.99%)
-     - +0.361
+     - routed, GDS, at the 5.54 mm2 outline (61.58%)
+     - +0.392
      - 0
-     - +0.102
-     - 16 tracks on 14 gcell edges over the reserved capacity, none short of tracks
+     - +0.103
+     - 10 tracks on 9 gcell edges over the reserved capacity, none short of tracks
      - 0 (router); DRC deck not run
-     - 1.848
-     - 4f63902
+     - 1.825
+     - 30982ec
 
 RTL freeze
 ----------
