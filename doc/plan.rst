@@ -471,7 +471,10 @@ Power grid
 ----------
 
 Metal1 follow-pins and TopMetal1 vertical stripes (4 um at a 75.6 um
-pitch), with the block's supply pins on TopMetal1 and no ring. Each SRAM gets
+pitch), with the block's supply pins on TopMetal1 and no ring. The stripes
+start 9 um into the core, which puts one on the keep-out beside each SRAM
+column, where there are no rows and so no via stacks in the vertical routing
+along the column. Each SRAM gets
 Metal5 stripes (2 um at a 20 um pitch) across its Metal4 supply pins, joined
 to TopMetal1. Signals route on Metal2 to Metal5.
 
