@@ -609,6 +609,17 @@ floorplan-cases`` (``tests/make_floorplan_cases.py good``) from
 The failing case is not kept here: the same script writes it into
 ``build/floorplan_cases/`` by turning ``sb_ping_even`` to R90, and the check
 must fail on it and name that macro.
+
+Mutants
+-------
+
+``mutants/`` holds patches of the frozen RTL, each reproducing one mutant of
+the sign-off mutation run, for ``make mutant-equivalence``. The first line of a
+patch says which mutant it reproduces, and the ``Unit:`` line names the module
+that is proved, its clocks, its resets and the inputs held low.
+``irq_enable_read.patch`` is not a mutant of that run. It inverts one bit of a
+register read-back and must be found not equivalent, which shows that the
+check can fail.
 """
 
 
