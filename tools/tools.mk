@@ -37,3 +37,4 @@ EQUIV     = $(EQCHECK) --config
 
 # Equivalence jobs
 include tools/eqcheck.mk
+include tools/mutants.mk
