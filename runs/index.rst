@@ -83,6 +83,8 @@ record of each run is the file named in the first column.
      - d1e499e
    * - ``009-switchover-delays``
      - routed clock path with delays
+   * - ``010-mutant-equivalence``
+     - mutants 11, 24, 91 against the frozen RTL
      -
      -
      -
@@ -99,6 +101,7 @@ record of each run is the file named in the first column.
      - 0 (router); DRC deck not run
      - 1.825
      - 30982ec
+     - 77fa0ef
 
 RTL freeze
 ----------
