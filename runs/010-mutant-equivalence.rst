@@ -31,7 +31,7 @@ Results
        ``ST_SEARCH`` (``acquisition.v:483``)
      - acquisition
      - **equivalent**, exit 0, 158 outputs
-     - 10 s
+     - 7 s
    * - 24
      - test enable of the clock gate of lane group 0 tied to 1
        (``clk_gate.v:9``)
@@ -76,17 +76,12 @@ Mutant 11
 ``search_read`` is high, and ``search_read`` rises only in ``ST_DRAIN``, in
 the same cycle that clears ``search_addr``. ``read_offset`` copies
 ``search_addr`` every cycle, but its valid bit follows ``search_read``, so a
-wrong offset never reaches ``best_offset``. eqcheck proves the unit equal::
-
-    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace,
-    with registers free (not paired one to one), assuming the run starts from a reset,
-    2 ticks of clk: rst_n=0
+wrong offset never reaches ``best_offset``. The checker proves the unit
+equal, with registers free to differ in encoding, from a reset of two ticks.
 
 The first attempt proved the whole block without naming a reset and gave no
-answer after 832 s, which is why the resets are named and units are used::
-
-    Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found;
-    name the reset, which may be hresetn=0, rst_adc_n=0, rst_core_n=0, rst_tx_n=0
+answer after 832 s. The checker found no relation between the registers and
+asked for the reset, which is why the resets are named and units are used.
 
 Mutant 24
 ---------
@@ -106,10 +101,8 @@ sample and preload chains of lanes 0 to 3 refill from lane 4 within four
 cycles, the accumulators restart on ``first``, the result registers load on
 ``result_load``, and no result is captured until ``pass_end``. So we expect
 the block's ports to be unchanged. This argument comes from reading the RTL.
-The proof of the whole block gave no answer::
-
-    Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its
-    share at 1283 s; no-proof no relation between the registers was found
+The proof of the whole block gave no answer, because its search for a
+relation between the registers ran out of time at 1283 s.
 
 No test can be derived without a counterexample at the block, and by the
 argument above there is none.
@@ -120,7 +113,7 @@ Mutant 91
 The slot finisher no longer clears ``busy``, ``step`` and ``slot_complete``
 when a session ends. By the RTL, the unit differs when ``session_end``
 meets a busy finisher or a finisher load, which free inputs can arrange.
-eqcheck found a difference at ``rec_wr_data[0]`` after 951 frames. The
+The checker found a difference at ``rec_wr_data[0]`` after 951 frames. The
 internal values in its trace do not follow one another cycle by cycle, so we
 could not read the sequence of events from it. A first run with the reset
 held for one tick ended the same way (exit 1, ``rec_wr_data[17]``, 546 s).
@@ -134,12 +127,9 @@ difference left is a new load at T+12. That load needs a hand-over at T+11,
 per cycle and a slot has 20 hypotheses, so hand-overs are at least
 NUM_LANES/2 = 20 cycles apart. The parabola step relies on the same
 spacing. This too is an argument from the RTL and not a proof. The proof of
-the whole block gave no answer, and it names the two registers of the
-change::
-
-    diagnosis: suspect: u_symbol_stage.busy$_DFFE_PP0P_ (sg13g2_dfrbpq_1) net at its data
-    diagnosis: suspect: u_symbol_stage.step[0]$_DFFE_PP0P_ (sg13g2_dfrbpq_1) net at its data
-    Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+the whole block gave no answer. It found no relation between the registers
+and named ``u_symbol_stage.busy`` and ``u_symbol_stage.step`` as suspects,
+the registers of the change.
 
 No test at the ports can reach the difference if the spacing holds.
 
@@ -168,6 +158,8 @@ mutant-equivalence`` proves. The unit runs of 24 and 91 override it::
         clk_tx tck, resets rst_core_n rst_adc_n hresetn rst_tx_n, held low scan_en test_mode"
 
 Each run leaves its job, log and trace in ``build/cssrx/mutants/NAME/proof``.
+The checker's verdict lines of these runs are kept in
+``tools/mutant_equivalence.log``.
 The target fails while 24 and 91 stay undecided.
 
 Open
