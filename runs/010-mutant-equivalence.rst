@@ -79,7 +79,7 @@ the same cycle that clears ``search_addr``. ``read_offset`` copies
 wrong offset never reaches ``best_offset``. The checker proves the unit
 equal, with registers free to differ in encoding, from a reset of two ticks.
 
-The first attempt proved the whole block without naming a reset and gave no
+The first attempt took the whole block without naming a reset and gave no
 answer after 832 s. The checker found no relation between the registers and
 asked for the reset, which is why the resets are named and units are used.
 
@@ -118,7 +118,7 @@ internal values in its trace do not follow one another cycle by cycle, so we
 could not read the sequence of events from it. A first run with the reset
 held for one tick ended the same way (exit 1, ``rec_wr_data[17]``, 546 s).
 
-Inside the block that meeting cannot happen. A load at cycle T starts the
+By the RTL, that meeting cannot happen inside the block. A load at cycle T starts the
 divider at T+3, ``divide_done`` follows at T+10 and ``slot_complete`` at T+11,
 when ``busy`` falls. ``symbol_ready`` and thus ``session_end`` come at T+12.
 At that point ``busy`` is low and ``slot_complete`` is low, so the only
