@@ -85,6 +85,8 @@ record of each run is the file named in the first column.
      - routed clock path with delays
    * - ``010-mutant-equivalence``
      - mutants 11, 24, 91 against the frozen RTL
+   * - ``011-fill-density``
+     - final GDS with fill
      -
      -
      -
@@ -102,6 +104,9 @@ record of each run is the file named in the first column.
      - 1.825
      - 30982ec
      - 77fa0ef
+     - density rules pass (13 failed unfilled), no marker from the main deck's fill rules
+     - 1.847
+     - 41a5f37
 
 RTL freeze
 ----------
