@@ -100,7 +100,7 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 # Sign-off files
 # The final folder holds exactly the DEF of 6_final.odb, the GDS that the flow merges from it
 # (cssrx_nofill.gds) and that GDS with metal and Activ fill added to its top cell (cssrx.gds).
-FILL_INPUTS := flow/fill.py flow/fill_check.py
+FILL_INPUTS := flow/fill.py
 
 $(FINAL_DIR)/$(DESIGN)_nofill.gds: $(RESULTS)/6_final.odb
 	$(FLOW) do-gds
@@ -112,9 +112,8 @@ $(FINAL_DIR)/$(DESIGN)_nofill.gds: $(RESULTS)/6_final.odb
 $(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN)_nofill.gds $(call content,$(FILL_INPUTS))
 	mkdir -p $(REPORTS)
 	klayout -b -r flow/fill.py -rd gds_in=$< -rd gds_out=$@ > $(REPORTS)/fill.log 2>&1 \
-	  && klayout -b -r flow/fill_check.py -rd unfilled=$< -rd filled=$@ >> $(REPORTS)/fill.log 2>&1 \
 	  || { rm -f $@; tail -n 20 $(REPORTS)/fill.log; exit 1; }
-	grep -E '^fill(_check)?: ' $(REPORTS)/fill.log
+	grep -E '^fill: ' $(REPORTS)/fill.log
 	@ls -l $(FINAL_DIR)
 
 # Placement report

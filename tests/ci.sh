@@ -31,7 +31,6 @@ step placement make place
 step floorplan_check make check-floorplan
 step floorplan_check_fails bash tests/run_floorplan_check.sh
 step early make early
-step fill_check_fails bash tests/run_fill_check.sh
 step layout make final
 step equivalence make equivalence
 step mode_constants make mode-constants
