@@ -60,6 +60,15 @@ dict for {mux cells} $muxes {
   }
   set x [expr {$x / $loads}]
   set y [expr {$y / $loads}]
+
+  # The two core test muxes go beside the glitch-free mux instead. At the centre of their loads,
+  # which include the mux's enable flops, one stood 300 um from the NAND it feeds, and the long
+  # wire from its nand2_2 gave clk_core_rng 66 ps of duty-cycle error.
+  if {$mux in {u_tmux_rng u_tmux_dat}} {
+    set box [[$block findInst u_clocks.u_core_mux.u_nand_out] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  }
   utl::info FLW 951 [format "cts_prepare.tcl: %s moved to (%.1f, %.1f) um, the centre of %d loads" \
     $mux [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]] $loads]
   set step [ord::microns_to_dbu $row_height]
