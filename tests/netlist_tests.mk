@@ -28,7 +28,7 @@ XCHECK_RUN = python3 tests/xcheck/run.py --netlist $(XCHECK_NETLIST) \
 # sign-off run extracted. The slow corner is simulated with the SDF's max values, the fast one
 # with its min values. ROUTED_NETLIST is the routed netlist that the top Makefile's includes
 # write from the final DEF.
-SIGNOFF_PARASITICS  ?= build/signoff/full/parasitics
+SIGNOFF_PARASITICS  ?= build/signoff/cssrx/parasitics
 SDF_DIR             ?= $(NETLIST_TEST_DIR)/sdf
 SWITCHOVER_DELAYS   ?= max
 
