@@ -67,11 +67,15 @@ $(foreach corner,$(RC_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).spef) &: \
 	  > $(HANDOFF_WORK)/parasitics.log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/parasitics.log; exit 1; }
 
 # Constraints
-# The mode files go out as they are. The models are written from a copy without
+# The mode files go out with the reference pin of each mean clock arrival written out, so they
+# read without the sign-off's sdc.tcl. The models are written from a copy without
 # set_driving_cell, since a driver on the clock ports would be counted into every arc.
-$(HANDOFF_DIR)/sdc/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc
-	mkdir -p $(dir $@)
-	cp $< $@
+$(HANDOFF_DIR)/sdc/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc $(HANDOFF_DIR)/$(DESIGN).v \
+    $(HANDOFF_DIR)/$(DESIGN)_slow.spef flow/handoff/resolve_sdc.tcl
+	mkdir -p $(dir $@) $(HANDOFF_WORK)
+	MODE_SDC=$< RESOLVED_SDC=$@ $(HANDOFF_TIMER) $(HANDOFF_SCRIPTS)/resolve_sdc.tcl \
+	  > $(HANDOFF_WORK)/resolve_$*.log 2>&1 || { rm -f $@; tail -n 20 $(HANDOFF_WORK)/resolve_$*.log; exit 1; }
+	@grep '^resolved ' $(HANDOFF_WORK)/resolve_$*.log
 
 $(HANDOFF_WORK)/$(DESIGN)_%_views.sdc: $(HANDOFF_DIR)/sdc/$(DESIGN)_%.sdc
 	mkdir -p $(dir $@)
