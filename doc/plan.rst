@@ -397,7 +397,8 @@ SRAM, so 62% utilization needs 5.435 mm2 of core. The die may cover at most
 
 The outline cannot grow for the payload flag array, so its 0.028 mm2 is held
 in the spare density of the symbol strip and the fabric channel, 40% and 47%
-filled once placed.
+filled once placed. The routed layout with the array (run 012) holds 1.863 mm2 of
+standard cells without fill, which gives 62.28%.
 
 Macros stand in a column on each side, in pairs whose pin edges face a shared
 channel of 80 um (the upper macro R0, the lower MX), so that the read data

@@ -48,7 +48,7 @@ nothing to change. The incremental reroute was exercised on the layout of
 Results
 -------
 
-The layout was rebuilt from the same netlist with the flow of commit d1e499e
+The layout was rebuilt from the same netlist with the flow of commit 8d199b4
 (``make final``, 4 threads). Duty-cycle error in ps (``make duty-report``, flow parasitics, limit
 30 ps at every corner):
 
