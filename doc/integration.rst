@@ -1,9 +1,12 @@
 Integration notes
 =================
 
-``cssrx`` is a hard block with five functional clocks, a scan clock, four
-resets and no power domains. This page lists what the chip around it must
-provide. Ports and registers are in ``interface.rst``.
+``cssrx`` is a hard block of 2684.16 x 2063.88 um with five functional
+clocks, a scan clock, four resets and one supply. This page lists what the chip
+around it must provide and what the hand-off views contain. Ports and
+registers are described in the interface specification (Curlew-CSSRX
+interface). Figures come from the closing run, ``runs/012-closing-signoff.rst``,
+unless another run is named.
 
 Clocks
 ------
@@ -76,39 +79,126 @@ must run for two cycles after the release. ``hresetn`` must be released in
 step with ``hclk``, as AMBA requires; it is timed like the other fabric
 inputs (10 ns from the clock), so that a transfer in the first cycle after
 the release is served. A reset of one
-domain leaves the others running; ``interface.rst`` gives the outcome of each.
+domain leaves the others running; the interface specification gives the
+outcome of each, and a payload frame cut by a reset always ends with
+``pay_last`` and sets IRQ_STATUS.PAY_CUT.
 
-Pins
-----
+Outline and pins
+----------------
+
+The die is 2684.16 x 2063.88 um (5.540 mm2, 1.30:1) and the core sits
+10.08 um inside it on the west and east edges and 11.34 um on the south and
+north, which leaves room for the pins. Every signal pin lies on the die edge.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 12 40 16 32
 
    * - edge
      - ports
+     - layer
+     - position (um)
    * - west
-     - front end: ``clk_adc``, ``rst_adc_n``, ``adc_*``
-   * - north, centre
-     - ``clk_tx``, ``rst_tx_n``, ``tx_din[95:0]``
-   * - south, centre
-     - ``tx_dout[95:0]``
-   * - south, west of centre
+     - ``clk_adc``, ``rst_adc_n``, ``adc_valid``, ``adc_rate``,
+       ``adc_i[11:0]``, ``adc_q[11:0]``
+     - Metal3
+     - y 1060.9 to 1129.0, beside the front end
+   * - south
      - ``clk_core_rng``, ``clk_core_dat``, ``rst_core_n``, ``mode_data``
-   * - south, east of centre
-     - ``tck``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - Metal2
+     - x 1279.2 to 1293.6
+   * - south
+     - ``tx_dout[95:0]``, alternately on two layers
+     - Metal2, Metal4
+     - x 1319.5 to 1365.1, under the transmit corridor
+   * - south
+     - ``tck``, ``test_mode``, ``scan_en``, ``scan_in[7:0]``,
+       ``scan_out[7:0]``
+     - Metal2
+     - x 1385.8 to 1420.3
+   * - north
+     - ``clk_tx``, ``tx_din[95:0]`` (Metal2 and Metal4), ``rst_tx_n``
+       (Metal4)
+     - Metal2, Metal4
+     - x 1318.6 to 1365.1, above the transmit corridor
    * - east
-     - AHB-Lite, payload stream and ``irq``
+     - ``hclk``, ``hresetn``, AHB-Lite, ``irq``, payload stream
+     - Metal3
+     - y 756.0 to 916.0, beside the fabric logic
 
-The transmit bus crosses the block in a corridor at its centre line and
-should be abutted by the transmitter to the north and its load to the south.
+The transmit bus crosses the block in a corridor at its centre line, so the
+transmitter should sit to the north and its load to the south.
 
-Timing budgets
---------------
+Supply, keep-outs and fill
+--------------------------
+
+``VDD`` and ``VSS`` are TopMetal1 stripes across the whole height of the
+block, 4 um wide at a pitch of 75.6 um, the first 9.0 um from the core's west
+edge (36 of ``VDD`` and 37 of ``VSS`` in the LEF abstract). The chip's grid
+lands on them from TopMetal2. Inside the block, Metal1 rails run up to
+TopMetal1 directly and the SRAMs have their own Metal5 stripes.
+
+The static drop inside the block at the workload's power is 0.054% (0.65 mV) on
+``VDD`` and 0.123% (1.47 mV) on ``VSS``. Drops of the levels add, so of a chip budget
+of 3% per rail the block uses at most 0.13% and the chip's grid down to the
+TopMetal1 stripes may take the rest.
+
+The abstract obstructs Metal1 to TopMetal1 over the whole block, so the chip
+may route over it on TopMetal2 only. The GDS carries fill on every layer
+(datatype 22), TopMetal2 included, so that the block meets the kit's density
+rules on its own. A chip route or strap on TopMetal2 over the block must take
+out the TopMetal2 fill tiles under it and keep their spacing, and chip-level
+fill should leave the block's area alone.
+
+Clock latencies
+---------------
+
+The tree of each clock starts at its port. The chip should balance its own
+clocks against these insertion delays, which are the late arrivals at the slow
+corner with the mode's derates:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 16 14 14 14 42
+
+   * - clock
+     - sinks
+     - earliest (ns)
+     - latest (ns)
+     - notes
+   * - ``clk_core`` (ranging)
+     - 12,329
+     - 1.865
+     - 2.330
+     - the SRAM clock pins are the earliest, about 0.3 ns ahead of their
+       flops by design
+   * - ``clk_core`` (data)
+     - 12,329
+     - 1.841
+     - 2.305
+     - through the data-mode test mux
+   * - ``clk_adc``
+     - 461
+     - 0.974
+     - 0.994
+     - the front end's hold must cover the latest
+   * - ``hclk``
+     - 687
+     - 1.437
+     - 1.753
+     - port budgets are taken from the mean arrival
+   * - ``clk_tx``
+     - 195
+     - 0.967
+     - 1.008
+     -
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
 
    * - interface
      - budget
@@ -119,32 +209,153 @@ Timing budgets
    * - ``adc_*`` in, data
      - 12.5 ns max, 0.5 ns min
      - from the ``clk_adc`` pin
-   * - AHB-Lite and payload in and out
-     - 10 ns of 20 ns
-     - from the mean clock arrival at the block's port registers
+   * - AHB-Lite, payload stream, ``irq`` and ``hresetn``
+     - 10 ns of 20 ns, 0 ns min
+     - from the mean ``hclk`` arrival at the block's registers
    * - ``tx_din`` in, ``tx_dout`` out
-     - 6.2 ns of 15.625 ns
+     - 6.2 ns of 15.625 ns, 0 ns min
      - from the ``clk_tx`` pin; the bus is exactly two cycles pin to pin
+   * - every port in shift
+     - 16 ns of 40 ns, 0 ns min
+     - from the mean ``tck`` arrival
 
+Each input is driven by an ``sg13g2_buf_4`` and each output loads 20 fF.
 Setup uncertainty is 3% of each period and hold uncertainty 50 ps. Timing is
-signed off at the slow corner (1.08 V, 125 C) with 5% on-chip variation, hold
-also at the fast corner. The ``clk_adc`` insertion delay inside the block
-(under 2.7 ns) adds hold time that the front-end path must cover.
+signed off at the slow (1.08 V, 125 C), typical and fast (1.32 V, -40 C)
+corners with 5% on-chip variation. ``rst_core_n``, ``rst_adc_n``,
+``rst_tx_n`` and ``mode_data`` are asynchronous and only bounded to the
+period of the clock they reach.
 
-Power
------
+Constraints and exceptions
+--------------------------
 
-The supplies ``VDD`` and ``VSS`` come in on TopMetal1 pins over the whole
-block; the chip's grid lands on them. The static drop inside the block stays
-within 3% of the supply per rail at the workload's power; a chip-level budget
-must add its own drop on top.
+``constraints/`` holds one SDC for each sign-off mode and one for the flow,
+which times both functional clocks and ``tck`` together so that repair sees
+every path. Each exception is listed here with its reason. Those inside one
+clock name their proof.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - mode
+     - exception
+     - reason
+   * - ranging, data
+     - ``set_case_analysis 0`` on ``test_mode``, ``scan_en``, ``scan_in``
+     - the definition of functional operation; nothing samples ``scan_in``
+       with ``scan_en`` low
+   * - ranging
+     - ``set_case_analysis 0`` on ``u_core_mux.u_nand_dat/B``
+     - the data-side enable of the glitch-free mux is off once ``mode_data``
+       has been low for two ``clk_core_dat`` cycles, so only ``clk_core``
+       reaches the core tree
+   * - data
+     - ``set_case_analysis 0`` on ``u_core_mux.u_nand_rng/B``
+     - the same for the ranging side with ``mode_data`` high
+   * - ranging, data
+     - ``set_disable_timing -from CLK -to SCD`` on the scan flops
+     - inside one clock. With SCE at 0 the flop's next state is D alone, and
+       ``make mode-constants`` reads every SCE pin of the layout at 0 under the
+       mode's SDC
+   * - ranging, data
+     - ``set_max_delay 24`` to ``scan_out``
+     - inside one clock. The port has no output delay in these modes and the
+       chip reads it only in test mode, so the bound relaxes no sampled path
+   * - ranging, data
+     - ``set_max_delay`` of the faster period with ``-ignore_clock_latency``,
+       and ``set_false_path -hold``, between ``clk_adc`` and ``clk_core``,
+       ``clk_core`` and ``hclk``, ``clk_core_rng`` and ``clk_core_dat``, and
+       from ``clk_core_dat`` to ``hclk``
+     - synchronized crossings only (two-flop synchronizers, Gray pointers,
+       handshakes), each listed with its scheme in the sign-off
+       configuration and checked on the netlist
+   * - ranging, data
+     - ``set_max_delay`` from ``rst_core_n``, ``rst_adc_n``, ``rst_tx_n`` and
+       ``mode_data``, ``set_false_path -hold`` from them
+     - asynchronous inputs into reset synchronizers and the mux enable
+       chains, bounded by the period they reach
+   * - shift
+     - ``set_case_analysis 1`` on ``test_mode`` and ``scan_en``
+     - the definition of shift
+   * - flow
+     - ``set_clock_groups -logically_exclusive`` of ``tck`` and the
+       functional clocks
+     - each test mux passes one of them, never both
+   * - flow
+     - ``set_false_path`` from the functional clocks to every SCD pin
+     - inside one clock. ``make mode-constants`` reads SCE at 0 in both
+       functional modes and at 1 only in shift, where ``tck`` drives every
+       root
+   * - flow
+     - the crossing bounds of the functional modes, and a minimum input delay
+       against ``tck`` on the three synchronized resets
+     - as in the functional modes; in shift the resets release on ``tck`` at
+       the end of the core tree, so their hold is repaired
+
+The mode SDCs take the fabric and shift budgets from the register clock pin
+nearest the mean clock arrival, which the sign-off's ``sdc.tcl`` finds on the
+routed block. The hand-off copies name that pin instead, so they read without
+it.
+
+Switchover
+----------
+
+The core clock mux hands over between ``clk_core_rng`` and ``clk_core_dat``
+without shortening a phase at its output. Two simulations of the routed
+netlist show it (run ``012``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - whole netlist, zero delay
+     - clock path, slow corner
+     - clock path, fast corner
+   * - mode changes at random phase
+     - 200
+     - 1,000
+     - 1,000
+   * - core resets at random phase
+     - 7
+     -
+     -
+   * - samples, records, payload words compared with the model
+     - 322,250, 1,056, 256, all equal
+     -
+     -
+   * - shortest phase at the mux output
+     - 3.846 ns
+     - 3.837 ns
+     - 3.843 ns
+   * - shortest phase at the 62 observed leaves
+     - 3.846 ns
+     - 3.795 ns (low, ``sb_pong_even`` B_CLK)
+     - 3.817 ns
+
+The whole run follows the rate-change order above, streams samples
+throughout and checks the capture count, CRC, records and payload words
+against the model. The clock-path run takes the test muxes, the glitch-free
+mux with its select logic, the clk_core tree and 62 of its leaves (19 SRAM
+clock pins, 10 clock gates and 33 flops from the shallowest to the deepest
+branch) out of the routed netlist, with an SDF written from the extracted
+parasitics, slow corner at its max and fast corner at its min values. The
+whole netlist with delays would take over four hours a corner.
+
+At the slow corner the tree shortens the low phase at one SRAM clock pin to
+3.795 ns, 5 ps under the 3.8 ns figure, while its pulse-width check passes.
+This is listed as open. The static duty-cycle report gives at most 17.6 ps of
+error from the clock ports to the mux output at any corner.
 
 Test
 ----
 
-Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]`` on ``tck`` with
-``test_mode`` and ``scan_en`` high. In functional operation hold
-``test_mode`` and ``scan_en`` low.
+Eight scan chains of 1,695 and 1,696 flops run from ``scan_in[i]`` to
+``scan_out[i]`` on ``tck`` with ``test_mode`` and ``scan_en`` high, at up to
+25 MHz. A chain passes from one clock tree to another only through a lockup
+latch, and ``tck`` reaches the registers between 1.97 and 2.57 ns after its
+port. In functional operation hold ``test_mode`` and ``scan_en`` low.
 
 With ``test_mode`` high every clock root is driven by ``tck``, and the core
 clock mux is held on its ranging input, which then carries ``tck`` as well.
@@ -175,3 +386,72 @@ reach the core clock mux in test mode.
 To leave test mode, lower ``scan_en`` and then ``test_mode`` with both core
 clock inputs running, and assert every functional reset before normal
 operation starts.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the finished layout into
+``build/handoff/`` and reads each one back with the open tools, as the chip's
+integrator would. It starts from the final DEF and GDS and never reruns the
+layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 50
+
+   * - view
+     - file
+     - how it is made
+   * - layout
+     - ``cssrx.gds``
+     - the final GDS, fill included
+   * - abstract
+     - ``cssrx.lef``
+     - ``write_abstract_lef -bloat_occupied_layers`` on the final DEF
+   * - timing models
+     - ``cssrx_{ranging,data}_{slow,fast}.lib``
+     - ``write_timing_model``, one session for each mode and corner, with that
+       corner's Liberty and SPEF
+   * - netlists
+     - ``cssrx.v``, ``cssrx_pg.v``
+     - ``write_verilog`` without filler cells, and with supply pins and every
+       cell
+   * - parasitics
+     - ``cssrx_{slow,typ,fast}.spef``
+     - one extraction with the platform's rules, capacitance scaled by 1.12
+       (slow) and 0.88 (fast), as the sign-off extraction does
+   * - constraints
+     - ``sdc/cssrx_{ranging,data,shift}.sdc``
+     - the committed mode files, with the reference pin of each mean clock
+       arrival written out
+
+The models are written from each mode's constraints without the
+``set_driving_cell`` lines, because a driver on a clock port would be counted
+into every arc. They carry setup and hold checks at the inputs and
+clock-to-output arcs, and their clock-tree delays need propagated clocks at the
+top. ``test_mode``, ``scan_en`` and ``scan_in`` are held by case analysis in
+these modes, so they get no arcs, and neither do ``haddr[1:0]`` and
+``htrans[0]``, which are unread. The 24 ns bound on ``scan_out`` is not in the
+models, which time it as an ordinary output.
+
+The read-back places the abstract and each model in a small top with the kit's
+technology and cell LEFs and times through it; the LEF pins, Liberty pins and
+netlist ports must agree. It then reads the netlist with the SPEF of all three
+corners under each mode's constraints, and every net with a load must be
+annotated. Any warning other than the timer's note about clocks without a
+common period fails it, and ``make handoff-fails`` shows it failing on a
+constraint that names a missing port.
+
+Not checked
+-----------
+
+* The whole routed netlist was simulated with routed delays only for short
+  runs. The 200 mode changes with delays ran on the clock path alone (see
+  Switchover).
+* The kit's extra DRC rules and its density rules were run on the final GDS in
+  a separate sign-off run (``signoff/cssrx_fulldrc.toml``), not in the
+  release run, which leaves the extra rules out at this size.
+* No chip-level IR drop, electromigration or signal-integrity analysis was
+  run; the block's own static drop is given above.
+* The abstract and models were read back by the open tools only, not by a
+  chip-level place and route.

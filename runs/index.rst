@@ -72,28 +72,6 @@ record of each run is the file named in the first column.
      - 0 (router), DRC deck clean
      - 1.847
      - 53ecf93
-   * - ``008-duty-cycle``
-     - routed, GDS (duty-cycle error)
-     - +0.349
-     - 0
-     - +0.023
-     - as 004
-     - 0 (router)
-     - 1.846
-     - d1e499e
-   * - ``009-switchover-delays``
-     - routed clock path with delays
-   * - ``010-mutant-equivalence``
-     - mutants 11, 24, 91 against the frozen RTL
-   * - ``011-fill-density``
-     - final GDS with fill
-     -
-     -
-     -
-     -
-     -
-     -
-     - 9c9e2ec
    * - ``007-outline-62``
      - routed, GDS, at the 5.54 mm2 outline (61.58%)
      - +0.392
@@ -102,11 +80,52 @@ record of each run is the file named in the first column.
      - 10 tracks on 9 gcell edges over the reserved capacity, none short of tracks
      - 0 (router); DRC deck not run
      - 1.825
-     - 30982ec
-     - 77fa0ef
+     - 196f62c
+   * - ``008-duty-cycle``
+     - routed, GDS (duty-cycle error)
+     - +0.349
+     - 0
+     - +0.023
+     - as 004
+     - 0 (router)
+     - 1.846
+     - 8d199b4
+   * - ``009-switchover-delays``
+     - routed clock path with delays
+     -
+     -
+     -
+     -
+     -
+     -
+     - e1a2fe4
+   * - ``010-mutant-equivalence``
+     - mutants 11, 24, 91 against the frozen RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - b183431
+   * - ``011-fill-density``
+     - final GDS with fill
+     -
+     -
+     -
+     -
      - density rules pass (13 failed unfilled), no marker from the main deck's fill rules
      - 1.847
-     - 41a5f37
+     - 8d4c033
+   * - ``012-closing-signoff``
+     - whole sign-off from a clean clone (SIGNOFF PASS)
+     - +0.343
+     - 0
+     - +0.085
+     - 161 tracks on 113 gcell edges over the reserved capacity, none short of tracks
+     - 0 (router), DRC and LVS clean
+     - 1.863
+     - 120559a
 
 RTL freeze
 ----------
