@@ -250,7 +250,7 @@ R90. ``doc/cssrx_placed.png`` is drawn from
 the routed layout by ``make picture PICTURE_DEF=build/cssrx/final/cssrx.def``.
 
 ``make early`` passed its sdc, constrained and exceptions groups on the
-placed design, and ``make eqcheck`` proved the routed netlist, with its
+placed design, and ``make equivalence`` proved the routed netlist, with its
 restitched scan chains, equal to the RTL (exit 0).
 
 Not done

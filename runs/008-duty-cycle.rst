@@ -161,7 +161,7 @@ Other checks
 
 The repairs after the tree made other choices than in ``006`` (492 cells of
 another size, 218 cells added and 248 gone, buffers and antenna diodes among
-them), so the routed netlist was checked again. ``make eqcheck``:
+them), so the routed netlist was checked again. ``make equivalence``:
 EQUIVALENT (exit 0). ``signoff run --only
 macros,grid,routing,clocks,electrical`` passed the macros, grid, clocks and
 electrical groups, and the routing check was stopped by the machine running

@@ -228,6 +228,23 @@ tree's own: it shortens the low phase at ``sb_pong_even`` B_CLK by 51 ps at
 the slow corner. The SRAM's minimum clock pulse width holds (the pulse-width
 items of ``slack`` pass). The miss stays in ``signoff/pending``.
 
+Mutants
+-------
+
+The mutation draw of this run is that of run ``010`` with two numbers moved
+by the RTL of R2-4 (11 is now 12, 24 is now 25). Mutant 17, the payload read
+pointer's Gray bit 0 stuck at 0 that needed about 6 ms of stream, is caught by
+the new bench run ``payload_fill``. Of the survivors, 12 is proved equivalent
+(run ``010``), and 25 and 91 are left without a proof of the whole block.
+Mutant 101 of the control draw (``rtl/capture.v`` line 260, a flush no
+longer holds ``skip_len_q``) is new among the survivors, since the sign-off's
+own proof of it was undecided in this run. Its patch
+(``tests/cases/mutants/101.patch``) was proved equivalent on the capture
+unit in 19 s by ``make mutant-equivalence MUTANTS=101``. The failing case of
+that check, ``irq_enable_read.patch``, was brought to the register map of R2-4
+and is still found not equivalent, in 3 s. The verdict lines are in
+``tools/logs/012-closing-signoff.txt``.
+
 Whole DRC
 ---------
 
