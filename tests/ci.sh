@@ -25,7 +25,14 @@ step() {
 }
 
 step model python3 model/test_model.py
-step function signoff run signoff/cssrx.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
+
+# The bench, coverage and mutant runs need no layout, so they run beside the flow. Their
+# step reports into a file, which is read once the flow steps are done.
+mkdir -p build/ci
+( step function signoff run signoff/cssrx.toml --only lock,design,bench,coverage,mutants -j 6 \
+    --out build/signoff/ci_function > build/ci/function.result 2>&1 ) &
+function_job=$!
+
 step synthesis make synth
 step placement make place
 step floorplan_check make check-floorplan
@@ -37,6 +44,15 @@ step mode_constants make mode-constants
 step layout_checks signoff run signoff/cssrx.toml --only macros,grid,routing,slack -j 8 --out build/signoff/ci_layout
 step handoff make handoff
 step handoff_fails make handoff-fails
+
+wait "$function_job"
+cat build/ci/function.result
+if grep -q '^PASS function' build/ci/function.result; then
+    passed=$((passed + 1))
+else
+    failed=$((failed + 1))
+    names+=("function")
+fi
 
 echo "$passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
