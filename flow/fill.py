@@ -96,7 +96,15 @@ def fill(name, layer, allowed, spacing, tiles):
         allowed = partial + untouched
 
     # Tiles become plain shapes of the top cell
+    # Each size keeps its spacing to the tiles of the larger sizes, but separate islands of the
+    # allowed region can lie closer than that, so tiles that face a tile of another island too
+    # closely are dropped (351 such pairs broke the kit's MxFil.b rules).
     shapes = db.Region(target.begin_shapes_rec(fill_layer)).merged()
+    markers = shapes.space_check(um(spacing)).polygons(1)
+    if not markers.is_empty():
+        crowded = shapes.interacting(markers)
+        shapes -= crowded
+        log(name, "%d tiles dropped for spacing" % crowded.count())
     top.shapes(fill_layer).insert(shapes)
     for index in sorted(target.called_cells(), reverse=True):
         layout.delete_cell(index)
