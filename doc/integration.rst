@@ -448,9 +448,9 @@ Not checked
 * The whole routed netlist was simulated with routed delays only for short
   runs. The 200 mode changes with delays ran on the clock path alone (see
   Switchover).
-* The kit's extra DRC rules and its density rules were run on the final GDS in
-  a separate sign-off run (``signoff/cssrx_fulldrc.toml``), not in the
-  release run, which leaves the extra rules out at this size.
+* The release run leaves out the kit's extra DRC rules at this size and checks
+  no density. Both ran on the final GDS in a separate configuration
+  (``signoff/cssrx_fulldrc.toml``, run ``012``).
 * No chip-level IR drop, electromigration or signal-integrity analysis was
   run; the block's own static drop is given above.
 * The abstract and models were read back by the open tools only, not by a

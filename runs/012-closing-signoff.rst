@@ -139,6 +139,20 @@ Worst paths
      - ``u_hclk_side.u_bridge.shadow_sfd_wait[0]`` to
        ``u_hclk_side.u_bridge.sfd_wait[0]``
 
+Release
+-------
+
+After the fill fix, ``make final`` in the same clone redid the fill step only,
+and ``signoff run signoff/cssrx.toml --release`` judged that build at commit
+206278a::
+
+    PASS  drc          3 of 3 items passed, 1580 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS cssrx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The release leaves out the extra DRC rules at this size and checks no
+density; the Whole DRC section below covers both.
+
 Own scripts on the same layout
 ------------------------------
 
@@ -248,12 +262,25 @@ and is still found not equivalent, in 3 s. The verdict lines are in
 Whole DRC
 ---------
 
-``signoff run signoff/cssrx_fulldrc.toml --only drc`` (the kit's main deck
-with the extra and density rules) was started on the same GDS in the clean
-clone and had not finished when this record was written. On run 006's
-unfilled GDS the same run found no marker of the extra rules, and failed only
-density rules (``AFil.g``, ``M1.j`` to ``M5.j``, ``TM1.c``, ``TM2.c`` and the
-800 um window rules of Metal1 to Metal5), which the fill of run ``011`` meets.
+``signoff run signoff/cssrx_fulldrc.toml --only drc`` runs the kit's main deck
+with its extra rules and its density rules. On the first filled GDS of this
+layout (commit 120559a) it ran 862 rules in 64 minutes and found nothing but
+351 pairs of fill tiles closer than 0.42 um::
+
+    fail rule/M1Fil.b: 1 of 'Min. Metal1:filler space = 0.42'
+    fail rule/M2Fil.b: 138 of 'Min. Metal2:filler space = 0.42'
+    fail rule/M3Fil.b: 186 of 'Min. Metal3:filler space = 0.42'
+    fail rule/M4Fil.b: 21 of 'Min. Metal4:filler space = 0.42'
+    fail rule/M5Fil.b: 5 of 'Min. Metal5:filler space = 0.42'
+
+Each tile size keeps its spacing to the tiles of the larger sizes, but
+separate islands of the allowed region can lie closer than that, and tiles on
+facing edges of two islands broke the rule. The fill now drops every tile that
+faces another closer than the layer's tile spacing (commit 206278a): 2, 226,
+315 and 38 tiles on Metal1 to Metal4, and 14,936 on Metal5, whose tiles are
+kept 1.5 um apart. Metal5 fell from 42.08% to 40.37%. On the refilled GDS the density rules
+pass again (0 markers; Activ 37.07%, Metal1 to Metal5 39.38 to 49.29%,
+TopMetal1 41.88%, TopMetal2 35.88%). @FULLDRC2@
 
 What was not run
 ----------------
