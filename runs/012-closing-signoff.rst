@@ -146,7 +146,7 @@ After the fill fix, ``make final`` in the same clone redid the fill step only,
 and ``signoff run signoff/cssrx.toml --release`` judged that build at commit
 206278a::
 
-    PASS  drc          3 of 3 items passed, 1580 s
+    PASS  drc          3 of 3 items passed, 1525 s
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS cssrx: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
