@@ -280,7 +280,11 @@ faces another closer than the layer's tile spacing (commit 206278a): 2, 226,
 315 and 38 tiles on Metal1 to Metal4, and 14,936 on Metal5, whose tiles are
 kept 1.5 um apart. Metal5 fell from 42.08% to 40.37%. On the refilled GDS the density rules
 pass again (0 markers; Activ 37.07%, Metal1 to Metal5 39.38 to 49.29%,
-TopMetal1 41.88%, TopMetal2 35.88%). @FULLDRC2@
+TopMetal1 41.88%, TopMetal2 35.88%). The whole run on the refilled GDS
+(commit 206278a) passes, in 55 minutes::
+
+    PASS  drc          3 of 3 items passed, 3288 s
+    SIGNOFF PARTIAL cssrx_fulldrc (not signed off): 1 passed; not run: ...
 
 What was not run
 ----------------
