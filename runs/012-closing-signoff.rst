@@ -181,7 +181,9 @@ Own scripts on the same layout
      - pass
    * - ``make mode-constants``
      - every SCE at 0 in ranging and data and at 1 in shift; the core clock
-       select at 0 in shift
+       select at 0 in shift. It failed on the layout of run ``006`` (select
+       unknown in shift, before R2-5) and on a ranging SDC without the
+       ``scan_en`` case analysis (13,295 of 13,295 SCE pins not at 0)
      - pass
    * - ``make scan-shift``
      - 8 chains of 1,695 and 1,696 flops shifted bit for bit while
