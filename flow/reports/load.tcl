@@ -46,7 +46,22 @@ if {[info exists ::env(NO_PARASITICS)] && $::env(NO_PARASITICS)} {
   return
 }
 
-# SPEF_FILE comes first, then a SPEF beside the database or one extracted by an earlier report,
+# SPEF_DIR, a folder of the sign-off's extractions with one SPEF for each corner, comes first.
+if {[info exists ::env(SPEF_DIR)] && $::env(SPEF_DIR) ne ""} {
+  foreach corner $corners {
+    set spef_file $::env(SPEF_DIR)/[dict get $cell_views $corner].spef
+    if {![file exists $spef_file]} {
+      puts "ERROR: no parasitics $spef_file"
+      exit 1
+    }
+    set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    read_spef {*}$scope $spef_file
+  }
+  set parasitics "parasitics of each corner from $::env(SPEF_DIR)"
+  return
+}
+
+# SPEF_FILE comes next, then a SPEF beside the database or one extracted by an earlier report,
 # then extraction of the routed wires with the flow's rules, and last the estimate from
 # placement. A SPEF found beside the database is taken only if it is no older than the
 # database it was extracted from, which is the .odb of the same stage where there is one,
