@@ -5,8 +5,8 @@ REPORT_SCRIPTS  := $(CURDIR)/flow/reports
 
 # The newest database with clock trees, unless REPORT_DEF names another
 ifndef REPORT_DEF
-  REPORT_DEF := $(firstword $(shell ls -t $(RESULTS)/6_final.def $(RESULTS)/5_route.def \
-    $(RESULTS)/4_cts.def 2>/dev/null))
+  REPORT_DEF := $(firstword $(shell ls -t $(ECO_RESULTS)/6_final.def $(RESULTS)/6_final.def \
+    $(RESULTS)/5_route.def $(RESULTS)/4_cts.def 2>/dev/null))
 endif
 
 # Limits
@@ -30,7 +30,7 @@ define timing_report
 	echo; [ $$status -eq 0 ]
 endef
 
-.PHONY: clock-report duty-report sram-paths report-database
+.PHONY: clock-report duty-report sink-phase sram-paths report-database
 
 report-database:
 	@[ -n "$(REPORT_DEF)" ] || { echo "no 4_cts, 5_route or 6_final DEF in $(RESULTS); name one with REPORT_DEF"; exit 1; }
@@ -47,6 +47,13 @@ clock-report: report-database
 
 duty-report: report-database
 	@$(call timing_report,duty_report.tcl,duty)
+
+# clk_core phases at every sink in ranging mode, slow, typical and fast
+# SINK_PHASE_SPEF_DIR names the parasitics of a whole sign-off run, one SPEF for each corner.
+# Without it the report reads the flow's own extraction beside the database.
+sink-phase: report-database
+	@export SPEF_DIR=$(SINK_PHASE_SPEF_DIR); \
+	$(call timing_report,sink_phase.tcl,sink_phase)
 
 sram-paths: report-database
 	@export MODE_SDC=$(CURDIR)/constraints/$(DESIGN)_ranging.sdc; \
