@@ -5,3 +5,16 @@ include = "signoff/cssrx.common.toml"
 # out as at a release and run by signoff/cssrx_fulldrc.toml
 [decks]
 extra_rules = false
+
+# Release 1.1 is a clock-tree ECO on the routed layout of release 1.0, which make builds as
+# 6_final of the base variant and checks by its checksum before the ECO starts.
+[frozen]
+start = "$build/pnr/results/ihp-sg13g2/cssrx/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "logic", "placement"]
+except = ["clkbuf_leaf_119__000789_", "clkbuf_leaf_11__000789_", "clkbuf_leaf_164__000789_",
+  "clkbuf_leaf_165__000789_", "clkbuf_leaf_186__000789_", "clkbuf_leaf_249__000789_",
+  "clkbuf_leaf_294__000789_", "clkbuf_leaf_296__000789_", "clkbuf_leaf_40__000789_",
+  "clkbuf_leaf_42__000789_", "clkbuf_leaf_473__000789_", "clkbuf_leaf_476__000789_",
+  "clkbuf_leaf_479__000789_", "clkbuf_leaf_482__000789_", "clkbuf_leaf_582__000789_",
+  "clkbuf_leaf_67__000789_", "clkbuf_leaf_766__000789_", "clkbuf_leaf_76__000789_"]
+reason = "the ECO only resizes clock tree buffers. The 18 leaf buffers excepted grew from buf_1 or buf_2 to buf_4 where no free site lay beside them, and legalization moved them by at most 11.4 um. Every other cell keeps its place."

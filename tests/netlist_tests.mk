@@ -35,7 +35,8 @@ SWITCHOVER_DELAYS   ?= max
 $(SDF_DIR)/cssrx_slow.sdf: SPEF = $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef
 $(SDF_DIR)/cssrx_fast.sdf: SPEF = $(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef
 
-$(SDF_DIR)/cssrx_%.sdf: $(ROUTED_NETLIST) tests/switchover/write_sdf.tcl
+$(SDF_DIR)/cssrx_%.sdf: $(ROUTED_NETLIST) tests/switchover/write_sdf.tcl \
+    $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef $(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef
 	mkdir -p $(SDF_DIR)
 	CORNER=$* NETLIST_FILE=$(ROUTED_NETLIST) SPEF_FILE=$(SPEF) SDF_FILE=$@ \
 	    sta -no_init -no_splash -threads 1 -exit tests/switchover/write_sdf.tcl > $(SDF_DIR)/write_$*.log 2>&1 \
