@@ -87,6 +87,26 @@ foreach leaf $core_leaves {
   }
 }
 
+# Root inverter below the mux
+# The first inverter, an inv_2, drives the inv_16 of the second stage over 150 um of wire
+# (72 fF at the slow corner), so its output rises 33 ps slower than it falls. The inv_16 turns
+# that into a late falling edge at every sink. An inv_4 takes 9 ps of it off every sink and
+# centres the sinks' phases on half the period. A larger inverter would load the mux NAND so
+# much that the data side's duty error at the mux output grew past its 30 ps budget.
+set root_inverters {}
+foreach term [$mux_out getITerms] {
+  if {[$term isInputSignal] && [tree_cell [$term getInst]]} {
+    lappend root_inverters [$term getInst]
+  }
+}
+if {[llength $root_inverters] != 1} {
+  utl::error FLW 983 "the mux output drives [llength $root_inverters] tree cells, not one root inverter"
+}
+set root_inverter [lindex $root_inverters 0]
+if {[[$root_inverter getMaster] getName] eq "sg13g2_inv_2"} {
+  resize $root_inverter sg13g2_inv_4 "root inverter"
+}
+
 # Clock path of the mux enable flops
 # The test mux output feeds the glitch-free mux and the small tree of the falling-edge enable
 # flops. Only that tree is walked here, so the walk stops at the mux NAND. Its buf_4 stages

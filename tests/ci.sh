@@ -41,7 +41,8 @@ step early make early
 step layout make final
 step equivalence make equivalence
 step mode_constants make mode-constants
-step layout_checks signoff run signoff/cssrx.toml --only macros,grid,routing,slack -j 8 --out build/signoff/ci_layout
+step sink_phase make sink-phase
+step layout_checks signoff run signoff/cssrx.toml --only frozen,macros,grid,routing,slack -j 8 --out build/signoff/ci_layout
 step handoff make handoff
 step handoff_fails make handoff-fails
 
