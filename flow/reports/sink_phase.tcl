@@ -90,8 +90,12 @@ set lines [list "cssrx clk_core phases at every sink, ranging mode (clk_core_rng
   "arrivals after the port edge that causes them; limit $phase_limit ns" ""]
 
 # Phases of every sink
+# The register and SRAM clock pins, and the clock inputs of the lane clock gates, whose latch
+# and AND stage see the phase ahead of the gated branch.
 set sinks {}
-foreach pin [all_registers -clock_pins] {
+set gate_pins [get_pins -quiet -of_objects [get_cells -hierarchical -filter "ref_name =~ sg13g2_*lgcp_*"] \
+  -filter "direction == input && name == CLK"]
+foreach pin [concat [all_registers -clock_pins] $gate_pins] {
   if {[pin_edges $pin slow] ne ""} {
     lappend sinks $pin
   }
