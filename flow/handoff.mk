@@ -49,6 +49,12 @@ $(HANDOFF_DEF):
 	@echo "no finished layout in $(FINAL_DIR), so make final comes first"
 	@exit 1
 
+# The writer puts its name and build on the first line of the abstract and the models. That
+# line is dropped, so that a view committed with a release reads the same from any build.
+define drop_stamp
+	sed -i '1{/generated-by: /d}' $(1)
+endef
+
 # Layout views
 $(HANDOFF_DIR)/$(DESIGN).gds: $(HANDOFF_DEF)
 	mkdir -p $(HANDOFF_DIR)
@@ -59,6 +65,7 @@ $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN)
 	mkdir -p $(HANDOFF_WORK)
 	DEF_FILE=$(HANDOFF_DEF) $(HANDOFF_WRITE) $(HANDOFF_SCRIPTS)/physical.tcl \
 	  > $(HANDOFF_WORK)/physical.log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/physical.log; exit 1; }
+	$(call drop_stamp,$(HANDOFF_DIR)/$(DESIGN).lef)
 
 $(foreach corner,$(RC_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).spef) &: \
     $(HANDOFF_DEF) flow/handoff/parasitics.tcl
@@ -90,6 +97,7 @@ $(HANDOFF_DIR)/$(DESIGN)_$(1)_$(2).lib: $(HANDOFF_WORK)/$(DESIGN)_$(1)_views.sdc
 	  VIEWS_SDC=$(HANDOFF_WORK)/$(DESIGN)_$(1)_views.sdc MODEL_NAME=$(DESIGN)_$(1)_$(2) MODEL_FILE=$$@ \
 	  $(HANDOFF_WRITE) $(HANDOFF_SCRIPTS)/timing_model.tcl > $(HANDOFF_WORK)/model_$(1)_$(2).log 2>&1 \
 	  || { rm -f $$@; tail -n 20 $(HANDOFF_WORK)/model_$(1)_$(2).log; exit 1; }
+	$$(call drop_stamp,$$@)
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call timing_model,$(mode),$(corner)))))
@@ -140,3 +148,16 @@ handoff-fails: $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN)_typ.spef \
 	  && { echo "the read-back passed a model with a renamed pin"; exit 1; } \
 	  || grep -q "the model's pins differ from the netlist's ports" $(HANDOFF_WORK)/renamed_pin.log
 	@echo "the block read-back failed on the renamed pin, as it should"
+
+# Views committed with a release
+# The abstract, the models and the constraints are copied into views/, where the sign-off holds
+# them equal to the ones just built. GDS, netlists and parasitics stay build products.
+RELEASE_VIEWS := $(DESIGN).lef \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(mode)_$(corner).lib)) \
+  $(foreach mode,$(MODES),sdc/$(DESIGN)_$(mode).sdc)
+
+.PHONY: views
+views: $(addprefix $(HANDOFF_DIR)/,$(RELEASE_VIEWS))
+	mkdir -p views/sdc
+	$(foreach view,$(RELEASE_VIEWS),cp $(HANDOFF_DIR)/$(view) views/$(view);)
+	cd views && md5sum $(RELEASE_VIEWS)

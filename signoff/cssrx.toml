@@ -18,3 +18,16 @@ except = ["clkbuf_leaf_119__000789_", "clkbuf_leaf_11__000789_", "clkbuf_leaf_16
   "clkbuf_leaf_479__000789_", "clkbuf_leaf_482__000789_", "clkbuf_leaf_582__000789_",
   "clkbuf_leaf_67__000789_", "clkbuf_leaf_766__000789_", "clkbuf_leaf_76__000789_"]
 reason = "the ECO only resizes cells of the clock tree. The 18 leaf buffers excepted grew from buf_1 or buf_2 to buf_4 where no free site lay beside them, and legalization moved them by at most 11.4 um. Every other cell keeps its place."
+
+# Views that the integrator takes from the release
+[[rebuilt]]
+committed = "views/cssrx.lef"
+built = "build/handoff/cssrx.lef"
+
+[[rebuilt]]
+committed = "views/cssrx_*.lib"
+built = "build/handoff/cssrx_*.lib"
+
+[[rebuilt]]
+committed = "views/sdc/cssrx_*.sdc"
+built = "build/handoff/sdc/cssrx_*.sdc"
