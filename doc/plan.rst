@@ -344,6 +344,16 @@ similar loads, so the layout sizes the cells of each mux together after every
 repair, and any other load on a test mux output ahead of the glitch-free mux
 is kept at its weakest master.
 
+The tree below the mux shifts the falling edge against the rising one at each
+sink by the sum of its stages, and the rest of the 46 ps is its share. At the
+slow corner the inverter pair at the root delays the fall by about 25 ps, each
+buffer of size 8 or 16 by a few ps, and a buffer of size 4 brings it forward
+by about 27 ps. Every leaf buffer of ``clk_core`` is therefore a buf_4, which
+keeps the sinks' phases within 3.809 to 3.883 ns at the slow corner (release
+1.1, ``make sink-phase`` with the sign-off's extraction). Release 1.0 had
+buffers of other sizes at 78 leaves, whose sinks lost up to 60 ps of the low
+phase (``runs/013-release-1.1-eco.rst``).
+
 Each domain has a reset synchronizer with asynchronous assertion and
 synchronous release; in test mode the port reset passes directly. Shared
 buffers (the FIFO, the record ring and the payload buffer) have the
