@@ -175,7 +175,43 @@ module cssrx_tb;
         $display("[%s] %s", now_text(), message);
     endfunction
 
+    // The lane group clock gate and slot finisher checks are bound into the design by
+    // tb/cssrx_watch.sv. Only the extra bench of the sign-off builds that file in, because the
+    // design's own bench must not reach inside dut and also runs on the netlists, where no RTL
+    // module is left to bind to.
+`ifdef CSSRX_WATCH
+    localparam bit WATCHED = 1'b1;
+`else
+    localparam bit WATCHED = 1'b0;
+`endif
+    localparam int LANE_GROUPS = 10;
+
+    function automatic void report_watch();
+        if (!WATCHED) begin
+            note("lane group clock gate and slot finisher checks are off: this build has no cssrx_watch.sv");
+            return;
+        end
+        if (gate_watchers != LANE_GROUPS)
+            fail($sformatf("%0d lane group clock gates are watched, the design has %0d", gate_watchers, LANE_GROUPS));
+        else if (gate_idle_cycles == 0)
+            fail("no lane group clock gate was seen idle");
+        if (gate_idle_edges != 0)
+            fail($sformatf("%0d gated clock edges came after an idle cycle", gate_idle_edges));
+        note($sformatf("lane group clock gates: %0d watched, %0d idle cycles, %0d gated edges, none after an idle cycle",
+                       gate_watchers, gate_idle_cycles, gate_busy_edges));
+        if (hierarchy_marks != 0 && finisher_watchers != 1)
+            fail($sformatf("%0d slot finisher checks are bound in the RTL, expected one", finisher_watchers));
+        else if (finisher_watchers == 0)
+            note("slot finisher checks: no symbol_stage instance to bind to, the design is flat here");
+        else if (hand_overs < 2)
+            note($sformatf("slot finisher checks: %0d hand-overs, %0d session ends", hand_overs, session_ends));
+        else
+            note($sformatf("slot finisher checks: %0d hand-overs at least %0d cycles apart, %0d session ends",
+                           hand_overs, closest_hand_over, session_ends));
+    endfunction
+
     task automatic finish_run();
+        report_watch();
         if (u_ahb.stuck_transfers != 0) begin
             $display("[%s] ERROR %0d AHB transfers never completed", now_text(), u_ahb.stuck_transfers);
             errors++;

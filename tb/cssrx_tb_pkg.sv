@@ -110,6 +110,17 @@ package cssrx_tb_pkg;
         endcase
     endfunction
 
+    // Counts kept by the checks of cssrx_watch.sv
+    int gate_watchers = 0;
+    longint gate_idle_cycles = 0;
+    longint gate_idle_edges = 0;
+    longint gate_busy_edges = 0;
+    int hierarchy_marks = 0;
+    int finisher_watchers = 0;
+    int hand_overs = 0;
+    int session_ends = 0;
+    int closest_hand_over = 1_000_000;
+
     // Capture CRC, reflected CRC-32 without final inversion, one sample of 24 bits
     function automatic logic [31:0] crc_sample(logic [31:0] crc, logic [23:0] sample);
         /* verilator no_inline_task */

@@ -1,0 +1,113 @@
+// Checks inside cssrx, bound into the design; built by the extra bench of signoff/cssrx.common.toml
+`timescale 1ns / 1ps
+
+// Lane group clock gate: the gated clock must not rise after a cycle in which the gate's
+// own enable was low with scan_en low. The enable is sampled at the falling edge, where
+// it is settled, so the check does not depend on the order of events at the rising edge.
+module cssrx_gate_watch (
+    input clock,
+    input enable,
+    input gated_clock,
+    input scan_en
+);
+
+    import cssrx_tb_pkg::*;
+
+    bit idle = 1'b0;
+
+    initial gate_watchers++;
+
+    always @(negedge clock)
+        idle = enable === 1'b0 && scan_en === 1'b0;
+
+    always @(posedge clock)
+        if (idle)
+            gate_idle_cycles++;
+
+    always @(posedge gated_clock) begin
+        if (idle) begin
+            gate_idle_edges++;
+            $error("gated clock rose after a cycle with its enable and scan_en low");
+        end else begin
+            gate_busy_edges++;
+        end
+    end
+
+endmodule
+
+// Slot finisher of the symbol stage: hand-overs come at least NUM_LANES/2 cycles apart, so
+// the end of a session never meets a busy finisher, a finisher load or a completing slot.
+module cssrx_finisher_watch #(
+    parameter int SPACING = 20
+) (
+    input clk,
+    input rst_n,
+    input hand_over,
+    input session_end,
+    input busy,
+    input finisher_load,
+    input slot_complete
+);
+
+    import cssrx_tb_pkg::*;
+
+    bit seen = 1'b0;
+    int since = 0;
+
+    initial finisher_watchers++;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            seen = 1'b0;
+        end else begin
+            since++;
+            if (hand_over === 1'b1) begin
+                hand_overs++;
+                if (seen && since < SPACING)
+                    $error("hand-over %0d cycles after the last one, expected at least %0d", since, SPACING);
+                if (seen && since < closest_hand_over)
+                    closest_hand_over = since;
+                seen = 1'b1;
+                since = 0;
+            end
+            if (session_end === 1'b1)
+                session_ends++;
+        end
+    end
+
+    session_end_alone: assert property (@(posedge clk) disable iff (!rst_n)
+                                        session_end |-> !(busy || finisher_load || slot_complete))
+        else $error("session_end with busy %b, finisher_load %b, slot_complete %b", busy, finisher_load,
+                    slot_complete);
+
+endmodule
+
+// Present only where the design keeps the RTL hierarchy
+module cssrx_hierarchy_mark;
+
+    import cssrx_tb_pkg::*;
+
+    initial hierarchy_marks++;
+
+endmodule
+
+bind mf_bank cssrx_hierarchy_mark u_hierarchy_mark ();
+
+bind sg13g2_slgcp_1 cssrx_gate_watch u_gate_watch (
+    .clock      (CLK),
+    .enable     (GATE),
+    .gated_clock(GCLK),
+    .scan_en    (cssrx_tb.scan_en)
+);
+
+bind symbol_stage cssrx_finisher_watch #(
+    .SPACING(NUM_LANES / 2)
+) u_finisher_watch (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .hand_over    (hand_over),
+    .session_end  (session_end),
+    .busy         (busy),
+    .finisher_load(finisher_load),
+    .slot_complete(slot_complete)
+);
