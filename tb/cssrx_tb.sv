@@ -860,6 +860,9 @@ module cssrx_tb;
         held_last = 1'b0;
         gap = 0;
         wait (configured);
+
+        // pay_ready is driven at the falling edge and the stream is read in the same step,
+        // since it only changes at the rising edge or with hresetn.
         forever begin
             @(negedge hclk);
             case (ready_policy)
@@ -868,7 +871,6 @@ module cssrx_tb;
                 READY_COUNT:  pay_ready = ready_budget > 0;
                 default:      pay_ready = 1'b0;
             endcase
-            #1;
             if (hresetn !== 1'b1) begin
                 if (pay_valid !== 1'b0)
                     fail("pay_valid is high while hresetn is low");
@@ -1016,6 +1018,7 @@ module cssrx_tb;
     // The block releases its reset at the second edge after rst_tx_n rises and takes
     // the word present at the third, so tx_dout stays zero through the third edge.
     // In test mode the reset is not synchronized and only the first edge shows zero.
+    // tx_din changes at the falling edge, after tx_dout has been checked there.
     initial begin
         logic [95:0] expected;
         tx_din = 96'h0;
@@ -1029,9 +1032,6 @@ module cssrx_tb;
                 tx_edges_since_reset++;
             else
                 tx_edges_since_reset = 0;
-            #2;
-            tx_din = random_word96();
-            tx_history[tx_edge % 4] = tx_din;
             @(negedge clk_tx);
             if (rst_tx_n !== 1'b1 || tx_edges_since_reset <= (test_mode ? 1 : 3))
                 expected = 96'h0;
@@ -1041,6 +1041,8 @@ module cssrx_tb;
                 fail($sformatf("tx_dout %024h after clk_tx edge %0d, expected %024h (%0d edges since reset)",
                                tx_dout, tx_edge, expected, tx_edges_since_reset));
             tx_checked++;
+            tx_din = random_word96();
+            tx_history[tx_edge % 4] = tx_din;
         end
     end
 
