@@ -240,7 +240,7 @@ module cssrx_tb;
     end
 
     // ------------------------------------------------------------------
-    // Clocks, each started at its own phase
+    // Clocks
     // ------------------------------------------------------------------
 
     realtime adc_half = ADC_RNG_HALF;
@@ -320,17 +320,21 @@ module cssrx_tb;
         end
     end
 
+    // clk_tx keeps the phase of clk_adc and tck that of hclk. Neither pair meets in the
+    // block outside test mode, and edges that coincide save the simulator a time step each.
     initial begin
         clk_tx = 1'b0;
         wait (configured);
-        #(0.1 + 0.001 * random_range(0, 15000));
+        @(posedge clk_adc);
         forever begin
             if (clocks_follow_tck) begin
                 @(tck);
                 clk_tx = tck;
             end else begin
-                if (quiet_clocks)
+                if (quiet_clocks) begin
                     wait (!quiet_clocks);
+                    @(posedge clk_adc);
+                end
                 clk_tx = 1'b1;
                 #(TX_HALF);
                 clk_tx = 1'b0;
@@ -343,10 +347,12 @@ module cssrx_tb;
     initial begin
         tck = 1'b0;
         wait (configured);
-        #(0.1 + 0.001 * random_range(0, 39000));
+        @(posedge hclk);
         forever begin
-            if (quiet_clocks)
+            if (quiet_clocks) begin
                 wait (!quiet_clocks);
+                @(posedge hclk);
+            end
             tck = 1'b1;
             #(TCK_HALF);
             tck = 1'b0;
