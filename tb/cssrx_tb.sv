@@ -276,8 +276,8 @@ module cssrx_tb;
                 @(tck);
                 clk_core_dat = tck;
             end else begin
-                if (!core_clocks_run)
-                    wait (core_clocks_run);
+                if (!core_clocks_run || quiet_clocks)
+                    wait (core_clocks_run && !quiet_clocks);
                 clk_core_dat = 1'b1;
                 #(CORE_DAT_HALF);
                 clk_core_dat = 1'b0;
@@ -3011,7 +3011,8 @@ module cssrx_tb;
 
         // The data-rate samples come at 64 MHz with clk_core at 130 MHz. That keeps the
         // 2.03 core cycles a sample of data mode and halves the time to fill the buffer.
-        // clk_tx and tck stand still until the buffer is full, to save simulation time.
+        // clk_tx, tck and clk_core_dat stand still until the buffer is full, to save
+        // simulation time. The ranging mode leaves clk_core_dat unused.
         ready_policy = READY_COUNT;
         quiet_clocks = 1'b1;
         stream_start(0, sample_count);
