@@ -79,6 +79,8 @@ with status 1.
 Proof of mutant 91
 ------------------
 
+The equivalence checker takes no assumption, and on the whole block it ended
+without an answer in run ``010``, so this proof runs in SymbiYosys.
 ``make mutant-proofs`` (``tests/mutant_proofs.mk``) copies ``rtl/``, applies
 ``91.patch`` to a second copy, renames the patched module to
 ``symbol_stage_mutant`` and runs ``tests/cases/mutants/91.sby`` in SymbiYosys
