@@ -175,7 +175,43 @@ module cssrx_tb;
         $display("[%s] %s", now_text(), message);
     endfunction
 
+    // The lane group clock gate and slot finisher checks are bound into the design by
+    // tb/cssrx_watch.sv. Only the extra bench of the sign-off builds that file in, because the
+    // design's own bench must not reach inside dut and also runs on the netlists, where no RTL
+    // module is left to bind to.
+`ifdef CSSRX_WATCH
+    localparam bit WATCHED = 1'b1;
+`else
+    localparam bit WATCHED = 1'b0;
+`endif
+    localparam int LANE_GROUPS = 10;
+
+    function automatic void report_watch();
+        if (!WATCHED) begin
+            note("lane group clock gate and slot finisher checks are off: this build has no cssrx_watch.sv");
+            return;
+        end
+        if (gate_watchers != LANE_GROUPS)
+            fail($sformatf("%0d lane group clock gates are watched, the design has %0d", gate_watchers, LANE_GROUPS));
+        else if (gate_idle_cycles == 0)
+            fail("no lane group clock gate was seen idle");
+        if (gate_idle_edges != 0)
+            fail($sformatf("%0d gated clock edges came after an idle cycle", gate_idle_edges));
+        note($sformatf("lane group clock gates: %0d watched, %0d idle cycles, %0d gated edges, none after an idle cycle",
+                       gate_watchers, gate_idle_cycles, gate_busy_edges));
+        if (hierarchy_marks != 0 && finisher_watchers != 1)
+            fail($sformatf("%0d slot finisher checks are bound in the RTL, expected one", finisher_watchers));
+        else if (finisher_watchers == 0)
+            note("slot finisher checks: no symbol_stage instance to bind to, the design is flat here");
+        else if (hand_overs < 2)
+            note($sformatf("slot finisher checks: %0d hand-overs, %0d session ends", hand_overs, session_ends));
+        else
+            note($sformatf("slot finisher checks: %0d hand-overs at least %0d cycles apart, %0d session ends",
+                           hand_overs, closest_hand_over, session_ends));
+    endfunction
+
     task automatic finish_run();
+        report_watch();
         if (u_ahb.stuck_transfers != 0) begin
             $display("[%s] ERROR %0d AHB transfers never completed", now_text(), u_ahb.stuck_transfers);
             errors++;
@@ -204,7 +240,7 @@ module cssrx_tb;
     end
 
     // ------------------------------------------------------------------
-    // Clocks, each started at its own phase
+    // Clocks
     // ------------------------------------------------------------------
 
     realtime adc_half = ADC_RNG_HALF;
@@ -240,8 +276,8 @@ module cssrx_tb;
                 @(tck);
                 clk_core_dat = tck;
             end else begin
-                if (!core_clocks_run)
-                    wait (core_clocks_run);
+                if (!core_clocks_run || quiet_clocks)
+                    wait (core_clocks_run && !quiet_clocks);
                 clk_core_dat = 1'b1;
                 #(CORE_DAT_HALF);
                 clk_core_dat = 1'b0;
@@ -284,17 +320,21 @@ module cssrx_tb;
         end
     end
 
+    // clk_tx keeps the phase of clk_adc and tck that of hclk. Neither pair meets in the
+    // block outside test mode, and edges that coincide save the simulator a time step each.
     initial begin
         clk_tx = 1'b0;
         wait (configured);
-        #(0.1 + 0.001 * random_range(0, 15000));
+        @(posedge clk_adc);
         forever begin
             if (clocks_follow_tck) begin
                 @(tck);
                 clk_tx = tck;
             end else begin
-                if (quiet_clocks)
+                if (quiet_clocks) begin
                     wait (!quiet_clocks);
+                    @(posedge clk_adc);
+                end
                 clk_tx = 1'b1;
                 #(TX_HALF);
                 clk_tx = 1'b0;
@@ -307,10 +347,12 @@ module cssrx_tb;
     initial begin
         tck = 1'b0;
         wait (configured);
-        #(0.1 + 0.001 * random_range(0, 39000));
+        @(posedge hclk);
         forever begin
-            if (quiet_clocks)
+            if (quiet_clocks) begin
                 wait (!quiet_clocks);
+                @(posedge hclk);
+            end
             tck = 1'b1;
             #(TCK_HALF);
             tck = 1'b0;
@@ -824,6 +866,9 @@ module cssrx_tb;
         held_last = 1'b0;
         gap = 0;
         wait (configured);
+
+        // pay_ready is driven at the falling edge and the stream is read in the same step,
+        // since it only changes at the rising edge or with hresetn.
         forever begin
             @(negedge hclk);
             case (ready_policy)
@@ -832,7 +877,6 @@ module cssrx_tb;
                 READY_COUNT:  pay_ready = ready_budget > 0;
                 default:      pay_ready = 1'b0;
             endcase
-            #1;
             if (hresetn !== 1'b1) begin
                 if (pay_valid !== 1'b0)
                     fail("pay_valid is high while hresetn is low");
@@ -980,6 +1024,7 @@ module cssrx_tb;
     // The block releases its reset at the second edge after rst_tx_n rises and takes
     // the word present at the third, so tx_dout stays zero through the third edge.
     // In test mode the reset is not synchronized and only the first edge shows zero.
+    // tx_din changes at the falling edge, after tx_dout has been checked there.
     initial begin
         logic [95:0] expected;
         tx_din = 96'h0;
@@ -993,9 +1038,6 @@ module cssrx_tb;
                 tx_edges_since_reset++;
             else
                 tx_edges_since_reset = 0;
-            #2;
-            tx_din = random_word96();
-            tx_history[tx_edge % 4] = tx_din;
             @(negedge clk_tx);
             if (rst_tx_n !== 1'b1 || tx_edges_since_reset <= (test_mode ? 1 : 3))
                 expected = 96'h0;
@@ -1005,6 +1047,8 @@ module cssrx_tb;
                 fail($sformatf("tx_dout %024h after clk_tx edge %0d, expected %024h (%0d edges since reset)",
                                tx_dout, tx_edge, expected, tx_edges_since_reset));
             tx_checked++;
+            tx_din = random_word96();
+            tx_history[tx_edge % 4] = tx_din;
         end
     end
 
@@ -2967,7 +3011,8 @@ module cssrx_tb;
 
         // The data-rate samples come at 64 MHz with clk_core at 130 MHz. That keeps the
         // 2.03 core cycles a sample of data mode and halves the time to fill the buffer.
-        // clk_tx and tck stand still until the buffer is full, to save simulation time.
+        // clk_tx, tck and clk_core_dat stand still until the buffer is full, to save
+        // simulation time. The ranging mode leaves clk_core_dat unused.
         ready_policy = READY_COUNT;
         quiet_clocks = 1'b1;
         stream_start(0, sample_count);
