@@ -218,6 +218,9 @@ early: $(RESULTS)/3_place.odb
 # Netlist simulations: switchover, scan shift and the four-state reset check
 include tests/netlist_tests.mk
 
+# Property proofs of surviving mutants
+include tests/mutant_proofs.mk
+
 # Clock, duty-cycle and SRAM read path reports
 include flow/reports.mk
 

@@ -1,16 +1,16 @@
 name,figure,value
 cssrx,bench_slot_cycles,160
-cssrx,cell_area_um2,1.86341e+06
+cssrx,cell_area_um2,1.86328e+06
 cssrx,core_area_um2,5.43776e+06
 cssrx,die_area_um2,5.53978e+06
 cssrx,die_aspect,1.30054
 cssrx,excepted_endpoints,1768
 cssrx,exceptions,47
-cssrx,hold_slack_ns,0.08463
+cssrx,hold_slack_ns,0.100093
 cssrx,max_delays_ns,93.952
 cssrx,period_ns,7.692
-cssrx,power_mw,119.508
-cssrx,setup_slack_ns,0.343469
+cssrx,power_mw,119.412
+cssrx,setup_slack_ns,0.338161
 cssrx,synth_cells,105918
 cssrx,timed_endpoints,65416
-cssrx,wire_length_um,7.00021e+06
+cssrx,wire_length_um,7.00035e+06
