@@ -25,6 +25,7 @@ step() {
 }
 
 step model python3 model/test_model.py
+step mutant_proofs make mutant-proofs
 
 # The bench, coverage and mutant runs need no layout, so they run beside the flow. Their
 # step reports into a file, which is read once the flow steps are done.
