@@ -5,8 +5,8 @@ Integration notes
 clocks, a scan clock, four resets and one supply. This page lists what the chip
 around it must provide and what the hand-off views contain. Ports and
 registers are described in the interface specification (Curlew-CSSRX
-interface). Figures come from the closing run, ``runs/012-closing-signoff.rst``,
-unless another run is named.
+interface). Figures come from the release 1.1 run,
+``runs/013-release-1.1-eco.rst``, unless another run is named.
 
 Clocks
 ------
@@ -139,8 +139,8 @@ lands on them from TopMetal2. Inside the block, Metal1 rails run up to
 TopMetal1 directly and the SRAMs have their own Metal5 stripes.
 
 The static drop inside the block at the workload's power is 0.054% (0.65 mV) on
-``VDD`` and 0.123% (1.47 mV) on ``VSS``. Drops of the levels add, so of a chip budget
-of 3% per rail the block uses at most 0.13% and the chip's grid down to the
+``VDD`` and 0.097% (1.16 mV) on ``VSS``. Drops of the levels add, so of a chip budget
+of 3% per rail the block uses at most 0.10% and the chip's grid down to the
 TopMetal1 stripes may take the rest.
 
 The abstract obstructs Metal1 to TopMetal1 over the whole block, so the chip
@@ -168,14 +168,14 @@ corner with the mode's derates:
      - notes
    * - ``clk_core`` (ranging)
      - 12,329
-     - 1.865
-     - 2.330
+     - 1.787
+     - 2.282
      - the SRAM clock pins are the earliest, about 0.3 ns ahead of their
        flops by design
    * - ``clk_core`` (data)
      - 12,329
-     - 1.841
-     - 2.305
+     - 1.763
+     - 2.258
      - through the data-mode test mux
    * - ``clk_adc``
      - 461
@@ -302,8 +302,9 @@ Switchover
 ----------
 
 The core clock mux hands over between ``clk_core_rng`` and ``clk_core_dat``
-without shortening a phase at its output. Two simulations of the routed
-netlist show it (run ``012``).
+without shortening a phase at its output, and the tree keeps every phase at
+its sinks above 3.8 ns. Two simulations of the routed netlist and a static
+report of every sink show it (run ``013``).
 
 .. list-table::
    :header-rows: 1
@@ -331,8 +332,8 @@ netlist show it (run ``012``).
      - 3.843 ns
    * - shortest phase at the 62 observed leaves
      - 3.846 ns
-     - 3.795 ns (low, ``sb_pong_even`` B_CLK)
-     - 3.817 ns
+     - 3.813 ns
+     - 3.830 ns
 
 The whole run follows the rate-change order above, streams samples
 throughout and checks the capture count, CRC, records and payload words
@@ -343,10 +344,14 @@ branch) out of the routed netlist, with an SDF written from the extracted
 parasitics, slow corner at its max and fast corner at its min values. The
 whole netlist with delays would take over four hours a corner.
 
-At the slow corner the tree shortens the low phase at one SRAM clock pin to
-3.795 ns, 5 ps under the 3.8 ns figure, while its pulse-width check passes.
-This is listed as open. The static duty-cycle report gives at most 17.6 ps of
-error from the clock ports to the mux output at any corner.
+``make sink-phase`` times all 12,341 sinks of the tree (register and SRAM
+clock pins and the lane clock gates' inputs) from their rise and fall
+arrivals. With the sign-off's extraction the shortest phase is 3.809 ns at the
+slow corner, 3.818 ns at the typical and 3.829 ns at the fast one. The static
+duty-cycle report gives at most 23.0 ps of error from the clock ports to the
+mux output at any corner, on the data-mode side. Release 1.0 had 187 sinks
+under 3.8 ns at the slow corner (3.784 ns at the shortest), which the clock
+tree ECO of release 1.1 removed.
 
 Test
 ----
@@ -393,7 +398,9 @@ Hand-off views
 ``make handoff`` writes the views of the finished layout into
 ``build/handoff/`` and reads each one back with the open tools, as the chip's
 integrator would. It starts from the final DEF and GDS and never reruns the
-layout.
+layout. The abstract, the models and the constraints of the release are also
+committed in ``views/``, and the sign-off holds them equal to the ones just
+built. The release record gives the checksums of the GDS, netlists and SPEF.
 
 .. list-table::
    :header-rows: 1

@@ -126,6 +126,24 @@ record of each run is the file named in the first column.
      - 0 (router), DRC and LVS clean
      - 1.863
      - 120559a
+   * - ``013-release-1.1-eco``
+     - clock-tree ECO on the 1.0 layout, whole sign-off from a clean clone (SIGNOFF PASS)
+     - +0.338
+     - 0
+     - +0.100
+     - as 012; 145 nets rerouted by the ECO
+     - 0 (router), DRC and LVS clean
+     - 1.863
+     - 324abb3
+   * - ``014-mutant-tests``
+     - bench checks for mutants 25 and 91, proof of 91, bench time
+     -
+     -
+     -
+     -
+     -
+     -
+     - 2f4125b
 
 RTL freeze
 ----------
