@@ -54,9 +54,11 @@ flow report that covers the finding; ``tb`` runs are those of
      - high
      - Test muxes and the mux output stage from matched NAND2 pairs, with a
        budget of 30 ps of duty-cycle error at every corner.
-     - ``make duty-report`` on the routed layout (at most 9.1 ps at the
-       slow, typical and fast corners), and the switchover test's phase check
-       (``make switchover``)
+     - ``make duty-report`` on the routed layout (at most 23.0 ps at the
+       slow, typical and fast corners, run ``013``), ``make sink-phase``
+       over every sink of the tree (3.809 ns at the shortest), and the
+       switchover tests' phase checks (``make switchover``, ``make
+       switchover-clock-path``)
    * - 5
      - With both FIFO pointers at 20, a reset of the write side alone makes
        the read side see 12 entries and read old samples; a fabric reset

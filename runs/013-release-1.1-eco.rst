@@ -280,6 +280,14 @@ so the own reports above describe the layout signed off. The whole run took
 
 The other 20 checks passed as well. The run wrote ``runs/signoff.csv``.
 
+``make signoff`` ran once more on a fresh clone of commit d0381dc, which
+holds the bench checks of run ``014``, the release record and the documents.
+It rebuilt the same DEF (md5 0e8b98df) and a filled GDS that ``strmcmp`` finds
+equal, and printed ``SIGNOFF PASS cssrx: 31 passed`` in 37 minutes, with
+``frozen`` 7 of 7, ``bench`` 20 of 20 in 33 s and ``mutants`` catching 29 of 30
+and 18 of 20 (the extra bench counts outside a release). It wrote the same
+``runs/signoff.csv``.
+
 Release
 -------
 
