@@ -457,7 +457,7 @@ Not checked
   Switchover).
 * The release run leaves out the kit's extra DRC rules at this size and checks
   no density. Both ran on the final GDS in a separate configuration
-  (``signoff/cssrx_fulldrc.toml``, run ``012``).
+  (``signoff/cssrx_fulldrc.toml``, run ``013``).
 * No chip-level IR drop, electromigration or signal-integrity analysis was
   run; the block's own static drop is given above.
 * The abstract and models were read back by the open tools only, not by a

@@ -319,7 +319,20 @@ was not looked into. The workload's power is 119.4 mW (119.5 mW).
 Whole DRC
 ---------
 
-@DRC_SECTION@
+``signoff run signoff/cssrx_fulldrc.toml --only drc`` ran the kit's main deck
+with its extra rules and its density rules (862 rules) on the release 1.1 GDS,
+in the build of the fresh clone of d0381dc, and passed in 58 minutes with four
+threads::
+
+    PASS  drc          3 of 3 items passed, 3491 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x48_c2_bm_bist, ...
+    SIGNOFF PARTIAL cssrx_fulldrc (not signed off): 1 passed; not run: ...
+
+Every report of the decks holds no marker. The same run with two threads on
+the build of the clone of 324abb3, whose filled GDS ``strmcmp`` finds equal,
+took the extra rules as one deck and passed in 119 minutes (7162 s). A first
+run on an earlier GDS of the ECO was stopped when the ECO changed, and one
+beside a whole sign-off was stopped when the machine ran short of memory.
 
 Hand-off files
 --------------
