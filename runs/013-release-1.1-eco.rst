@@ -65,8 +65,8 @@ few ps each. Across the whole tree the leaf buffer decides the rest: a buf_4
 brings the fall forward by about 27 ps at the slow corner, whatever its load,
 and so cancels the root. 687 of the tree's leaf buffers are buf_4 and their
 sinks lay between -27 and +34 ps of lag. The 78 leaf buffers of other sizes
-(buf_1, buf_2, buf_8 and buf_16, mostly at the SRAMs and their capture flops)
-add a few ps instead, so their sinks kept the whole root and buffer lag, up to
+(buf_1, buf_2, buf_8 and buf_16, among them the leaves of the SRAM clock pins
+and of their capture flops) add a few ps instead, so their sinks kept the whole root and buffer lag, up to
 +60 ps. The lane clock gates (sg13g2_slgcp_1) bring the fall 32 ps forward,
 which the inverter trees behind them carry into the lane flops. The enable
 flops of the mux hang on a chain of 13 small buffers, three of them buf_4,
@@ -106,7 +106,7 @@ The size 4 root inverter takes 9 ps of lag off every sink and centres the
 window, which the leaf change alone left 9 ps late (3.801 ns at the lane clock
 gates' inputs with the sign-off extraction). An inv_16 to inv_8 in the second
 stage was tried first; it took 13 ps off and left the lane flops' high phase at
-3.8005 ns. A larger root inverter loads the mux NAND and the data side's duty
+3.8005 ns with the flow extraction. A larger root inverter loads the mux NAND and the data side's duty
 error at the mux output, which grew from 17.6 to 23.0 ps with the inv_4, would
 pass its 30 ps budget (an inv_8 gave 35 ps in run ``012``).
 
@@ -196,11 +196,11 @@ Before and after
      - +0.333 / +0.187 / +0.100 ns
 
 The slack rows are the sign-off's (``slack``, every mode and corner); the
-1.0 column is from its release run. The leaf buffers of size 4 are slower than
-the ones they replace where they drive SRAM pins and long wires, so the
-tree's latest arrival fell (the faster buf_4 at the deepest lane leaves) while
-its earliest SRAM pins came later, and skew rose by 31 ps. The clock slew rose
-to 107 ps at a lane flop behind a leaf that went from buf_16 to buf_4.
+1.0 column is from its release run. Insertion fell by 48 ps at the latest
+sink and by 78 ps at the earliest, most of it from the faster root inverter,
+so skew rose by 31 ps to 0.495 ns, within its 0.6 ns. The worst clock slew at
+a register rose to 107 ps, at a lane flop, within its 150 ps. The cause of the
+slew change was not looked into.
 
 Own scripts on the 1.1 layout
 -----------------------------
