@@ -620,6 +620,14 @@ that is proved, its clocks, its resets and the inputs held low.
 ``irq_enable_read.patch`` is not a mutant of that run. It inverts one bit of a
 register read-back and must be found not equivalent, which shows that the
 check can fail.
+
+``91.sby`` and ``91_finisher.sv`` prove mutant 91 with SymbiYosys, for ``make
+mutant-proofs`` (``tests/mutant_proofs.mk``). The job compares the patched
+``symbol_stage`` with the unmutated one by k-induction, taking as given that
+``session_end`` never meets a busy slot finisher, a finisher load or a
+completing slot, which the testbench asserts in every run. Its task ``proof``
+must pass, ``free`` (the same job without that assumption) must find a
+difference and ``reach`` must reach a session end.
 """
 
 
