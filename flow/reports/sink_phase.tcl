@@ -212,6 +212,27 @@ foreach row [dict get $worst slow] {
   }
 }
 
+# Ten largest clock slews at a sink
+# The slew is the largest of the corners and edges, with the cell that drives the sink's net
+# and the load on that net.
+set slews {}
+foreach pin $sinks {
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  lappend slews [list $pin $slew]
+}
+lappend lines "" "ten largest clock slews at a sink" \
+  [format "  %-52s %8s  %-40s %-16s %8s %6s" sink "slew ns" driver cell "load fF" sinks]
+foreach row [lrange [lsort -real -decreasing -index 1 $slews] 0 9] {
+  lassign $row pin slew
+  set net [get_nets -of_objects $pin]
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  set master [get_property [get_lib_cells -of_objects [get_cells -of_objects $driver]] name]
+  lassign [net_load $net] wire total
+  set fanout [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+  lappend lines [format "  %-52s %8.4f  %-40s %-16s %8.1f %6d" [get_full_name $pin] $slew \
+    [get_full_name $driver] $master [expr {$total * 1000}] $fanout]
+}
+
 lappend lines "" [format "shortest phase over %d sinks and three corners: %s" [llength $sinks] \
   [expr {$failed ? "MISS, some sinks under $phase_limit ns" : "pass"}]]
 set out [open $::env(REPORT_FILE) w]
