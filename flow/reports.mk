@@ -1,4 +1,4 @@
-# Clock tree, duty-cycle and SRAM read path reports of the layout, included by the top Makefile
+# Clock tree, duty-cycle, SRAM read path and power reports of the layout, included by the top Makefile
 
 REPORT_OPENROAD ?= openroad -no_init -no_splash -threads 4
 REPORT_SCRIPTS  := $(CURDIR)/flow/reports
@@ -68,3 +68,29 @@ mode-constants: report-database
 	  $(call timing_report,mode_constants.tcl,constants_$$mode) || failed="$$failed $$mode"; \
 	done; \
 	[ -z "$$failed" ] || { echo "mode constants failed in:$$failed"; exit 1; }
+
+# Power by unit, clock domain and kind of sign-off power runs, the ranging run first
+# The two core clock inputs form one domain behind the glitch-free mux.
+POWER_RUNS         ?= build/signoff/cssrx build/signoff/cssrx_data
+POWER_REPORT_DIR   ?= build/reports
+POWER_CLOCK_GROUPS ?= clk_core=clk_core_rng,clk_core_dat
+POWER_REPORT        = python3 $(REPORT_SCRIPTS)/power_report.py --design design.json \
+  $(addprefix --clock-group ,$(POWER_CLOCK_GROUPS))
+
+.PHONY: power-report power-report-fails
+power-report:
+	$(POWER_REPORT) --report-dir $(POWER_REPORT_DIR) $(POWER_RUNS)
+
+# The report must stop on a line of instances.tsv it cannot read and on a missing figure.
+# $(1) is the case folder in tests/cases and $(2) the text its error must hold.
+define power_report_fails
+	output=$$($(POWER_REPORT) --report-dir $(POWER_REPORT_DIR)/cases tests/cases/$(1) 2>&1); status=$$?; \
+	echo "$(1): exit $$status: $$output"; \
+	[ $$status -ne 0 ] && grep -qF -- "$(2)" <<< "$$output" \
+	  || { echo "power report did not fail on $(1) with \"$(2)\""; exit 1; }
+endef
+
+power-report-fails:
+	@$(call power_report_fails,power_bad_row,instances.tsv:4: cannot parse)
+	@$(call power_report_fails,power_no_energy,figure workload_energy_nj missing)
+	@echo "power report failed on both cases with the expected message"

@@ -598,6 +598,17 @@ constrains a port that ``cssrx`` does not have. ``make handoff-fails`` reads it
 after the ranging constraints and passes only if the netlist read-back fails on
 it with the timer's "not found" warning.
 
+Power report
+------------
+
+``power_bad_row`` and ``power_no_energy`` are written by hand, not by the
+generator. Each holds the first files of a sign-off power run that ``make
+power-report`` reads, with one fault. In ``power_bad_row`` line 4 of
+``power/instances.tsv`` has a dash for its switching power, and
+``power_no_energy`` has no ``workload_energy_nj`` figure in ``report.json``.
+``make power-report-fails`` passes only if the report stops on each with an
+error that names the line or the figure.
+
 Floorplan cases
 ---------------
 
