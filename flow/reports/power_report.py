@@ -96,7 +96,7 @@ def read_activity(run):
     with path.open() as script:
         for number, line in enumerate(script, start=1):
             text = line.strip()
-            # The script ends with the loop that applies the table; its lines are skipped.
+            # Skip the loop at the end of the script that applies the table
             if depth or text.startswith("foreach "):
                 depth += text.count("{") - text.count("}")
                 continue
@@ -1135,7 +1135,7 @@ def sram_ports(netlist, cells, constant, activity, energy_units, number, clocked
                     probability *= source_duty[source] if (values >> index) & 1 else 1 - source_duty[source]
                 joint[values] = probability
         elif len(sources) == 2 and literals[0][0] == sources[0]:
-            # Two enables: the write enable is taken to rise only while the port is enabled.
+            # With two enable nets the write enable is taken to rise only while the port is enabled.
             enable, other = source_duty[sources[0]], source_duty[sources[1]]
             if other > enable:
                 fail(f"macro {name}: {pins[1]} is high more often than {pins[0]}")
@@ -1204,7 +1204,7 @@ def analyse(run_path, options):
     netlist = read_netlist(run_path, options.top)
     connect(netlist, cells)
 
-    # Every instance of the table is in the netlist, but for fill, which the netlist leaves out
+    # The netlist leaves out fill and must hold every other instance of the table
     fill = []
     for name, (cell_name, *power) in rows.items():
         if name in netlist.index:
@@ -1501,13 +1501,13 @@ def wrap(text, width=100):
 
 def render_srams(run):
     out = ["SRAM access estimate", "--------------------", ""]
-    out += wrap("The check prices an access from the `when` states of the clock pin and takes the duty of "
-                "each enable as independent. (a) is that price of the read state (MEN & !WEN & REN) and "
-                "the write state (MEN & WEN & !REN): f times the sum of P x E, with P the product of the "
-                "enables' duties. (b) prices the same states with the joint probability that the "
-                "enables' nets give, which for a port whose MEN shares a net with WEN or REN is "
-                "f x d x E of the state it is used in. f is half the clock pin's transition rate and d "
-                "the duty of MEN.")
+    out += wrap("The check prices an access from the when states of the clock pin and takes the duty of "
+                "each enable as independent. Column (a) is that price of the read state (MEN & !WEN & REN) "
+                "and the write state (MEN & WEN & !REN), f times the sum of P x E with P the product of "
+                "the enables' duties. Column (b) prices the same states with the joint probability that "
+                "the enables' nets give, which for a port whose MEN shares a net with WEN or REN is "
+                "f x d x E of the state it is used in. Here f is half the transition rate of the clock "
+                "pin and d the duty of MEN.")
     out.append("")
     rows = []
     notes = []
