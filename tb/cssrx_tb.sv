@@ -662,6 +662,9 @@ module cssrx_tb;
     realtime     rate_pause_ns = 0.0;
     bit          stream_abort = 1'b0;
     realtime     stream_start_time = 0.0;
+    realtime     stream_last_time = 0.0;
+    int          timed_sample = -1;
+    realtime     timed_sample_time = 0.0;
 
     // Tight order: mode_data rises exactly 16 us after the first slow clk_adc edge
     localparam realtime DATA_MODE_EARLIEST_NS = 16000.0;
@@ -793,6 +796,9 @@ module cssrx_tb;
             offered_count++;
             if (k == first)
                 stream_start_time = $realtime;
+            if (k == timed_sample)
+                timed_sample_time = $realtime;
+            stream_last_time = $realtime;
             stream_position = k + 1;
             if (rate_policy == RATE_TIGHT && into_data) begin
                 slow_edge_time = $realtime;
@@ -1272,8 +1278,34 @@ module cssrx_tb;
         end
     endtask
 
+    // Sample transfers of the last case frame, in ns
+    int      sfd_sample = -1;
+    realtime frame_start_time = 0.0;
+    realtime frame_sfd_time = 0.0;
+    realtime frame_end_time = 0.0;
+
+    // The record flagged SFD gives the position of the symbol's first sample
+    function automatic int sfd_first_sample();
+        int found;
+        found = -1;
+        for (int k = 0; k < expected_records; k++) begin
+            if (record_mem[4 * k][18]) begin
+                if (found >= 0)
+                    fail($sformatf("records %0d and %0d of the case are both flagged SFD", found, k));
+                found = k;
+            end
+        end
+        if (found < 0) begin
+            fail("the case has no record flagged SFD");
+            return -1;
+        end
+        return sample_at_position(record_mem[4 * found + 1]);
+    endfunction
+
     task automatic run_frame(input string name, input bit data_mode, input int policy);
         load_case(name);
+        sfd_sample = sfd_first_sample();
+        timed_sample = sfd_sample;
         start_bench(data_mode);
         expect_register(REG_STATUS, data_mode ? STATUS_CORE_RATE : 32'h0, 32'h3F, "after reset");
         apply_setup();
@@ -1289,6 +1321,10 @@ module cssrx_tb;
         stream_start(0, sample_count);
         software_loop();
         stream_wait();
+        frame_start_time = stream_start_time;
+        frame_sfd_time = timed_sample_time;
+        frame_end_time = stream_last_time;
+        timed_sample = -1;
         watch_state = 1'b0;
         if (!states_seen[1] || !states_seen[4])
             fail($sformatf("STATUS.RX_STATE seen in acquire %0b, in track %0b: both must show during a frame",
@@ -1382,6 +1418,9 @@ module cssrx_tb;
             bus_write(REG_CTRL, CTRL_RX_EN);
             wait_ns(1000.0);
             stream_samples(k, k + length);
+            if (k == 0 && stream_start_time <= frame_end_time)
+                fail($sformatf("the peak sweep started at %0.3f ns, inside the frame that ended at %0.3f ns",
+                               stream_start_time, frame_end_time));
             wait_ns(SYMBOL_NS);
             bus_read(REG_STATUS, value);
             if (value[3:1] < 3'd3 || value[3:1] > 3'd4)
@@ -1405,12 +1444,28 @@ module cssrx_tb;
                        first_peak[17:16], first_peak[8:0], first_value));
     endtask
 
+    // Times of the first sample, the first SFD sample and the last sample of the frame, as the
+    // design took them, for the power window
+    task automatic report_window();
+        if (sfd_sample < 0 || offered_count != sample_count)
+            fail($sformatf("the frame window is not known: SFD at sample %0d, %0d of %0d samples offered",
+                           sfd_sample, offered_count, sample_count));
+        else if (!(frame_start_time < frame_sfd_time && frame_sfd_time < frame_end_time))
+            fail($sformatf("the frame window is out of order: start %0.3f, SFD %0.3f, end %0.3f ns",
+                           frame_start_time, frame_sfd_time, frame_end_time));
+        note($sformatf("frame window: samples 0, %0d (SFD) and %0d", sfd_sample, sample_count - 1));
+        $display("FIGURE stream_start_ns %0.3f", frame_start_time);
+        $display("FIGURE sfd_start_ns %0.3f", frame_sfd_time);
+        $display("FIGURE stream_end_ns %0.3f", frame_end_time);
+    endtask
+
     task automatic run_workload();
         logic [31:0] value;
         deadline = 2.0e6;
         run_frame("frame_rng", 1'b0, RATE_FREE);
         bus_read(REG_SLOT_CYCLES, value);
         $display("FIGURE slot_cycles %0d", value[15:0]);
+        report_window();
     endtask
 
     // ------------------------------------------------------------------
@@ -3078,6 +3133,7 @@ module cssrx_tb;
 
     int    selected_run = RUN_NONE;
     bit    run_finished = 1'b0;
+    bit    frame_window = 1'b0;
     string frame_case = "";
     bit    frame_data_mode = 1'b0;
     int    frame_policy = RATE_FREE;
@@ -3105,6 +3161,8 @@ module cssrx_tb;
         wait (selected_run == RUN_FRAME);
         deadline = 3.0e6;
         run_frame(frame_case, frame_data_mode, frame_policy);
+        if (frame_window)
+            report_window();
         if (frame_case == "rate_switch")
             run_next_frame("ping_switch", RATE_ORDER);
         else
@@ -3219,7 +3277,10 @@ module cssrx_tb;
 
         case (test_name)
             "workload":      selected_run = RUN_WORKLOAD;
-            "data_mode":     select_frame("frame_data", 1'b1, RATE_FREE);
+            "data_mode": begin
+                select_frame("frame_data", 1'b1, RATE_FREE);
+                frame_window = 1'b1;
+            end
             "late_offset":   select_frame("late_offset", 1'b0, RATE_FREE);
             "rate_switch":   select_frame("rate_switch", 1'b0, RATE_ORDER);
             "wrong_order":   selected_run = RUN_WRONG_ORDER;
