@@ -42,9 +42,10 @@ stage = "layout"
 reason = "scan chains are stitched by location after global placement"
 
 # The runs of design.json once more, with tb/cssrx_watch.sv bound into the RTL. It checks
-# that no lane group clock rises while its gate is disabled and that the slot finisher is
-# idle at every session end. The design's own bench may not reach inside dut, so these checks
-# count for coverage and mutants but not at a release. Keep the plusargs equal to design.json's.
+# that no gated clock rises while its gate is disabled, that each lane group has a gate of
+# its own, and that the slot finisher is idle at every session end. The design's own bench
+# may not reach inside dut, so these checks count for coverage and mutants but not at a
+# release. Keep the plusargs equal to design.json's.
 [[extra_bench]]
 top = "cssrx_tb"
 files = ["tb/cssrx_tb_pkg.sv", "tb/cssrx_ahb_master.sv", "tb/cssrx_tb.sv", "tb/cssrx_watch.sv"]

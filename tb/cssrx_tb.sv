@@ -175,30 +175,53 @@ module cssrx_tb;
         $display("[%s] %s", now_text(), message);
     endfunction
 
-    // The lane group clock gate and slot finisher checks are bound into the design by
-    // tb/cssrx_watch.sv. Only the extra bench of the sign-off builds that file in, because the
-    // design's own bench must not reach inside dut and also runs on the netlists, where no RTL
-    // module is left to bind to.
+    // The clock gate and slot finisher checks are bound into the design by tb/cssrx_watch.sv.
+    // Only the extra bench of the sign-off builds that file in, because the design's own bench
+    // must not reach inside dut and also runs on the netlists, where no RTL module is left to
+    // bind to.
 `ifdef CSSRX_WATCH
     localparam bit WATCHED = 1'b1;
 `else
     localparam bit WATCHED = 1'b0;
 `endif
-    localparam int LANE_GROUPS = 10;
 
     function automatic void report_watch();
+        int     lane_gates;
+        longint lane_idle_cycles;
         if (!WATCHED) begin
-            note("lane group clock gate and slot finisher checks are off: this build has no cssrx_watch.sv");
+            note("clock gate and slot finisher checks are off: this build has no cssrx_watch.sv");
             return;
         end
-        if (gate_watchers != LANE_GROUPS)
-            fail($sformatf("%0d lane group clock gates are watched, the design has %0d", gate_watchers, LANE_GROUPS));
-        else if (gate_idle_cycles == 0)
-            fail("no lane group clock gate was seen idle");
+
+        // Each lane group has exactly one gate of its own
+        lane_gates = 0;
+        lane_idle_cycles = 0;
+        for (int group = 0; group < LANE_GROUPS; group++) begin
+            if (!lane_group_gates.exists(group)) begin
+                fail($sformatf("lane group %0d has no clock gate of its own at dut.u_bank.g_group[%0d].u_cg.u_cell",
+                               group, group));
+            end else begin
+                lane_gates += lane_group_gates[group];
+                if (lane_group_gates[group] != 1)
+                    fail($sformatf("lane group %0d has %0d clock gates", group, lane_group_gates[group]));
+                else if (!lane_group_idle_cycles.exists(group))
+                    fail($sformatf("the clock gate of lane group %0d was never seen idle", group));
+                else
+                    lane_idle_cycles += lane_group_idle_cycles[group];
+            end
+        end
+        foreach (lane_group_gates[group])
+            if (group >= LANE_GROUPS)
+                fail($sformatf("a clock gate stands at lane group %0d, and the design has %0d groups", group,
+                               LANE_GROUPS));
+
         if (gate_idle_edges != 0)
             fail($sformatf("%0d gated clock edges came after an idle cycle", gate_idle_edges));
-        note($sformatf("lane group clock gates: %0d watched, %0d idle cycles, %0d gated edges, none after an idle cycle",
-                       gate_watchers, gate_idle_cycles, gate_busy_edges));
+        note($sformatf("clock gates: %0d in the lane groups and %0d elsewhere, %0d idle cycles (%0d in the lane groups), %0d gated edges, %0d of them after an idle cycle",
+                       lane_gates, other_gates.size(), gate_idle_cycles, lane_idle_cycles,
+                       gate_busy_edges + gate_idle_edges, gate_idle_edges));
+        foreach (other_gates[n])
+            note($sformatf("other clock gate %s", other_gates[n]));
         if (hierarchy_marks != 0 && finisher_watchers != 1)
             fail($sformatf("%0d slot finisher checks are bound in the RTL, expected one", finisher_watchers));
         else if (finisher_watchers == 0)

@@ -111,7 +111,10 @@ package cssrx_tb_pkg;
     endfunction
 
     // Counts kept by the checks of cssrx_watch.sv
-    int gate_watchers = 0;
+    localparam int LANE_GROUPS = 10;
+    int lane_group_gates [int];
+    longint lane_group_idle_cycles [int];
+    string other_gates [$];
     longint gate_idle_cycles = 0;
     longint gate_idle_edges = 0;
     longint gate_busy_edges = 0;
@@ -120,6 +123,35 @@ package cssrx_tb_pkg;
     int hand_overs = 0;
     int session_ends = 0;
     int closest_hand_over = 1_000_000;
+
+    // Lane group of a clock gate cell from its instance path, or -1 for any other gate. A lane
+    // group gate is at dut.u_bank.g_group[N].u_cg.u_cell, which reads the same with the RTL
+    // hierarchy and in the flat netlist, where the part below dut is one escaped name.
+    function automatic int lane_group_at(string path);
+        string prefix;
+        string suffix;
+        int    at;
+        int    group;
+        byte   character;
+        prefix = ".dut.u_bank.g_group[";
+        suffix = "].u_cg.u_cell";
+        for (int n = 0; n + prefix.len() <= path.len(); n++) begin
+            if (path.substr(n, n + prefix.len() - 1) != prefix)
+                continue;
+            at = n + prefix.len();
+            group = 0;
+            while (at < path.len()) begin
+                character = path.getc(at);
+                if (character < "0" || character > "9")
+                    break;
+                group = 10 * group + int'(character - "0");
+                at++;
+            end
+            if (at > n + prefix.len() && at + suffix.len() == path.len() && path.substr(at, path.len() - 1) == suffix)
+                return group;
+        end
+        return -1;
+    endfunction
 
     // Capture CRC, reflected CRC-32 without final inversion, one sample of 24 bits
     function automatic logic [31:0] crc_sample(logic [31:0] crc, logic [23:0] sample);

@@ -1,9 +1,10 @@
 // Checks inside cssrx, bound into the design; built by the extra bench of signoff/cssrx.common.toml
 `timescale 1ns / 1ps
 
-// Lane group clock gate: the gated clock must not rise after a cycle in which the gate's
-// own enable was low with scan_en low. The enable is sampled at the falling edge, where
-// it is settled, so the check does not depend on the order of events at the rising edge.
+// Every sg13g2_slgcp_1 of the design: the gated clock must not rise after a cycle in which
+// the gate's own enable was low with scan_en low. The enable is sampled at the falling edge,
+// where it is settled, so the check does not depend on the order of events at the rising edge.
+// The ten lane group gates are told from the others by their place in the hierarchy.
 module cssrx_gate_watch (
     input clock,
     input enable,
@@ -13,21 +14,44 @@ module cssrx_gate_watch (
 
     import cssrx_tb_pkg::*;
 
-    bit idle = 1'b0;
+    bit    idle = 1'b0;
+    int    group = -1;
+    string place;
 
-    initial gate_watchers++;
+    // The place of the cell, without this check's own instance name
+    initial begin
+        place = $sformatf("%m");
+        for (int n = place.len() - 1; n > 0; n--) begin
+            if (place.getc(n) == ".") begin
+                place = place.substr(0, n - 1);
+                break;
+            end
+        end
+        group = lane_group_at(place);
+        if (group >= 0)
+            lane_group_gates[group]++;
+        else
+            other_gates.push_back(place);
+    end
 
     always @(negedge clock)
         idle = enable === 1'b0 && scan_en === 1'b0;
 
-    always @(posedge clock)
-        if (idle)
+    always @(posedge clock) begin
+        if (idle) begin
             gate_idle_cycles++;
+            if (group >= 0)
+                lane_group_idle_cycles[group]++;
+        end
+    end
 
     always @(posedge gated_clock) begin
         if (idle) begin
             gate_idle_edges++;
-            $error("gated clock rose after a cycle with its enable and scan_en low");
+            if (group >= 0)
+                $error("gated clock of lane group %0d rose after a cycle with its enable and scan_en low", group);
+            else
+                $error("gated clock rose after a cycle with its enable and scan_en low");
         end else begin
             gate_busy_edges++;
         end
