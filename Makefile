@@ -227,6 +227,9 @@ include flow/reports.mk
 # Hand-off views and their read-back
 include flow/handoff.mk
 
+# Feed points of the chip's straps and the drop at each strap offset
+include flow/feeds.mk
+
 # Tests of a landing, as CI runs them
 .PHONY: test
 test:
