@@ -197,7 +197,8 @@ def main():
         f"# Straps on TopMetal2 are {number(args.width)} um wide, one of each net every"
         f" {number(args.pitch)} um, with VSS {number(args.spacing)} um above VDD.",
         f"# The first VDD strap centre lies {number(args.offset)} um above the die's lower edge."
-        " Each point is a crossing of a strap with a TopMetal1 stripe of its own net.",
+        " Only straps wholly on the die are kept.",
+        "# Each point is a crossing of a strap with a TopMetal1 stripe of its own net.",
     ]
     for net in NETS:
         ys = ", ".join(number(y) for y in straps[net])
