@@ -1,7 +1,11 @@
 # Feed points of the chip's TopMetal2 straps and the drop at each strap offset, included by the top Makefile
 
 FEED_DEF      ?= $(BUILD)/final/$(DESIGN).def
+
+# The block's place against the chip's straps is not known, so the sign-off takes the offset
+# with the largest drop of a rail in make feed-offsets (0 um, VSS).
 FEED_OFFSET   ?= 0
+
 FEED_OFFSETS  ?= 0 25 50 75 100 125 150 175
 FEED_DIR      ?= build/feeds
 FEED_JOBS     ?= 4

@@ -1,5 +1,7 @@
 # Sign-off configuration of cssrx, the one level of Curlew-CSSRX
-include = "signoff/cssrx.common.toml"
+# The chip feeds the supply stripes only where its TopMetal2 straps cross them, at the points
+# that make feed-points writes.
+include = ["signoff/cssrx.common.toml", "signoff/cssrx.feeds.toml"]
 
 # The kit's extra DRC rules run for over an hour at this size; they are left
 # out as at a release and run by signoff/cssrx_fulldrc.toml
