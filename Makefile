@@ -224,6 +224,9 @@ include tests/mutant_proofs.mk
 # Clock, duty-cycle and SRAM read path reports
 include flow/reports.mk
 
+# Power runs of both rate modes over the frame's windows
+include flow/power.mk
+
 # Hand-off views and their read-back
 include flow/handoff.mk
 

@@ -10,7 +10,7 @@ FEED_OFFSETS  ?= 0 25 50 75 100 125 150 175
 FEED_DIR      ?= build/feeds
 FEED_JOBS     ?= 4
 FEED_CORES    ?= 1
-FEED_WINDOW   ?= whole
+FEED_WINDOW   ?= stream
 
 ifeq ($(FEED_WINDOW),stream)
   FEED_WINDOW_KEYS := [power]\nfrom_ns = "stream_start_ns"\nto_ns = "stream_end_ns"\n

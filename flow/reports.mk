@@ -70,8 +70,9 @@ mode-constants: report-database
 	[ -z "$$failed" ] || { echo "mode constants failed in:$$failed"; exit 1; }
 
 # Power by unit, clock domain and kind of sign-off power runs, the ranging run first
-# The two core clock inputs form one domain behind the glitch-free mux.
-POWER_RUNS         ?= build/signoff/cssrx build/signoff/cssrx_data
+# The runs are those of make power-runs over the frame's stream. The two core clock inputs form
+# one domain behind the glitch-free mux.
+POWER_RUNS         ?= build/power/ranging_stream build/power/data_stream
 POWER_REPORT_DIR   ?= build/reports
 POWER_CLOCK_GROUPS ?= clk_core=clk_core_rng,clk_core_dat
 POWER_REPORT        = python3 $(REPORT_SCRIPTS)/power_report.py --design design.json \

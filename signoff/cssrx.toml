@@ -33,3 +33,9 @@ built = "build/handoff/cssrx_*.lib"
 [[rebuilt]]
 committed = "views/sdc/cssrx_*.sdc"
 built = "build/handoff/sdc/cssrx_*.sdc"
+
+# Power over the frame's stream, from its first sample to its last, as the bench's workload
+# run prints them. Reset, setup and record service stay outside the window.
+[power]
+from_ns = "stream_start_ns"
+to_ns = "stream_end_ns"
