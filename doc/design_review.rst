@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before any design work by engineers who had no part in
 it and got only the requirements and the plan. Each finding below was shown
 with a concrete failing case, and the plan was fixed. A second review of the
-plan added the cases marked R2. The last column names the bench run, script or
+plan added the cases marked R2, and a review of the plan for the power work
+after release 1.1 the cases marked P. The last column names the bench run, script or
 flow report that covers the finding; ``tb`` runs are those of
 ``tb/cssrx_tb.sv``.
 
@@ -172,3 +173,60 @@ flow report that covers the finding; ``tb`` runs are those of
        ``test_mode`` rises before shifting.
      - ``make scan-shift`` with ``mode_data`` toggling at random during
        shift, and ``make mode-constants`` (the select reads 0 in shift mode)
+   * - P1
+     - The watch failed every run when the number of bound clock gates was
+       not ten, so a new clock gate would fail the extra bench, the mutants
+       and coverage, and a bench locked in that state forbids any new gate.
+     - medium
+     - Each lane group must have its own gate at its place in the hierarchy,
+       and every other gate is held to the same rule (no gated edge after a
+       cycle with its enable and ``scan_en`` low), whatever their number.
+     - extra bench: kills mutant 25, fails on a copy with an added gate whose
+       test enable is tied high, passes with that gate working, fails with a
+       lane group's gate removed or merged (run ``015``)
+   * - P2
+     - Whole-run or fixed-time power windows do not compare the modes: the
+       ``data_mode`` run adds a peak sweep, its symbols are half as long, and
+       fixed times move with clock phases and RTL changes.
+     - medium
+     - The ``workload`` and ``data_mode`` runs print the times of the first
+       sample, the first start-of-frame sample and the last sample of the
+       frame's stream, and the power checks take them as their window.
+     - power of both modes over the stream and the shared part, each with
+       its window length (run ``015``)
+   * - P3
+     - The whole-run power includes reset, setup, a tail and record service,
+       so stopping clocks there or making the run longer lowers the figure
+       without any saving in reception.
+     - medium
+     - Power and energy are judged over the frame window with the run's
+       length held, and savings outside it are reported on their own line.
+     - the recovery plan of run ``015``
+   * - P4
+     - A gate above the lane-group gates puts lane flops behind two clock
+       gates, each bringing the falling edge about 32 ps forward, and the
+       lane flops keep 9 ps of phase.
+     - high
+     - At most one clock gate on any sink's clock path; a new gate's lag is
+       made up in the leaves behind it and checked before routing.
+     - the recovery plan of run ``015``; ``make sink-phase`` on every layout
+       of the recovery
+   * - P5
+     - A TopMetal2 strap has vias only where it crosses a stripe of its own
+       net, so with alternating straps each stripe is fed at every second
+       strap, and one offset against the chip's grid can miss the worst case.
+     - medium
+     - Feed points only at same-net crossings, the worst of eight offsets
+       within one strap pitch, at the workload's power over the window.
+     - ``make feed-offsets`` and the sign-off's ``ir`` at the worst offset
+       (run ``015``)
+   * - P8
+     - The timer prices an SRAM access from its Liberty conditions with each
+       enable's duty independent, but MEN and REN (or WEN) are one net in
+       the wrappers, so a port enabled a fraction d of its cycles is charged
+       about d squared of its access energy.
+     - medium
+     - The power report gives each macro's access power from the enable
+       duties and the Liberty energies, marked as an estimate, and the SRAM
+       rows of the power analysis use it.
+     - ``make power-report``, SRAM access estimate (run ``015``)

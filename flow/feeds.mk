@@ -49,3 +49,11 @@ feed-offsets:
 	  runs=$$?; \
 	  python3 flow/feed_table.py $(FEED_DIR) $(FEED_OFFSETS); table=$$?; \
 	  [ $$runs -eq 0 ] && [ $$table -eq 0 ]
+
+# The committed feed points must be those of the layout that make builds
+.PHONY: feed-points-check
+feed-points-check:
+	mkdir -p $(FEED_DIR)
+	python3 flow/feed_points.py --def $(FEED_DEF) --offset $(FEED_OFFSET) --out $(FEED_DIR)/check.toml
+	diff <(grep -v '^#   python3' signoff/$(DESIGN).feeds.toml) <(grep -v '^#   python3' $(FEED_DIR)/check.toml) \
+	  && echo "signoff/$(DESIGN).feeds.toml is that of $(FEED_DEF) at offset $(FEED_OFFSET) um"

@@ -26,6 +26,7 @@ step() {
 
 step model python3 model/test_model.py
 step mutant_proofs make mutant-proofs
+step power_report_fails make power-report-fails
 
 # The bench, coverage and mutant runs need no layout, so they run beside the flow. Their
 # step reports into a file, which is read once the flow steps are done.
@@ -43,6 +44,7 @@ step layout make final
 step equivalence make equivalence
 step mode_constants make mode-constants
 step sink_phase make sink-phase
+step feed_points make feed-points-check
 step layout_checks signoff run signoff/cssrx.toml --only frozen,macros,grid,routing,slack -j 8 --out build/signoff/ci_layout
 step handoff make handoff
 step handoff_fails make handoff-fails
