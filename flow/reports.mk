@@ -95,3 +95,7 @@ power-report-fails:
 	@$(call power_report_fails,power_bad_row,instances.tsv:4: cannot parse)
 	@$(call power_report_fails,power_no_energy,figure workload_energy_nj missing)
 	@echo "power report failed on both cases with the expected message"
+	@output=$$(python3 $(REPORT_SCRIPTS)/register_groups.py tests/cases/power_bad_row 2>&1); status=$$?; \
+	echo "register groups: exit $$status: $$output"; \
+	[ $$status -ne 0 ] && grep -qF "instances.tsv:4: cannot parse" <<< "$$output" \
+	  || { echo "register groups did not fail on power_bad_row"; exit 1; }

@@ -53,8 +53,11 @@ def read_instances(path):
         for number, line in enumerate(text, 2):
             fields = line.rstrip("\n").split("\t")
             try:
-                rows[fields[0]] = (fields[1], float(fields[-1]))
-            except (IndexError, ValueError):
+                if len(fields) != len(header):
+                    raise ValueError
+                values = [float(field) for field in fields[2:]]
+                rows[fields[0]] = (fields[1], values[-1])
+            except ValueError:
                 fail(f"{path}:{number}: cannot parse {line.strip()!r}")
     return rows
 
@@ -71,8 +74,8 @@ def main():
     parser.add_argument("--top", type=int, default=40, help="groups listed")
     arguments = parser.parse_args()
 
-    clock, output, clock_rate = read_activity(arguments.run / "activity" / "activity.tcl")
     instances = read_instances(arguments.run / "power" / "instances.tsv")
+    clock, output, clock_rate = read_activity(arguments.run / "activity" / "activity.tcl")
     if arguments.clock not in clock_rate:
         fail(f"no activity of clock port {arguments.clock}")
     full_rate = clock_rate[arguments.clock]
