@@ -138,10 +138,100 @@ edge (36 of ``VDD`` and 37 of ``VSS`` in the LEF abstract). The chip's grid
 lands on them from TopMetal2. Inside the block, Metal1 rails run up to
 TopMetal1 directly and the SRAMs have their own Metal5 stripes.
 
-The static drop inside the block at the workload's power is 0.054% (0.65 mV) on
-``VDD`` and 0.097% (1.16 mV) on ``VSS``. Drops of the levels add, so of a chip budget
-of 3% per rail the block uses at most 0.10% and the chip's grid down to the
-TopMetal1 stripes may take the rest.
+The block is signed off for a chip grid of TopMetal2 straps across it, along
+x, 10 um wide, alternating ``VDD`` and ``VSS`` 100 um apart, so that each net
+has a strap every 200 um. A strap has a via array only where it crosses a
+TopMetal1 stripe of its own net, so each stripe is fed every 200 um. The
+sign-off's static drop check takes those crossings as its feed points
+(``signoff/cssrx.feeds.toml``, written by ``make feed-points``). Where the
+straps fall on the block is not known, so ``make feed-offsets`` moves the grid
+through eight offsets of 25 um within one 200 um pitch, at the ranging
+workload's power over the frame (150.6 mW).
+
+The offset is that of the first ``VDD`` strap above the die's lower edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - offset (um)
+     - ``VDD`` (%)
+     - ``VDD`` (mV)
+     - ``VSS`` (%)
+     - ``VSS`` (mV)
+     - ``VDD`` points
+     - ``VSS`` points
+   * - 0
+     - 0.0674
+     - 0.809
+     - 0.1121
+     - 1.340
+     - 350
+     - 360
+   * - 25
+     - 0.0555
+     - 0.666
+     - 0.1116
+     - 1.340
+     - 385
+     - 360
+   * - 50
+     - 0.0580
+     - 0.696
+     - 0.1092
+     - 1.310
+     - 385
+     - 360
+   * - 75
+     - 0.0594
+     - 0.713
+     - 0.1067
+     - 1.280
+     - 350
+     - 360
+   * - 100
+     - 0.0607
+     - 0.729
+     - 0.1033
+     - 1.240
+     - 350
+     - 360
+   * - 125
+     - 0.0607
+     - 0.729
+     - 0.1077
+     - 1.290
+     - 350
+     - 396
+   * - 150
+     - 0.0597
+     - 0.716
+     - 0.1101
+     - 1.320
+     - 350
+     - 396
+   * - 175
+     - 0.0621
+     - 0.745
+     - 0.1113
+     - 1.340
+     - 350
+     - 360
+
+The worst offset is 0 um for both rails, which the sign-off uses. The
+worst ``VSS`` point is the clock buffer ``clkbuf_9_1_0__000789_`` beside the
+SRAM ``sb_pong_even``, whose rails are fed from the stripe 65 um away because
+the nearer stripe runs over the SRAM keep-out; at offset 0 it lies half-way
+between two ``VSS`` straps. Most of the drop is in the Metal1 rails near
+large clock buffers. At the whole run's power (119.4 mW), feeding the whole
+length of every stripe gave 0.054% and 0.097%, and the crossings at the worst
+offsets 0.057% and 0.103%, so the straps add at most 0.08 mV.
+
+Drops of the levels add. Of the chip's budget of 3% per rail the block takes
+at most 0.067% (0.81 mV) on ``VDD`` and 0.112% (1.34 mV) on ``VSS``, and the
+chip's grid down to the crossings may take the rest. A grid with a wider pitch
+feeds each stripe over longer spans and must be checked again with its own
+points.
 
 The abstract obstructs Metal1 to TopMetal1 over the whole block, so the chip
 may route over it on TopMetal2 only. The GDS carries fill on every layer

@@ -144,6 +144,15 @@ record of each run is the file named in the first column.
      -
      -
      - 2f4125b
+   * - ``015-power-both-modes``
+     - power of both modes over the frame, feed points, whole sign-off of the 1.1 layout again (SIGNOFF PASS)
+     - +0.338
+     - 0
+     - +0.100
+     - as 013
+     - 0 (router), DRC and LVS clean
+     - 1.863
+     - COMMIT015
 
 RTL freeze
 ----------
