@@ -152,7 +152,7 @@ record of each run is the file named in the first column.
      - as 013
      - 0 (router), DRC and LVS clean
      - 1.863
-     - COMMIT015
+     - 24ad12b
 
 RTL freeze
 ----------
