@@ -50,7 +50,7 @@ FLOORPLAN_INPUTS := $(NETLIST) $(FLOW_SDC) flow/config.mk flow/tracks.tcl flow/f
   flow/rows.tcl flow/pdn.tcl
 PLACE_INPUTS     := flow/scan_stitch.tcl flow/place_repair.tcl flow/region_members.tcl \
   flow/clock_mux_sizing.tcl
-CTS_INPUTS       := flow/cts_prepare.tcl flow/cts_repair.tcl flow/port_buffers.tcl \
+CTS_INPUTS       := flow/cts_prepare.tcl flow/cts_repair.tcl flow/clock_balance.tcl flow/port_buffers.tcl \
   flow/region_members.tcl flow/clock_mux_sizing.tcl
 ROUTE_INPUTS     := flow/route_capacity.tcl flow/route_repair.tcl flow/clock_mux_sizing.tcl
 
@@ -97,60 +97,17 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 	$(FLOW) do-finish
 	$(call write_def,6_final)
 
-# Release 1.1 clock-tree ECO
-# The routed layout of release 1.0 (6_final of the base variant) is the ECO's start. Its DEF must
-# be the one that release 1.0 signed off, so a change anywhere upstream stops here. The ECO
-# writes 6_1_fill of the eco variant, from which the flow's own steps make 6_final and the GDS.
-RELEASE_1_0_DEF_MD5 := d55b7e0d63f2442fef8dc90a2bdeb739
-ECO_RESULTS    := $(PNR_DIR)/results/$(PLATFORM)/$(DESIGN)/eco
-ECO_INPUTS     := eco/clock_phase.tcl flow/fastroute.tcl flow/route_capacity.tcl
-ECO_THREADS    ?= 8
-ECO_ITERATIONS ?= 64
-
-ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
-  WORK_HOME=$(PNR_DIR) FLOW_VARIANT=eco OPENROAD_EXE=$(OPENROAD_EXE) \
-  CSSRX_NETLIST=$(abspath $(NETLIST)) CSSRX_FLOW_SDC=$(abspath $(FLOW_SDC))
-
-.PHONY: eco start-check
-eco: $(ECO_RESULTS)/6_final.odb
-
-start-check: $(RESULTS)/6_final.odb
-	@sum=$$(md5sum < $(RESULTS)/6_final.def | cut -d' ' -f1); \
-	if [ "$$sum" != "$(RELEASE_1_0_DEF_MD5)" ]; then \
-	  echo "ECO start $(RESULTS)/6_final.def has md5 $$sum, not the release 1.0 layout's $(RELEASE_1_0_DEF_MD5)"; \
-	  exit 1; \
-	fi; \
-	echo "ECO start is the release 1.0 layout (6_final.def md5 $$sum)"
-
-$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(call content,$(ECO_INPUTS))
-	$(MAKE) --no-print-directory start-check
-	mkdir -p $(ECO_RESULTS) $(REPORTS)
-	rm -f $@
-	START_DB=$(RESULTS)/6_final.odb ECO_DB=$@ ECO_REPORT=$(REPORTS)/eco_changes.rpt \
-	  ECO_DRC_REPORT=$(REPORTS)/eco_route_drc.rpt DETAILED_ROUTE_END_ITERATION=$(ECO_ITERATIONS) \
-	  FILL_CELLS="$$(sed -n 's/^export FILL_CELLS *= *//p' flow/config.mk)" \
-	  MIN_ROUTING_LAYER=$$(sed -n 's/^export MIN_ROUTING_LAYER *= *//p' flow/config.mk) \
-	  MAX_ROUTING_LAYER=$$(sed -n 's/^export MAX_ROUTING_LAYER *= *//p' flow/config.mk) \
-	  $(OPENROAD_EXE) -exit -threads $(ECO_THREADS) $(CURDIR)/eco/clock_phase.tcl > $(REPORTS)/eco.log 2>&1 \
-	  || { tail -n 30 $(REPORTS)/eco.log; exit 1; }
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	tail -n 1 $(REPORTS)/eco_changes.rpt
-
-$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-	$(ECO_FLOW) do-6_report
-
 # Sign-off files
-# The final folder holds exactly the DEF of the ECO's 6_final, the GDS that the flow merges from
-# it (cssrx_nofill.gds) and that GDS with metal and Activ fill added to its top cell (cssrx.gds).
+# The final folder holds exactly the DEF of 6_final, the GDS that the flow merges from it
+# (cssrx_nofill.gds) and that GDS with metal and Activ fill added to its top cell (cssrx.gds).
 FILL_INPUTS := flow/fill.py
 
-$(FINAL_DIR)/$(DESIGN)_nofill.gds: $(ECO_RESULTS)/6_final.odb
-	$(ECO_FLOW) do-gds
+$(FINAL_DIR)/$(DESIGN)_nofill.gds: $(RESULTS)/6_final.odb
+	$(FLOW) do-gds
 	rm -rf $(FINAL_DIR)
 	mkdir -p $(FINAL_DIR)
-	cp $(ECO_RESULTS)/6_final.def $(FINAL_DIR)/$(DESIGN).def
-	cp $(ECO_RESULTS)/6_final.gds $@
+	cp $(RESULTS)/6_final.def $(FINAL_DIR)/$(DESIGN).def
+	cp $(RESULTS)/6_final.gds $@
 
 $(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN)_nofill.gds $(call content,$(FILL_INPUTS))
 	mkdir -p $(REPORTS)
@@ -184,7 +141,7 @@ $(REPORTS)/$(REPORT_STAGE)_%.rpt: $(RESULTS)/$(REPORT_STAGE).odb flow/stage_repo
 	sed -n '1,/^clock /p;/^clock /,/^$$/p' $@ | uniq
 
 # Cell and SRAM area and utilization of the routed layout, or of UTILIZATION_DB
-UTILIZATION_DB ?= $(ECO_RESULTS)/6_final.odb
+UTILIZATION_DB ?= $(RESULTS)/6_final.odb
 .PHONY: utilization
 utilization:
 	DB_FILE=$(abspath $(UTILIZATION_DB)) $(OPENROAD_EXE) -exit $(CURDIR)/flow/utilization.tcl

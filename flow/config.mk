@@ -76,10 +76,13 @@ export TNS_END_PERCENT        = 100
 # Liberty fanout limit of 8 binds the tree too, so leaves take at most 8 sinks. CTS_ARGS replaces
 # the stock options, the cluster size among them. The tree builder picks its own buffer distance.
 # A skew bound of 0.3 ns keeps clk_core near 2.4 ns of insertion. At 0.05 ns it rose to 3.3 ns.
+# The sink clusters are driven by buf_4, whose early falling edge offsets the lag that the larger
+# buffers above add, and the hook then sizes the tree's buffers for the clk_core phases.
 # Port budgets follow the built tree, so timing repair moves into our own hook. Hold into the
 # SRAM inputs is repaired with 0.1 ns in hand, since a smaller margin left misses there.
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_prepare.tcl
-export CTS_ARGS               = -sink_clustering_size 8 -max_skew 0.3 -latency_as_skew
+export CTS_ARGS               = -sink_clustering_size 8 -max_skew 0.3 -latency_as_skew \
+                                -sink_clustering_buffer sg13g2_buf_4
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
 export HOLD_SLACK_MARGIN      = 0.1

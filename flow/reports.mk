@@ -5,7 +5,7 @@ REPORT_SCRIPTS  := $(CURDIR)/flow/reports
 
 # The newest database with clock trees, unless REPORT_DEF names another
 ifndef REPORT_DEF
-  REPORT_DEF := $(firstword $(shell ls -t $(ECO_RESULTS)/6_final.def $(RESULTS)/6_final.def \
+  REPORT_DEF := $(firstword $(shell ls -t $(RESULTS)/6_final.def \
     $(RESULTS)/5_route.def $(RESULTS)/4_cts.def 2>/dev/null))
 endif
 
@@ -15,10 +15,13 @@ CLK_CORE_MAX_SKEW      ?= 0.6
 CLK_ADC_MAX_INSERTION  ?= 2.7
 CLK_ADC_MAX_SKEW       ?= 0.5
 MAX_DUTY_ERROR_PS      ?= 30
-MIN_PHASE_NS           ?= 3.8
+# The specification's 3.8 ns phase with 10 ps kept for the sign-off's own extraction, and a sink
+# slew that leaves the 150 ps limit of the typical corner a margin at the slow one
+MIN_PHASE_NS           ?= 3.81
+MAX_SINK_SLEW_NS       ?= 0.110
 
 export CLK_CORE_MAX_INSERTION CLK_CORE_MAX_SKEW CLK_ADC_MAX_INSERTION CLK_ADC_MAX_SKEW \
-  MAX_DUTY_ERROR_PS MIN_PHASE_NS
+  MAX_DUTY_ERROR_PS MIN_PHASE_NS MAX_SINK_SLEW_NS
 
 # One report: $(1) is the script and $(2) the report name. A report left by an earlier run is
 # removed first, so a crash can't show old figures.

@@ -8,18 +8,13 @@ include = ["signoff/cssrx.common.toml", "signoff/cssrx.feeds.toml"]
 [decks]
 extra_rules = false
 
-# Release 1.1 is a clock-tree ECO on the routed layout of release 1.0, which make builds as
-# 6_final of the base variant and checks by its checksum before the ECO starts.
+# Release 1.2 is a new layout that the chip must take without a change to its own floorplan, so
+# its ports, pins, their order and the outline are held to the release 1.1 layout, whose frame
+# flow/frame_def.py cut out of the 1.1 final DEF.
 [frozen]
-start = "$build/pnr/results/ihp-sg13g2/cssrx/base/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "logic", "placement"]
-except = ["clkbuf_leaf_119__000789_", "clkbuf_leaf_11__000789_", "clkbuf_leaf_164__000789_",
-  "clkbuf_leaf_165__000789_", "clkbuf_leaf_186__000789_", "clkbuf_leaf_249__000789_",
-  "clkbuf_leaf_294__000789_", "clkbuf_leaf_296__000789_", "clkbuf_leaf_40__000789_",
-  "clkbuf_leaf_42__000789_", "clkbuf_leaf_473__000789_", "clkbuf_leaf_476__000789_",
-  "clkbuf_leaf_479__000789_", "clkbuf_leaf_482__000789_", "clkbuf_leaf_582__000789_",
-  "clkbuf_leaf_67__000789_", "clkbuf_leaf_766__000789_", "clkbuf_leaf_76__000789_"]
-reason = "the ECO only resizes cells of the clock tree. The 18 leaf buffers excepted grew from buf_1 or buf_2 to buf_4 where no free site lay beside them, and legalization moved them by at most 11.4 um. Every other cell keeps its place."
+start = "signoff/cssrx_1.1_frame.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.2 is placed and routed anew from the RTL with the power recovery; only its ports, pins, pin order and outline must equal those of release 1.1"
 
 # Views that the integrator takes from the release
 [[rebuilt]]
@@ -39,3 +34,8 @@ built = "build/handoff/sdc/cssrx_*.sdc"
 [power]
 from_ns = "stream_start_ns"
 to_ns = "stream_end_ns"
+
+# Release 1.2 brings the ranging power over the stream from 150.6 mW down to 125 mW or less.
+[[goal]]
+figure = "power_mw"
+max = 125

@@ -233,8 +233,15 @@ foreach row [lrange [lsort -real -decreasing -index 1 $slews] 0 9] {
     [get_full_name $driver] $master [expr {$total * 1000}] $fanout]
 }
 
+set slew_limit $::env(MAX_SINK_SLEW_NS)
+set largest_slew [lindex [lsort -real -decreasing -index 1 $slews] 0 1]
 lappend lines "" [format "shortest phase over %d sinks and three corners: %s" [llength $sinks] \
-  [expr {$failed ? "MISS, some sinks under $phase_limit ns" : "pass"}]]
+  [expr {$failed ? "MISS, some sinks under $phase_limit ns" : "pass"}]] \
+  [format "largest clock slew at a sink: %.4f ns, limit %.3f ns: %s" $largest_slew $slew_limit \
+  [expr {$largest_slew > $slew_limit ? "MISS" : "pass"}]]
+if {$largest_slew > $slew_limit} {
+  set failed 1
+}
 set out [open $::env(REPORT_FILE) w]
 puts $out [join $lines \n]
 close $out
