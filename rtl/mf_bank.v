@@ -348,12 +348,15 @@ module mf_bank #(
 
     // Lane controls
     // The west groups register these one cycle later, the east groups two, behind the
-    // corridor register. The clock runs until the last result has left the chain.
+    // corridor register. The clock runs until the last result has left the chain, and the
+    // result chain's own clock from its load until the last result has reached lane 0.
     wire lanes_busy = lead_active || pass_active || last_delay != 5'd0 || out_active;
+    wire results_moving = pass_end || (out_active && out_count != LAST_RESULT);
 
     reg ctl_load;
     reg ctl_first;
     reg ctl_result_load;
+    reg ctl_result_clock;
     reg ctl_clock;
 
     always @(posedge clk or negedge rst_n) begin
@@ -361,16 +364,19 @@ module mf_bank #(
             ctl_load <= 1'b0;
             ctl_first <= 1'b0;
             ctl_result_load <= 1'b0;
+            ctl_result_clock <= 1'b0;
             ctl_clock <= 1'b0;
         end else if (flush) begin
             ctl_load <= 1'b0;
             ctl_first <= 1'b0;
             ctl_result_load <= 1'b0;
+            ctl_result_clock <= 1'b0;
             ctl_clock <= 1'b0;
         end else begin
             ctl_load <= pass_active && tap_count == 7'd2;
             ctl_first <= pass_active && tap_count == 7'd4;
             ctl_result_load <= pass_end;
+            ctl_result_clock <= results_moving;
             ctl_clock <= lanes_busy;
         end
     end
@@ -379,6 +385,7 @@ module mf_bank #(
     reg        cross_load;
     reg        cross_first;
     reg        cross_result_load;
+    reg        cross_result_clock;
     reg        cross_clock;
     reg [11:0] cross_coef;
     reg [23:0] cross_sample;
@@ -389,11 +396,13 @@ module mf_bank #(
             cross_load <= 1'b0;
             cross_first <= 1'b0;
             cross_result_load <= 1'b0;
+            cross_result_clock <= 1'b0;
             cross_clock <= 1'b0;
         end else begin
             cross_load <= ctl_load;
             cross_first <= ctl_first;
             cross_result_load <= ctl_result_load;
+            cross_result_clock <= ctl_result_clock;
             cross_clock <= ctl_clock;
         end
     end
@@ -406,6 +415,7 @@ module mf_bank #(
 
     // Lane group registers and clock gates
     wire [NUM_GROUPS-1:0]    group_clk;
+    wire [NUM_GROUPS-1:0]    group_result_clk;
     wire [NUM_GROUPS-1:0]    group_load;
     wire [NUM_GROUPS-1:0]    group_first;
     wire [NUM_GROUPS-1:0]    group_result_load;
@@ -418,6 +428,7 @@ module mf_bank #(
             reg         load_q;
             reg         first_q;
             reg         result_load_q;
+            reg         result_clock_q;
             reg         clock_q;
             reg  [11:0] coef_q;
 
@@ -426,11 +437,13 @@ module mf_bank #(
                     load_q <= 1'b0;
                     first_q <= 1'b0;
                     result_load_q <= 1'b0;
+                    result_clock_q <= 1'b0;
                     clock_q <= 1'b0;
                 end else begin
                     load_q <= WEST ? ctl_load : cross_load;
                     first_q <= WEST ? ctl_first : cross_first;
                     result_load_q <= WEST ? ctl_result_load : cross_result_load;
+                    result_clock_q <= WEST ? ctl_result_clock : cross_result_clock;
                     clock_q <= WEST ? ctl_clock : cross_clock;
                 end
             end
@@ -444,6 +457,13 @@ module mf_bank #(
                 .enable     (clock_q),
                 .test_enable(scan_en),
                 .gclk       (group_clk[group])
+            );
+
+            clk_gate u_cg_result (
+                .clk        (clk),
+                .enable     (result_clock_q),
+                .test_enable(scan_en),
+                .gclk       (group_result_clk[group])
             );
 
             assign group_load[group] = load_q;
@@ -499,6 +519,7 @@ module mf_bank #(
                 .coef       (group_coef[12*(lane/4) +: 12]),
                 .sample_in  (sample_in),
                 .preload_in (preload_in),
+                .result_clk (group_result_clk[lane/4]),
                 .result_in  (result_in),
                 .sample_out (lane_sample[24*lane +: 24]),
                 .preload_out(lane_preload[24*lane +: 24]),

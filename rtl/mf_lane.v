@@ -15,8 +15,9 @@ module mf_lane #(
     input  [11:0] coef,
     input  [23:0] sample_in,
     input  [23:0] preload_in,
-    // The top lane of the chain has nothing above it
+    // The top lane of the chain has nothing above it and no register of its own
     // verilator lint_off UNUSEDSIGNAL
+    input         result_clk,
     input  [51:0] result_in,
     // verilator lint_on UNUSEDSIGNAL
     output [23:0] sample_out,
@@ -89,7 +90,7 @@ module mf_lane #(
         if (!EAST) begin : g_west
             reg [51:0] result_q;
 
-            always @(posedge clk) begin
+            always @(posedge result_clk) begin
                 result_q <= result_load ? sums : result_in;
             end
 
@@ -97,7 +98,7 @@ module mf_lane #(
         end else if (!CHAIN_TOP) begin : g_east
             reg [51:0] result_q;
 
-            always @(posedge clk) begin
+            always @(posedge result_clk) begin
                 result_q <= result_in;
             end
 
