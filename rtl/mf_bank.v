@@ -348,14 +348,19 @@ module mf_bank #(
 
     // Lane controls
     // The west groups register these one cycle later, the east groups two, behind the
-    // corridor register. The clock runs until the last result has left the chain, and the
-    // result chain's own clock from its load until the last result has reached lane 0.
+    // corridor register. The clock runs until the last result has left the chain. The preload
+    // chain has a clock of its own, which runs while the preload samples arrive, four cycles
+    // behind the lead. The result chain's clock runs from its load until the last result has
+    // reached lane 0.
     wire lanes_busy = lead_active || pass_active || last_delay != 5'd0 || out_active;
+    wire preloads_arriving = (lead_active && lead_count >= 5'd2)
+                             || (pass_active && tap_count < 7'd2);
     wire results_moving = pass_end || (out_active && out_count != LAST_RESULT);
 
     reg ctl_load;
     reg ctl_first;
     reg ctl_result_load;
+    reg ctl_preload_clock;
     reg ctl_result_clock;
     reg ctl_clock;
 
@@ -364,18 +369,21 @@ module mf_bank #(
             ctl_load <= 1'b0;
             ctl_first <= 1'b0;
             ctl_result_load <= 1'b0;
+            ctl_preload_clock <= 1'b0;
             ctl_result_clock <= 1'b0;
             ctl_clock <= 1'b0;
         end else if (flush) begin
             ctl_load <= 1'b0;
             ctl_first <= 1'b0;
             ctl_result_load <= 1'b0;
+            ctl_preload_clock <= 1'b0;
             ctl_result_clock <= 1'b0;
             ctl_clock <= 1'b0;
         end else begin
             ctl_load <= pass_active && tap_count == 7'd2;
             ctl_first <= pass_active && tap_count == 7'd4;
             ctl_result_load <= pass_end;
+            ctl_preload_clock <= preloads_arriving;
             ctl_result_clock <= results_moving;
             ctl_clock <= lanes_busy;
         end
@@ -385,6 +393,7 @@ module mf_bank #(
     reg        cross_load;
     reg        cross_first;
     reg        cross_result_load;
+    reg        cross_preload_clock;
     reg        cross_result_clock;
     reg        cross_clock;
     reg [11:0] cross_coef;
@@ -396,12 +405,14 @@ module mf_bank #(
             cross_load <= 1'b0;
             cross_first <= 1'b0;
             cross_result_load <= 1'b0;
+            cross_preload_clock <= 1'b0;
             cross_result_clock <= 1'b0;
             cross_clock <= 1'b0;
         end else begin
             cross_load <= ctl_load;
             cross_first <= ctl_first;
             cross_result_load <= ctl_result_load;
+            cross_preload_clock <= ctl_preload_clock;
             cross_result_clock <= ctl_result_clock;
             cross_clock <= ctl_clock;
         end
@@ -415,6 +426,7 @@ module mf_bank #(
 
     // Lane group registers and clock gates
     wire [NUM_GROUPS-1:0]    group_clk;
+    wire [NUM_GROUPS-1:0]    group_preload_clk;
     wire [NUM_GROUPS-1:0]    group_result_clk;
     wire [NUM_GROUPS-1:0]    group_load;
     wire [NUM_GROUPS-1:0]    group_first;
@@ -428,6 +440,7 @@ module mf_bank #(
             reg         load_q;
             reg         first_q;
             reg         result_load_q;
+            reg         preload_clock_q;
             reg         result_clock_q;
             reg         clock_q;
             reg  [11:0] coef_q;
@@ -437,12 +450,14 @@ module mf_bank #(
                     load_q <= 1'b0;
                     first_q <= 1'b0;
                     result_load_q <= 1'b0;
+                    preload_clock_q <= 1'b0;
                     result_clock_q <= 1'b0;
                     clock_q <= 1'b0;
                 end else begin
                     load_q <= WEST ? ctl_load : cross_load;
                     first_q <= WEST ? ctl_first : cross_first;
                     result_load_q <= WEST ? ctl_result_load : cross_result_load;
+                    preload_clock_q <= WEST ? ctl_preload_clock : cross_preload_clock;
                     result_clock_q <= WEST ? ctl_result_clock : cross_result_clock;
                     clock_q <= WEST ? ctl_clock : cross_clock;
                 end
@@ -457,6 +472,13 @@ module mf_bank #(
                 .enable     (clock_q),
                 .test_enable(scan_en),
                 .gclk       (group_clk[group])
+            );
+
+            clk_gate u_cg_preload (
+                .clk        (clk),
+                .enable     (preload_clock_q),
+                .test_enable(scan_en),
+                .gclk       (group_preload_clk[group])
             );
 
             clk_gate u_cg_result (
@@ -513,6 +535,7 @@ module mf_bank #(
                 .CHAIN_TOP(lane == NUM_LANES - 1)
             ) u_lane (
                 .clk        (group_clk[lane/4]),
+                .preload_clk(group_preload_clk[lane/4]),
                 .load       (group_load[lane/4]),
                 .first      (group_first[lane/4]),
                 .result_load(group_result_load[lane/4]),

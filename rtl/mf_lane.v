@@ -9,6 +9,7 @@ module mf_lane #(
     parameter CHAIN_TOP = 0
 ) (
     input         clk,
+    input         preload_clk,
     input         load,
     input         first,
     input         result_load,
@@ -31,6 +32,9 @@ module mf_lane #(
 
     always @(posedge clk) begin
         sample_q <= load ? preload_q : sample_in;
+    end
+
+    always @(posedge preload_clk) begin
         preload_q <= preload_in;
     end
 
