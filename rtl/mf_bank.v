@@ -348,13 +348,13 @@ module mf_bank #(
 
     // Lane controls
     // The west groups register these one cycle later, the east groups two, behind the
-    // corridor register. The clock runs until the last result has left the chain. The preload
-    // chain has a clock of its own, which runs while the preload samples arrive, four cycles
-    // behind the lead. The result chain's clock runs from its load until the last result has
-    // reached lane 0.
-    wire lanes_busy = lead_active || pass_active || last_delay != 5'd0 || out_active;
+    // corridor register. A lane group has three gated clocks. The preload clock runs while
+    // the preload samples arrive, four cycles behind the lead. The lane clock runs from the
+    // load to the last accumulation, and the result clock from the result load until the last
+    // result has reached lane 0.
     wire preloads_arriving = (lead_active && lead_count >= 5'd2)
                              || (pass_active && tap_count < 7'd2);
+    wire taps_running = (pass_active && tap_count >= 7'd2) || last_delay[3:0] != 4'd0;
     wire results_moving = pass_end || (out_active && out_count != LAST_RESULT);
 
     reg ctl_load;
@@ -385,7 +385,7 @@ module mf_bank #(
             ctl_result_load <= pass_end;
             ctl_preload_clock <= preloads_arriving;
             ctl_result_clock <= results_moving;
-            ctl_clock <= lanes_busy;
+            ctl_clock <= taps_running;
         end
     end
 

@@ -3,7 +3,9 @@
 // above every cycle, or the preload register at a pass boundary. The first
 // stage forms the product of sample and conjugate tap, and the second adds it
 // into the 26-bit accumulators. The finished sums enter the result chain,
-// which moves one lane down every cycle.
+// which moves one lane down every cycle. The preload and result chains have
+// clocks of their own, gated for the cycles in which they carry samples or
+// results.
 module mf_lane #(
     parameter EAST = 0,
     parameter CHAIN_TOP = 0
