@@ -3,20 +3,24 @@
 // above every cycle, or the preload register at a pass boundary. The first
 // stage forms the product of sample and conjugate tap, and the second adds it
 // into the 26-bit accumulators. The finished sums enter the result chain,
-// which moves one lane down every cycle.
+// which moves one lane down every cycle. The preload and result chains have
+// clocks of their own, gated for the cycles in which they carry samples or
+// results.
 module mf_lane #(
     parameter EAST = 0,
     parameter CHAIN_TOP = 0
 ) (
     input         clk,
+    input         preload_clk,
     input         load,
     input         first,
     input         result_load,
     input  [11:0] coef,
     input  [23:0] sample_in,
     input  [23:0] preload_in,
-    // The top lane of the chain has nothing above it
+    // The top lane of the chain has nothing above it and no register of its own
     // verilator lint_off UNUSEDSIGNAL
+    input         result_clk,
     input  [51:0] result_in,
     // verilator lint_on UNUSEDSIGNAL
     output [23:0] sample_out,
@@ -30,6 +34,9 @@ module mf_lane #(
 
     always @(posedge clk) begin
         sample_q <= load ? preload_q : sample_in;
+    end
+
+    always @(posedge preload_clk) begin
         preload_q <= preload_in;
     end
 
@@ -89,7 +96,7 @@ module mf_lane #(
         if (!EAST) begin : g_west
             reg [51:0] result_q;
 
-            always @(posedge clk) begin
+            always @(posedge result_clk) begin
                 result_q <= result_load ? sums : result_in;
             end
 
@@ -97,7 +104,7 @@ module mf_lane #(
         end else if (!CHAIN_TOP) begin : g_east
             reg [51:0] result_q;
 
-            always @(posedge clk) begin
+            always @(posedge result_clk) begin
                 result_q <= result_in;
             end
 
