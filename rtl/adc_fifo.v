@@ -11,6 +11,7 @@ module adc_fifo (
     input         adc_rate,
     input  [11:0] adc_i,
     input  [11:0] adc_q,
+    input         scan_en,
     input         clk_core,
     input         rst_core_n,
     output        out_valid,
@@ -63,11 +64,30 @@ module adc_fifo (
     // No reset on the entries. The core may still read an entry after an
     // adc reset until it sees the clear, and must get the sample written
     // there.
-    always @(posedge clk_adc) begin
-        if (write) begin
-            entry_q[wr_bin_q[3:0]] <= {adc_rate, adc_q, adc_i};
+    // Each entry has a gate of its own, open while the write pointer is on
+    // it. The enable leaves out adc_valid, which is a port and not a
+    // register, and takes ~clear_adc, so that an adc reset closes the gates
+    // at once rather than opening entry 0 in the middle of a cycle.
+    genvar e;
+
+    generate
+        for (e = 0; e < 16; e = e + 1) begin : g_entry
+            wire entry_clk;
+
+            clk_gate u_cg (
+                .clk        (clk_adc),
+                .enable     ((wr_bin_q[3:0] == e) & ~clear_adc),
+                .test_enable(scan_en),
+                .gclk       (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                if (write & (wr_bin_q[3:0] == e)) begin
+                    entry_q[e] <= {adc_rate, adc_q, adc_i};
+                end
+            end
         end
-    end
+    endgenerate
 
     always @(posedge clk_adc or negedge rst_adc_n) begin
         if (!rst_adc_n) begin

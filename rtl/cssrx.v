@@ -112,6 +112,7 @@ module cssrx #(
         .adc_rate      (adc_rate),
         .adc_i         (adc_i),
         .adc_q         (adc_q),
+        .scan_en       (scan_en),
         .clk_core      (clk_core),
         .rst_core_n    (rst_core_s_n),
         .out_valid     (fifo_valid),
