@@ -137,6 +137,7 @@ module cssrx #(
     derotator u_derotator (
         .clk      (clk_core),
         .rst_n    (rst_core_s_n),
+        .scan_en  (scan_en),
         .clear    (flush),
         .freq_step(freq_step),
         .in_valid (fifo_valid),

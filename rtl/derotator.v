@@ -2,10 +2,13 @@
 // FREQ_STEP per sample, twice that at the data rate, and its top ten bits
 // index a quarter-wave table of cosine and sine. Each sample is multiplied
 // by the conjugate phasor, rounded and saturated five stages behind the
-// input, and the raw sample travels alongside for the capture CRC.
+// input, and the raw sample travels alongside for the capture CRC. Samples
+// come about every other cycle, and the data registers of a stage are
+// clocked only when the stage before holds one.
 module derotator (
     input         clk,
     input         rst_n,
+    input         scan_en,
     input         clear,
     input  [23:0] freq_step,
     input         in_valid,
@@ -20,23 +23,83 @@ module derotator (
     output [11:0] out_raw_q
 );
 
-    // Stage 0, input register
-    reg        valid_0;
-    reg        rate_0;
-    reg [11:0] xi_0;
-    reg [11:0] xq_0;
+    // Stage clocks
+    // The data of a stage is used only while its valid bit is set, and its
+    // gate is open whenever the stage before holds a valid sample, so it
+    // skips only values that nobody reads. Stages 0 and 4 share a gate that
+    // is open when either has an input, and may load an invalid sample as
+    // every stage did before. The valid bits and the phase run on the free
+    // clock.
+    reg  valid_0;
+    reg  valid_1;
+    reg  valid_2;
+    reg  valid_3;
+    wire clk_edge;
+    wire clk_1;
+    wire clk_2;
+    wire clk_3;
+
+    clk_gate u_cg_edge (
+        .clk        (clk),
+        .enable     (in_valid | valid_3),
+        .test_enable(scan_en),
+        .gclk       (clk_edge)
+    );
+
+    clk_gate u_cg_1 (
+        .clk        (clk),
+        .enable     (valid_0),
+        .test_enable(scan_en),
+        .gclk       (clk_1)
+    );
+
+    clk_gate u_cg_2 (
+        .clk        (clk),
+        .enable     (valid_1),
+        .test_enable(scan_en),
+        .gclk       (clk_2)
+    );
+
+    clk_gate u_cg_3 (
+        .clk        (clk),
+        .enable     (valid_2),
+        .test_enable(scan_en),
+        .gclk       (clk_3)
+    );
+
+    // Valid chain
+    reg valid_4;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             valid_0 <= 1'b0;
-            rate_0  <= 1'b0;
-            xi_0    <= 12'd0;
-            xq_0    <= 12'd0;
+            valid_1 <= 1'b0;
+            valid_2 <= 1'b0;
+            valid_3 <= 1'b0;
+            valid_4 <= 1'b0;
         end else begin
             valid_0 <= in_valid & ~clear;
-            rate_0  <= in_rate;
-            xi_0    <= in_i;
-            xq_0    <= in_q;
+            valid_1 <= valid_0 & ~clear;
+            valid_2 <= valid_1 & ~clear;
+            valid_3 <= valid_2 & ~clear;
+            valid_4 <= valid_3 & ~clear;
+        end
+    end
+
+    // Stage 0, input register
+    reg        rate_0;
+    reg [11:0] xi_0;
+    reg [11:0] xq_0;
+
+    always @(posedge clk_edge or negedge rst_n) begin
+        if (!rst_n) begin
+            rate_0 <= 1'b0;
+            xi_0   <= 12'd0;
+            xq_0   <= 12'd0;
+        end else begin
+            rate_0 <= in_rate;
+            xi_0   <= in_i;
+            xq_0   <= in_q;
         end
     end
 
@@ -44,7 +107,6 @@ module derotator (
     // The accumulator stays a single cycle, so a sample always sees the
     // phase of the sample before it plus one step.
     reg  [23:0] phase_q;
-    reg         valid_1;
     reg         rate_1;
     reg  [11:0] xi_1;
     reg  [11:0] xq_1;
@@ -74,9 +136,8 @@ module derotator (
 
     // Quadrants 1 and 3 read the table backwards and quadrants 2 and 3
     // negate. The cosine is the sine one quadrant on.
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge clk_1 or negedge rst_n) begin
         if (!rst_n) begin
-            valid_1        <= 1'b0;
             rate_1         <= 1'b0;
             xi_1           <= 12'd0;
             xq_1           <= 12'd0;
@@ -85,7 +146,6 @@ module derotator (
             sin_negative_1 <= 1'b0;
             cos_negative_1 <= 1'b0;
         end else begin
-            valid_1        <= valid_0 & ~clear;
             rate_1         <= rate_0;
             xi_1           <= xi_0;
             xq_1           <= xq_0;
@@ -99,7 +159,6 @@ module derotator (
     // Stage 2, table lookup
     wire [10:0] sin_table;
     wire [10:0] cos_table;
-    reg         valid_2;
     reg         rate_2;
     reg  [11:0] xi_2;
     reg  [11:0] xq_2;
@@ -118,9 +177,8 @@ module derotator (
         .value(cos_table)
     );
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge clk_2 or negedge rst_n) begin
         if (!rst_n) begin
-            valid_2        <= 1'b0;
             rate_2         <= 1'b0;
             xi_2           <= 12'd0;
             xq_2           <= 12'd0;
@@ -129,7 +187,6 @@ module derotator (
             sin_negative_2 <= 1'b0;
             cos_negative_2 <= 1'b0;
         end else begin
-            valid_2        <= valid_1 & ~clear;
             rate_2         <= rate_1;
             xi_2           <= xi_1;
             xq_2           <= xq_1;
@@ -178,7 +235,6 @@ module derotator (
     assign xi_sin_high     = xi_s * sin_high;
     assign xi_sin_negative = ~sin_negative_2;
 
-    reg        valid_3;
     reg        rate_3;
     reg [11:0] xi_3;
     reg [11:0] xq_3;
@@ -193,9 +249,8 @@ module derotator (
     reg [1:0]  yi_inverted_3;
     reg [1:0]  yq_inverted_3;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge clk_3 or negedge rst_n) begin
         if (!rst_n) begin
-            valid_3       <= 1'b0;
             rate_3        <= 1'b0;
             xi_3          <= 12'd0;
             xq_3          <= 12'd0;
@@ -210,7 +265,6 @@ module derotator (
             yi_inverted_3 <= 2'd0;
             yq_inverted_3 <= 2'd0;
         end else begin
-            valid_3       <= valid_2 & ~clear;
             rate_3        <= rate_2;
             xi_3          <= xi_2;
             xq_3          <= xq_2;
@@ -254,28 +308,25 @@ module derotator (
     assign yi_saturated = saturate(yi_sum);
     assign yq_saturated = saturate(yq_sum);
 
-    reg        valid_4;
     reg        rate_4;
     reg [11:0] yi_4;
     reg [11:0] yq_4;
     reg [11:0] xi_4;
     reg [11:0] xq_4;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge clk_edge or negedge rst_n) begin
         if (!rst_n) begin
-            valid_4 <= 1'b0;
-            rate_4  <= 1'b0;
-            yi_4    <= 12'd0;
-            yq_4    <= 12'd0;
-            xi_4    <= 12'd0;
-            xq_4    <= 12'd0;
+            rate_4 <= 1'b0;
+            yi_4   <= 12'd0;
+            yq_4   <= 12'd0;
+            xi_4   <= 12'd0;
+            xq_4   <= 12'd0;
         end else begin
-            valid_4 <= valid_3 & ~clear;
-            rate_4  <= rate_3;
-            yi_4    <= yi_saturated;
-            yq_4    <= yq_saturated;
-            xi_4    <= xi_3;
-            xq_4    <= xq_3;
+            rate_4 <= rate_3;
+            yi_4   <= yi_saturated;
+            yq_4   <= yq_saturated;
+            xi_4   <= xi_3;
+            xq_4   <= xq_3;
         end
     end
 
