@@ -7,6 +7,7 @@
 module capture (
     input         clk,
     input         rst_n,
+    input         scan_en,
     input         enable,
     input         flush,
     input         cap_clear,
@@ -57,6 +58,49 @@ module capture (
         end
     end
 
+    // Register clocks
+    // The sample clock runs with each sample from the derotator, the symbol
+    // clock at the few events of a symbol: its first and last sample, a
+    // hand-over, a release and a skip request. Every register keeps its own
+    // enable behind the gate.
+    // Flush opens a gate only while enable_q is set. After the receiver has
+    // been off for a cycle the registers hold their flush values already,
+    // and a core reset, which raises flush at once, cannot then open a gate
+    // in the middle of a cycle.
+    // The gates also open in the cycle after an edge with the reset low.
+    // Silicon needs no clock to reset a flop, but simulation does when the
+    // reset is low from time zero and never falls.
+    reg  in_reset_q;
+    wire clk_sample;
+    wire clk_symbol;
+    wire flush_open;
+    wire sample_open;
+    wire symbol_open;
+    wire symbol_event;
+    wire handover;
+
+    always @(posedge clk) begin
+        in_reset_q <= ~rst_n;
+    end
+
+    assign flush_open  = flush & enable_q;
+    assign sample_open = in_valid | enable_rise | cap_clear | flush_open | in_reset_q;
+    assign symbol_open = symbol_event | handover | rel_valid | skip_valid | flush_open | in_reset_q;
+
+    clk_gate u_cg_sample (
+        .clk        (clk),
+        .enable     (sample_open),
+        .test_enable(scan_en),
+        .gclk       (clk_sample)
+    );
+
+    clk_gate u_cg_symbol (
+        .clk        (clk),
+        .enable     (symbol_open),
+        .test_enable(scan_en),
+        .gclk       (clk_symbol)
+    );
+
     // Sample count, CRC and position
     // The CRC register holds the complement, so that the start value
     // 0xFFFFFFFF is a reset to zero. The kit has no flop with an
@@ -73,7 +117,7 @@ module capture (
     assign crc_next = crc_update(crc_base, {in_raw_q, in_raw_i});
     assign advance  = in_rate ? 2'd2 : 2'd1;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge clk_sample or negedge rst_n) begin
         if (!rst_n) begin
             count_q        <= 32'd0;
             crc_inverted_q <= 32'd0;
@@ -89,7 +133,7 @@ module capture (
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge clk_sample or negedge rst_n) begin
         if (!rst_n) begin
             position_q <= 32'd0;
         end else if (enable_rise) begin
@@ -163,12 +207,12 @@ module capture (
     reg        overlap_q;
     reg [9:0]  overlap_index_q;
     wire [8:0] overlap_last;
-    wire       handover;
 
     assign overlap_last = sym_mode_q ? 9'd38 : 9'd78;
     assign handover     = store & ~skipping_q & overlap_q & (sample_index_q == overlap_last);
+    assign symbol_event = store & ~skipping_q & (first_sample | region_end);
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge clk_sample or negedge rst_n) begin
         if (!rst_n) begin
             skipping_q      <= 1'b0;
             remaining_q     <= SYMBOL_POSITIONS;
@@ -178,15 +222,8 @@ module capture (
             mode_q          <= 1'b0;
             switched_q      <= 1'b0;
             aligned_q       <= 1'b0;
-            start_q         <= 32'd0;
             overlap_q       <= 1'b0;
             overlap_index_q <= 10'd0;
-            sym_buf_q       <= 1'b0;
-            sym_mode_q      <= 1'b0;
-            sym_switched_q  <= 1'b0;
-            sym_aligned_q   <= 1'b0;
-            sym_index_q     <= 8'd0;
-            sym_start_q     <= 32'd0;
         end else if (flush) begin
             skipping_q     <= 1'b0;
             remaining_q    <= SYMBOL_POSITIONS;
@@ -206,9 +243,6 @@ module capture (
                     remaining_q <= remaining_q - {8'd0, advance};
                 end
             end else begin
-                if (first_sample) begin
-                    start_q <= position_q;
-                end
                 mode_q     <= symbol_mode;
                 switched_q <= symbol_switched;
 
@@ -220,12 +254,6 @@ module capture (
                 end
 
                 if (region_end) begin
-                    sym_buf_q       <= buffer_q;
-                    sym_mode_q      <= symbol_mode;
-                    sym_switched_q  <= symbol_switched;
-                    sym_aligned_q   <= aligned_q;
-                    sym_index_q     <= index_q;
-                    sym_start_q     <= first_sample ? position_q : start_q;
                     overlap_q       <= 1'b1;
                     overlap_index_q <= {1'b0, sample_index_q} + 10'd1;
                     sample_index_q  <= 9'd0;
@@ -250,8 +278,33 @@ module capture (
         end
     end
 
+    // The symbol handed over
+    always @(posedge clk_symbol or negedge rst_n) begin
+        if (!rst_n) begin
+            start_q        <= 32'd0;
+            sym_buf_q      <= 1'b0;
+            sym_mode_q     <= 1'b0;
+            sym_switched_q <= 1'b0;
+            sym_aligned_q  <= 1'b0;
+            sym_index_q    <= 8'd0;
+            sym_start_q    <= 32'd0;
+        end else if (store & ~skipping_q) begin
+            if (first_sample) begin
+                start_q <= position_q;
+            end
+            if (region_end) begin
+                sym_buf_q      <= buffer_q;
+                sym_mode_q     <= symbol_mode;
+                sym_switched_q <= symbol_switched;
+                sym_aligned_q  <= aligned_q;
+                sym_index_q    <= index_q;
+                sym_start_q    <= first_sample ? position_q : start_q;
+            end
+        end
+    end
+
     // Skip request
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge clk_symbol or negedge rst_n) begin
         if (!rst_n) begin
             skip_pending_q <= 1'b0;
             skip_len_q     <= 10'd0;
@@ -293,13 +346,17 @@ module capture (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            wr_en_q   <= 4'd0;
-            wr_data_q <= 32'd0;
+            wr_en_q <= 4'd0;
         end else begin
             wr_en_q <= current_hit | overlap_hit;
-            if (write_current) begin
-                wr_data_q <= {8'd0, in_q, in_i};
-            end
+        end
+    end
+
+    always @(posedge clk_sample or negedge rst_n) begin
+        if (!rst_n) begin
+            wr_data_q <= 32'd0;
+        end else if (write_current) begin
+            wr_data_q <= {8'd0, in_q, in_i};
         end
     end
 
@@ -308,8 +365,16 @@ module capture (
     generate
         for (g = 0; g < 4; g = g + 1) begin : g_sram
             reg [8:0] addr_q;
+            wire      addr_clk;
 
-            always @(posedge clk or negedge rst_n) begin
+            clk_gate u_cg (
+                .clk        (clk),
+                .enable     (current_hit[g] | overlap_hit[g] | in_reset_q),
+                .test_enable(scan_en),
+                .gclk       (addr_clk)
+            );
+
+            always @(posedge addr_clk or negedge rst_n) begin
                 if (!rst_n) begin
                     addr_q <= 9'd0;
                 end else if (current_hit[g]) begin
@@ -373,7 +438,7 @@ module capture (
 
     generate
         for (g = 0; g < 2; g = g + 1) begin : g_buffer
-            always @(posedge clk or negedge rst_n) begin
+            always @(posedge clk_symbol or negedge rst_n) begin
                 if (!rst_n) begin
                     busy_q[g]        <= 5'd0;
                     buffer_mode_q[g] <= 1'b0;

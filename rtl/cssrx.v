@@ -179,6 +179,7 @@ module cssrx #(
     capture u_capture (
         .clk         (clk_core),
         .rst_n       (rst_core_s_n),
+        .scan_en     (scan_en),
         .enable      (rx_en),
         .flush       (flush),
         .cap_clear   (cap_clear),
