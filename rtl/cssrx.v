@@ -308,6 +308,7 @@ module cssrx #(
     ) u_window_feed (
         .clk           (clk_core),
         .rst_n         (rst_core_s_n),
+        .scan_en       (scan_en),
         .flush         (flush),
         .run_start     (run_start),
         .run_buf       (run_buf),
@@ -326,6 +327,7 @@ module cssrx #(
     coef_feed u_coef_feed (
         .clk       (clk_core),
         .rst_n     (rst_core_s_n),
+        .scan_en   (scan_en),
         .tap_valid (tap_valid),
         .tap_first (tap_first),
         .tap_pass  (tap_pass),

@@ -9,6 +9,7 @@ module window_feed #(
 ) (
     input              clk,
     input              rst_n,
+    input              scan_en,
     input              flush,
 
     input              run_start,
@@ -59,12 +60,22 @@ module window_feed #(
     end
 
     // Preload stream, NH samples per pass
+    // Its registers hold outside the stream, where flush finds the stream
+    // stopped already, so they are clocked only while it starts or runs.
     reg       preload_active;
     reg       preload_buffer;
     reg [9:0] preload_index;
     reg [4:0] preload_left;
+    wire      preload_clk;
 
-    always @(posedge clk or negedge rst_n) begin
+    clk_gate u_preload_cg (
+        .clk        (clk),
+        .enable     (preload_start | preload_active),
+        .test_enable(scan_en),
+        .gclk       (preload_clk)
+    );
+
+    always @(posedge preload_clk or negedge rst_n) begin
         if (!rst_n) begin
             preload_active <= 1'b0;
             preload_buffer <= 1'b0;
