@@ -112,6 +112,7 @@ module cssrx #(
         .adc_rate      (adc_rate),
         .adc_i         (adc_i),
         .adc_q         (adc_q),
+        .scan_en       (scan_en),
         .clk_core      (clk_core),
         .rst_core_n    (rst_core_s_n),
         .out_valid     (fifo_valid),
@@ -136,6 +137,7 @@ module cssrx #(
     derotator u_derotator (
         .clk      (clk_core),
         .rst_n    (rst_core_s_n),
+        .scan_en  (scan_en),
         .clear    (flush),
         .freq_step(freq_step),
         .in_valid (fifo_valid),
@@ -177,6 +179,7 @@ module cssrx #(
     capture u_capture (
         .clk         (clk_core),
         .rst_n       (rst_core_s_n),
+        .scan_en     (scan_en),
         .enable      (rx_en),
         .flush       (flush),
         .cap_clear   (cap_clear),
@@ -305,6 +308,7 @@ module cssrx #(
     ) u_window_feed (
         .clk           (clk_core),
         .rst_n         (rst_core_s_n),
+        .scan_en       (scan_en),
         .flush         (flush),
         .run_start     (run_start),
         .run_buf       (run_buf),
@@ -323,6 +327,7 @@ module cssrx #(
     coef_feed u_coef_feed (
         .clk       (clk_core),
         .rst_n     (rst_core_s_n),
+        .scan_en   (scan_en),
         .tap_valid (tap_valid),
         .tap_first (tap_first),
         .tap_pass  (tap_pass),
