@@ -540,6 +540,7 @@ module cssrx #(
     ) u_symbol_stage (
         .clk          (clk_core),
         .rst_n        (rst_core_s_n),
+        .scan_en      (scan_en),
         .flush        (flush),
         .cap_clear    (cap_clear),
         .sfd_pattern  (sfd_pattern),

@@ -2,6 +2,7 @@
 module seq_divider (
     input         clk,
     input         rst_n,
+    input         scan_en,
     input         clear,
     input         start,
     input  [25:0] numerator,
@@ -39,13 +40,22 @@ module seq_divider (
         end
     end
 
-    always @(posedge clk) begin
+    wire divide_clk;
+
+    clk_gate u_divide_cg (
+        .clk        (clk),
+        .enable     (start || (count != 3'd0)),
+        .test_enable(scan_en),
+        .gclk       (divide_clk)
+    );
+
+    always @(posedge divide_clk) begin
         if (start) begin
             remainder <= {2'b0, numerator};
             divisor   <= denominator;
             saturated <= ({2'b0, numerator} >= denominator);
             bits      <= 6'd0;
-        end else if (count != 3'd0) begin
+        end else begin
             remainder <= fits ? difference : doubled[27:0];
             bits      <= {bits[4:0], fits};
         end

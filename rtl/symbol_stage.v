@@ -5,11 +5,14 @@
 // divider and decides the DQPSK dibit against the previous symbol. After the
 // fourth slot the symbol gets its record, its byte goes to the SFD search or
 // the payload, and the end of a frame or an SFD timeout ends tracking.
+// Each bank that loads only at one of these steps is clocked through a gate
+// enabled by its load condition, so most of the stage stops between symbols.
 module symbol_stage #(
     parameter NUM_LANES = 32
 ) (
     input              clk,
     input              rst_n,
+    input              scan_en,
     input              flush,
     input              cap_clear,
     input      [7:0]   sfd_pattern,
@@ -106,14 +109,22 @@ module symbol_stage #(
     reg  [31:0] meta_start;
     reg         meta_first;
 
-    always @(posedge clk) begin
-        if (res_valid && take_now && res_last) begin
-            meta_index    <= res_index;
-            meta_mode     <= res_mode;
-            meta_switched <= res_switched;
-            meta_start    <= res_start;
-            meta_first    <= between ? opens_session : symbol_first;
-        end
+    wire meta_load = res_valid && take_now && res_last;
+    wire meta_clk;
+
+    clk_gate u_meta_cg (
+        .clk        (clk),
+        .enable     (meta_load),
+        .test_enable(scan_en),
+        .gclk       (meta_clk)
+    );
+
+    always @(posedge meta_clk) begin
+        meta_index    <= res_index;
+        meta_mode     <= res_mode;
+        meta_switched <= res_switched;
+        meta_start    <= res_start;
+        meta_first    <= between ? opens_session : symbol_first;
     end
 
     // Result pipeline alongside the magnitude
@@ -193,18 +204,25 @@ module symbol_stage #(
     wire [25:0] triple_c_next = take_triple ? mag : triple_c;
     wire [4:0]  triple_centre_next = take_triple ? (t3_hyp - 5'd1) : triple_centre;
 
-    always @(posedge clk) begin
-        if (t3_valid) begin
-            best_mag      <= best_mag_next;
-            best_z        <= best_z_next;
-            capture_at    <= capture_next;
-            window_older  <= window_old;
-            window_old    <= mag;
-            triple_a      <= triple_a_next;
-            triple_b      <= triple_b_next;
-            triple_c      <= triple_c_next;
-            triple_centre <= triple_centre_next;
-        end
+    wire peak_clk;
+
+    clk_gate u_peak_cg (
+        .clk        (clk),
+        .enable     (t3_valid),
+        .test_enable(scan_en),
+        .gclk       (peak_clk)
+    );
+
+    always @(posedge peak_clk) begin
+        best_mag      <= best_mag_next;
+        best_z        <= best_z_next;
+        capture_at    <= capture_next;
+        window_older  <= window_old;
+        window_old    <= mag;
+        triple_a      <= triple_a_next;
+        triple_b      <= triple_b_next;
+        triple_c      <= triple_c_next;
+        triple_centre <= triple_centre_next;
     end
 
     // Hand-over to the slot finisher
@@ -231,16 +249,23 @@ module symbol_stage #(
         end
     end
 
-    always @(posedge clk) begin
-        if (hand_over) begin
-            queued_slot   <= t3_slot;
-            queued_a      <= triple_a_next;
-            queued_b      <= triple_b_next;
-            queued_c      <= triple_c_next;
-            queued_centre <= triple_centre_next;
-            queued_peak   <= best_mag_next;
-            queued_z      <= best_z_next;
-        end
+    wire queue_clk;
+
+    clk_gate u_queue_cg (
+        .clk        (clk),
+        .enable     (hand_over),
+        .test_enable(scan_en),
+        .gclk       (queue_clk)
+    );
+
+    always @(posedge queue_clk) begin
+        queued_slot   <= t3_slot;
+        queued_a      <= triple_a_next;
+        queued_b      <= triple_b_next;
+        queued_c      <= triple_c_next;
+        queued_centre <= triple_centre_next;
+        queued_peak   <= best_mag_next;
+        queued_z      <= best_z_next;
     end
 
     // Slot finisher
@@ -280,14 +305,34 @@ module symbol_stage #(
         end
     end
 
-    always @(posedge clk) begin
-        if (finisher_load) begin
-            work_slot   <= queued_slot;
-            work_centre <= queued_centre;
-            work_peak   <= queued_peak;
-            work_z      <= queued_z;
-        end
+    wire work_clk;
+
+    clk_gate u_work_cg (
+        .clk        (clk),
+        .enable     (finisher_load),
+        .test_enable(scan_en),
+        .gclk       (work_clk)
+    );
+
+    always @(posedge work_clk) begin
+        work_slot   <= queued_slot;
+        work_centre <= queued_centre;
+        work_peak   <= queued_peak;
+        work_z      <= queued_z;
     end
+
+    // Finisher arithmetic clock
+    // Steps 1 to 9 load every register below. The operand and product pipeline also stops
+    // outside them, which is safe because steps 4 to 7 only use products of operands loaded
+    // from step 1 on.
+    wire finisher_clk;
+
+    clk_gate u_finisher_cg (
+        .clk        (clk),
+        .enable     ((step != 4'd0) && (step <= 4'd9)),
+        .test_enable(scan_en),
+        .gclk       (finisher_clk)
+    );
 
     // Parabola through the three magnitudes. The finisher reads the
     // neighbours from the hand-over registers in step 1 only, because the
@@ -297,7 +342,7 @@ module symbol_stage #(
     reg         num_neg;
     reg         den_positive;
 
-    always @(posedge clk) begin
+    always @(posedge finisher_clk) begin
         if (step == 4'd1) begin
             num      <= {1'b0, queued_c} - {1'b0, queued_a};
             den_half <= {2'b0, queued_b, 1'b0} - {3'b0, queued_a} - {3'b0, queued_c};
@@ -315,6 +360,7 @@ module symbol_stage #(
     seq_divider u_divider (
         .clk        (clk),
         .rst_n      (rst_n),
+        .scan_en    (scan_en),
         .clear      (flush || session_end),
         .start      (busy && step == 4'd3),
         .numerator  (num[25:0]),
@@ -339,7 +385,7 @@ module symbol_stage #(
     wire [31:0] z_ref = z_prev[work_slot];
     wire [32:0] product_wide = {product[31], product};
 
-    always @(posedge clk) begin
+    always @(posedge finisher_clk) begin
         case (step)
             4'd1: begin
                 operand_a <= work_z[31:16];
@@ -360,14 +406,14 @@ module symbol_stage #(
         endcase
     end
 
-    always @(posedge clk) begin
+    always @(posedge finisher_clk) begin
         product_low  <= $signed(operand_a) * $signed({1'b0, operand_b[7:0]});
         product_high <= $signed(operand_a) * $signed(operand_b[15:8]);
         product      <= {product_high, 8'b0} + {{7{product_low[24]}}, product_low};
     end
 
     // Real part in steps 4 and 5, imaginary part in 6 and 7, each then made absolute
-    always @(posedge clk) begin
+    always @(posedge finisher_clk) begin
         case (step)
             4'd4: d_re <= product_wide;
             4'd5: d_re <= d_re + product_wide;
@@ -400,10 +446,17 @@ module symbol_stage #(
     wire [6:0]  frac_abs = den_positive ? quotient : 7'd0;
     wire [15:0] frac = num_neg ? (16'd0 - {9'd0, frac_abs}) : {9'd0, frac_abs};
 
-    always @(posedge clk) begin
-        if (divide_done) begin
-            slot_time <= {4'd0, work_centre, 7'd0} + frac;
-        end
+    wire slot_time_clk;
+
+    clk_gate u_slot_time_cg (
+        .clk        (clk),
+        .enable     (divide_done),
+        .test_enable(scan_en),
+        .gclk       (slot_time_clk)
+    );
+
+    always @(posedge slot_time_clk) begin
+        slot_time <= {4'd0, work_centre, 7'd0} + frac;
     end
 
     // Symbol sums, completed slot by slot
@@ -415,19 +468,26 @@ module symbol_stage #(
 
     wire        slot_zero = (work_slot == 2'd0);
 
-    always @(posedge clk) begin
-        if (slot_complete) begin
-            time_sum   <= (slot_zero ? 16'd0 : time_sum) + slot_time;
-            offset_sum <= work_slot[0] ? (offset_sum - slot_time) : ((slot_zero ? 16'd0 : offset_sum) + slot_time);
-            peak_sum   <= (slot_zero ? 28'd0 : peak_sum) + {2'b0, work_peak};
-            z_prev[work_slot] <= work_z;
-            case (work_slot)
-                2'd0: byte_value[1:0] <= dibit;
-                2'd1: byte_value[3:2] <= dibit;
-                2'd2: byte_value[5:4] <= dibit;
-                default: byte_value[7:6] <= dibit;
-            endcase
-        end
+    wire sums_clk;
+
+    clk_gate u_sums_cg (
+        .clk        (clk),
+        .enable     (slot_complete),
+        .test_enable(scan_en),
+        .gclk       (sums_clk)
+    );
+
+    always @(posedge sums_clk) begin
+        time_sum   <= (slot_zero ? 16'd0 : time_sum) + slot_time;
+        offset_sum <= work_slot[0] ? (offset_sum - slot_time) : ((slot_zero ? 16'd0 : offset_sum) + slot_time);
+        peak_sum   <= (slot_zero ? 28'd0 : peak_sum) + {2'b0, work_peak};
+        z_prev[work_slot] <= work_z;
+        case (work_slot)
+            2'd0: byte_value[1:0] <= dibit;
+            2'd1: byte_value[3:2] <= dibit;
+            2'd2: byte_value[5:4] <= dibit;
+            default: byte_value[7:6] <= dibit;
+        endcase
     end
 
     always @(posedge clk or negedge rst_n) begin
@@ -460,7 +520,30 @@ module symbol_stage #(
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            active           <= 1'b0;
+            active <= 1'b0;
+        end else if (flush) begin
+            active <= 1'b0;
+        end else if (res_valid && opens_session) begin
+            active <= 1'b1;
+        end else if (session_end) begin
+            active <= 1'b0;
+        end
+    end
+
+    // Symbol clock
+    // Every register from here to the writers loads only with a finished symbol, a session
+    // start or a CLEAR, so one gate serves them all.
+    wire symbol_clk;
+
+    clk_gate u_symbol_cg (
+        .clk        (clk),
+        .enable     (symbol_ready || cap_clear || (res_valid && opens_session)),
+        .test_enable(scan_en),
+        .gclk       (symbol_clk)
+    );
+
+    always @(posedge symbol_clk or negedge rst_n) begin
+        if (!rst_n) begin
             symbol_number    <= 16'd0;
             in_payload       <= 1'b0;
             byte_slot        <= 2'd0;
@@ -468,35 +551,31 @@ module symbol_stage #(
             config_pattern   <= 8'd0;
             config_wait      <= 8'd0;
             config_last_word <= 8'd0;
-        end else if (flush) begin
-            active <= 1'b0;
-        end else if (res_valid && opens_session) begin
-            active           <= 1'b1;
-            symbol_number    <= 16'd0;
-            in_payload       <= 1'b0;
-            byte_slot        <= 2'd0;
-            word_count       <= 8'd0;
-            config_pattern   <= sfd_pattern;
-            config_wait      <= sfd_wait;
-            config_last_word <= (payload_words == 8'd0) ? 8'd0 : (payload_words - 8'd1);
-        end else if (symbol_ready) begin
-            symbol_number <= symbol_number + 16'd1;
-            if (session_end) begin
-                active <= 1'b0;
-            end
-            if (sfd_hit) begin
-                in_payload <= 1'b1;
-            end
-            if (in_payload) begin
-                byte_slot <= byte_slot + 2'd1;
-            end
-            if (word_complete) begin
-                word_count <= word_count + 8'd1;
+        end else if (!flush) begin
+            if (res_valid && opens_session) begin
+                symbol_number    <= 16'd0;
+                in_payload       <= 1'b0;
+                byte_slot        <= 2'd0;
+                word_count       <= 8'd0;
+                config_pattern   <= sfd_pattern;
+                config_wait      <= sfd_wait;
+                config_last_word <= (payload_words == 8'd0) ? 8'd0 : (payload_words - 8'd1);
+            end else if (symbol_ready) begin
+                symbol_number <= symbol_number + 16'd1;
+                if (sfd_hit) begin
+                    in_payload <= 1'b1;
+                end
+                if (in_payload) begin
+                    byte_slot <= byte_slot + 2'd1;
+                end
+                if (word_complete) begin
+                    word_count <= word_count + 8'd1;
+                end
             end
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge symbol_clk) begin
         if (symbol_ready && in_payload) begin
             case (byte_slot)
                 2'd0: word_low[7:0] <= symbol_byte;
@@ -514,13 +593,19 @@ module symbol_stage #(
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            track_done_q       <= 1'b0;
-            track_done_index_q <= 8'd0;
-            frame_done_q       <= 1'b0;
-            sfd_fails_q        <= 16'd0;
+            track_done_q <= 1'b0;
+            frame_done_q <= 1'b0;
         end else begin
             track_done_q <= session_end && !flush;
             frame_done_q <= symbol_ready && last_word && !flush;
+        end
+    end
+
+    always @(posedge symbol_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            track_done_index_q <= 8'd0;
+            sfd_fails_q        <= 16'd0;
+        end else begin
             if (session_end) begin
                 track_done_index_q <= meta_index;
             end
@@ -545,35 +630,36 @@ module symbol_stage #(
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            rec_busy    <= 1'b0;
-            rec_word    <= 2'd0;
-            rec_wptr_q  <= 8'd0;
-            rec_drops_q <= 16'd0;
-        end else begin
-            if (rec_clear) begin
+            rec_busy   <= 1'b0;
+            rec_word   <= 2'd0;
+            rec_wptr_q <= 8'd0;
+        end else if (rec_clear) begin
+            rec_busy   <= 1'b0;
+            rec_word   <= 2'd0;
+            rec_wptr_q <= 8'd0;
+        end else if (rec_start) begin
+            rec_busy <= 1'b1;
+            rec_word <= 2'd0;
+        end else if (rec_busy) begin
+            rec_word <= rec_word + 2'd1;
+            if (rec_word == 2'd3) begin
                 rec_busy   <= 1'b0;
-                rec_word   <= 2'd0;
-                rec_wptr_q <= 8'd0;
-            end else if (rec_start) begin
-                rec_busy <= 1'b1;
-                rec_word <= 2'd0;
-            end else if (rec_busy) begin
-                rec_word <= rec_word + 2'd1;
-                if (rec_word == 2'd3) begin
-                    rec_busy   <= 1'b0;
-                    rec_wptr_q <= rec_wptr_q + 8'd1;
-                end
-            end
-
-            if (cap_clear) begin
-                rec_drops_q <= 16'd0;
-            end else if (symbol_ready && !flush && !rec_clear && rec_full) begin
-                rec_drops_q <= rec_drops_q + 16'd1;
+                rec_wptr_q <= rec_wptr_q + 8'd1;
             end
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge symbol_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rec_drops_q <= 16'd0;
+        end else if (cap_clear) begin
+            rec_drops_q <= 16'd0;
+        end else if (symbol_ready && !flush && !rec_clear && rec_full) begin
+            rec_drops_q <= rec_drops_q + 16'd1;
+        end
+    end
+
+    always @(posedge symbol_clk) begin
         if (rec_start) begin
             rec_first_word <= {symbol_byte, meta_first, in_payload, sfd_hit, meta_switched, meta_mode, symbol_number};
         end
@@ -619,7 +705,6 @@ module symbol_stage #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pay_wptr_q    <= 9'd0;
-            pay_drops_q   <= 16'd0;
             frame_written <= 1'b0;
             closing       <= 1'b0;
             discard       <= 1'b0;
@@ -647,12 +732,16 @@ module symbol_stage #(
             end else if (res_valid && opens_session) begin
                 discard <= 1'b0;
             end
+        end
+    end
 
-            if (cap_clear) begin
-                pay_drops_q <= 16'd0;
-            end else if (word_ready && !pay_clear && word_blocked) begin
-                pay_drops_q <= pay_drops_q + 16'd1;
-            end
+    always @(posedge symbol_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pay_drops_q <= 16'd0;
+        end else if (cap_clear) begin
+            pay_drops_q <= 16'd0;
+        end else if (word_ready && !pay_clear && word_blocked) begin
+            pay_drops_q <= pay_drops_q + 16'd1;
         end
     end
 
