@@ -9,6 +9,7 @@
 module cfg_bridge (
     input         hclk,
     input         rst_n,
+    input         scan_en,
     output        clear_h,
 
     // Configuration registers on hclk
@@ -147,17 +148,23 @@ module cfg_bridge (
     reg [7:0]  shadow_sfd_pattern;
     reg [7:0]  shadow_payload_words;
     reg [7:0]  shadow_sfd_wait;
+    wire       shadow_clk;
 
-    always @(posedge hclk) begin
-        if (turn) begin
-            shadow_rx_en <= cfg_rx_en;
-            shadow_freq_step <= cfg_freq_step;
-            shadow_acq_rounds <= cfg_acq_rounds;
-            shadow_acq_threshold <= cfg_acq_threshold;
-            shadow_sfd_pattern <= cfg_sfd_pattern;
-            shadow_payload_words <= cfg_payload_words;
-            shadow_sfd_wait <= cfg_sfd_wait;
-        end
+    clk_gate u_shadow_cg (
+        .clk        (hclk),
+        .enable     (turn),
+        .test_enable(scan_en),
+        .gclk       (shadow_clk)
+    );
+
+    always @(posedge shadow_clk) begin
+        shadow_rx_en <= cfg_rx_en;
+        shadow_freq_step <= cfg_freq_step;
+        shadow_acq_rounds <= cfg_acq_rounds;
+        shadow_acq_threshold <= cfg_acq_threshold;
+        shadow_sfd_pattern <= cfg_sfd_pattern;
+        shadow_payload_words <= cfg_payload_words;
+        shadow_sfd_wait <= cfg_sfd_wait;
     end
 
     // Core side answer
@@ -185,6 +192,8 @@ module cfg_bridge (
     end
 
     // Configuration copy
+    // No clock gate here, because clear_c rises with the asynchronous core reset and would
+    // reach a gate's enable in the middle of a cycle.
     always @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
             rx_en <= 1'b0;
@@ -216,15 +225,27 @@ module cfg_bridge (
     // Overflow count since CLEAR
     reg [15:0] overflow_base;
     reg [15:0] fifo_overflows;
+    wire       base_clk;
+
+    clk_gate u_base_cg (
+        .clk        (clk_core),
+        .enable     (cap_clear),
+        .test_enable(scan_en),
+        .gclk       (base_clk)
+    );
+
+    always @(posedge base_clk or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            overflow_base <= 16'd0;
+        end else begin
+            overflow_base <= overflow_count;
+        end
+    end
 
     always @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
-            overflow_base <= 16'd0;
             fifo_overflows <= 16'd0;
         end else begin
-            if (cap_clear) begin
-                overflow_base <= overflow_count;
-            end
             fifo_overflows <= overflow_count - overflow_base;
         end
     end
@@ -267,7 +288,16 @@ module cfg_bridge (
                       | (rec_drops != snap_rec_drops)
                       | (pay_drops != snap_pay_drops);
 
-    always @(posedge clk_core or negedge rst_core_n) begin
+    wire snap_clk;
+
+    clk_gate u_snap_cg (
+        .clk        (clk_core),
+        .enable     (load_c),
+        .test_enable(scan_en),
+        .gclk       (snap_clk)
+    );
+
+    always @(posedge snap_clk or negedge rst_core_n) begin
         if (!rst_core_n) begin
             snap_rx_state <= 3'd0;
             snap_overrun <= 1'b0;
@@ -285,7 +315,7 @@ module cfg_bridge (
             snap_pay_drops <= 16'd0;
             snap_frame <= 1'b0;
             snap_error <= 1'b0;
-        end else if (load_c) begin
+        end else begin
             snap_rx_state <= rx_state;
             snap_overrun <= overrun;
             snap_cap_count <= cap_count;
@@ -306,11 +336,27 @@ module cfg_bridge (
     end
 
     // Status copy on hclk
-    reg taken;
-    reg frame_flag;
-    reg error_flag;
+    reg  taken;
+    reg  frame_flag;
+    reg  error_flag;
+    wire stat_clk;
 
     always @(posedge hclk or negedge rst_n) begin
+        if (!rst_n) begin
+            taken <= 1'b0;
+        end else begin
+            taken <= take;
+        end
+    end
+
+    clk_gate u_stat_cg (
+        .clk        (hclk),
+        .enable     (take),
+        .test_enable(scan_en),
+        .gclk       (stat_clk)
+    );
+
+    always @(posedge stat_clk or negedge rst_n) begin
         if (!rst_n) begin
             stat_rx_state <= 3'd0;
             stat_overrun <= 1'b0;
@@ -326,29 +372,25 @@ module cfg_bridge (
             stat_sfd_fails <= 16'd0;
             stat_rec_drops <= 16'd0;
             stat_pay_drops <= 16'd0;
-            taken <= 1'b0;
             frame_flag <= 1'b0;
             error_flag <= 1'b0;
         end else begin
-            taken <= take;
-            if (take) begin
-                stat_rx_state <= snap_rx_state;
-                stat_overrun <= snap_overrun;
-                stat_cap_count <= snap_cap_count;
-                stat_cap_crc <= snap_cap_crc;
-                stat_fifo_overflows <= snap_fifo_overflows;
-                stat_slot_cycles <= snap_slot_cycles;
-                stat_peak_offset <= snap_peak_offset;
-                stat_peak_ref <= snap_peak_ref;
-                stat_peak_valid <= snap_peak_valid;
-                stat_peak_value <= snap_peak_value;
-                stat_acq_fails <= snap_acq_fails;
-                stat_sfd_fails <= snap_sfd_fails;
-                stat_rec_drops <= snap_rec_drops;
-                stat_pay_drops <= snap_pay_drops;
-                frame_flag <= snap_frame;
-                error_flag <= snap_error;
-            end
+            stat_rx_state <= snap_rx_state;
+            stat_overrun <= snap_overrun;
+            stat_cap_count <= snap_cap_count;
+            stat_cap_crc <= snap_cap_crc;
+            stat_fifo_overflows <= snap_fifo_overflows;
+            stat_slot_cycles <= snap_slot_cycles;
+            stat_peak_offset <= snap_peak_offset;
+            stat_peak_ref <= snap_peak_ref;
+            stat_peak_valid <= snap_peak_valid;
+            stat_peak_value <= snap_peak_value;
+            stat_acq_fails <= snap_acq_fails;
+            stat_sfd_fails <= snap_sfd_fails;
+            stat_rec_drops <= snap_rec_drops;
+            stat_pay_drops <= snap_pay_drops;
+            frame_flag <= snap_frame;
+            error_flag <= snap_error;
         end
     end
 

@@ -617,6 +617,7 @@ module cssrx #(
     ) u_hclk_side (
         .hclk           (hclk_g),
         .rst_n          (rst_hclk_s_n),
+        .scan_en        (scan_en),
         .hsel           (hsel),
         .haddr          (haddr),
         .htrans         (htrans),

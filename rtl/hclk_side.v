@@ -5,6 +5,7 @@ module hclk_side #(
 ) (
     input         hclk,
     input         rst_n,
+    input         scan_en,
 
     input         hsel,
     input  [15:0] haddr,
@@ -193,6 +194,7 @@ module hclk_side #(
     cfg_bridge u_bridge (
         .hclk               (hclk),
         .rst_n              (rst_n),
+        .scan_en            (scan_en),
         .clear_h            (bridge_clear_h),
         .cfg_rx_en          (cfg_rx_en),
         .cfg_clear          (cfg_clear),
@@ -301,6 +303,7 @@ module hclk_side #(
     payload_stream u_payload (
         .hclk       (hclk),
         .rst_n      (rst_n),
+        .scan_en    (scan_en),
         .clear      (pay_clear_h),
         .wptr       (pay_wptr_h),
         .rptr       (pay_rptr_h),

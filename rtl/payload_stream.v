@@ -6,6 +6,7 @@
 module payload_stream (
     input             hclk,
     input             rst_n,
+    input             scan_en,
     input             clear,
     input      [8:0]  wptr,
     output reg [8:0]  rptr,
@@ -33,12 +34,18 @@ module payload_stream (
     // has passed it, and a core reset must not disturb an entry that is being fetched.
     reg [255:0] last_flags;
     reg [255:0] cut_flags;
+    wire        flag_clk;
 
-    always @(posedge clk_core) begin
-        if (pay_wr_en) begin
-            last_flags[pay_wr_addr] <= pay_wr_last;
-            cut_flags[pay_wr_addr] <= pay_wr_cut;
-        end
+    clk_gate u_flag_cg (
+        .clk        (clk_core),
+        .enable     (pay_wr_en),
+        .test_enable(scan_en),
+        .gclk       (flag_clk)
+    );
+
+    always @(posedge flag_clk) begin
+        last_flags[pay_wr_addr] <= pay_wr_last;
+        cut_flags[pay_wr_addr] <= pay_wr_cut;
     end
 
     // Fetch and output stages
