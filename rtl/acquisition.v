@@ -10,6 +10,7 @@ module acquisition #(
 ) (
     input              clk,
     input              rst_n,
+    input              scan_en,
     input              enable,
     input              flush,
     input              cap_clear,
@@ -177,44 +178,68 @@ module acquisition #(
     reg  [7:0]  p1_offset;
     reg  [25:0] p1_re;
     reg  [25:0] p1_im;
+    reg         p2_valid;
+    reg         p3_valid;
+    reg         p4_valid;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            p1_valid  <= 1'b0;
+            p1_valid <= 1'b0;
+        end else begin
+            p1_valid <= take && !flush;
+        end
+    end
+
+    wire input_clk;
+
+    clk_gate u_input_cg (
+        .clk        (clk),
+        .enable     (take),
+        .test_enable(scan_en),
+        .gclk       (input_clk)
+    );
+
+    always @(posedge input_clk or negedge rst_n) begin
+        if (!rst_n) begin
             p1_mode   <= 1'b0;
             p1_slot   <= 2'd0;
             p1_offset <= 8'd0;
         end else begin
-            p1_valid <= take && !flush;
-            if (take) begin
-                p1_mode   <= res_mode;
-                p1_slot   <= res_slot;
-                p1_offset <= {1'b0, res_window} + {3'b0, res_hyp};
-            end
+            p1_mode   <= res_mode;
+            p1_slot   <= res_slot;
+            p1_offset <= {1'b0, res_window} + {3'b0, res_hyp};
         end
     end
 
-    always @(posedge clk) begin
-        if (take) begin
-            p1_first <= (res_tag[1:0] == ROLE_WRITE);
-            p1_ref   <= res_ref;
-            p1_re    <= res_re;
-            p1_im    <= res_im;
-        end
+    always @(posedge input_clk) begin
+        p1_first <= (res_tag[1:0] == ROLE_WRITE);
+        p1_ref   <= res_ref;
+        p1_re    <= res_re;
+        p1_im    <= res_im;
     end
+
+    // Accumulate clock
+    // The magnitude, the first and reference flags of stages 2 to 5 and the sum are only
+    // used along with their stage's valid, so they stop while no stage before them is valid.
+    // The addresses keep the free clock, because they drive the SRAM pins.
+    wire accumulate_clk;
+
+    clk_gate u_accumulate_cg (
+        .clk        (clk),
+        .enable     (p1_valid || p2_valid || p3_valid || p4_valid),
+        .test_enable(scan_en),
+        .gclk       (accumulate_clk)
+    );
 
     wire [25:0] mag;
 
     magnitude u_magnitude (
-        .clk(clk),
+        .clk(accumulate_clk),
         .re (p1_re),
         .im (p1_im),
         .mag(mag)
     );
 
-    reg         p2_valid;
-    reg         p3_valid;
-    reg         p4_valid;
     reg         p5_valid;
     reg         p2_first;
     reg         p3_first;
@@ -267,7 +292,7 @@ module acquisition #(
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge accumulate_clk) begin
         p2_first <= p1_first;
         p2_ref   <= p1_ref;
         p3_first <= p2_first;
@@ -281,7 +306,7 @@ module acquisition #(
     wire [31:0] old_sum = acc_rd_q[32 * p4_ref +: 32];
     wire [32:0] new_sum = {1'b0, old_sum} + {7'b0, mag};
 
-    always @(posedge clk) begin
+    always @(posedge accumulate_clk) begin
         if (p4_first) begin
             p5_data <= {6'b0, mag};
         end else if (new_sum[32]) begin
@@ -347,8 +372,22 @@ module acquisition #(
         end
     end
 
+    // Search clock
+    // It runs from the drain to the report. The compare pipeline below is used only along
+    // with quad_valid, which follows search_read, so it stops outside these states too.
+    wire search_phase = (state == ST_DRAIN) || (state == ST_SEARCH) || (state == ST_DECIDE)
+                        || (state == ST_REPORT);
+    wire search_clk;
+
+    clk_gate u_search_cg (
+        .clk        (clk),
+        .enable     (search_phase),
+        .test_enable(scan_en),
+        .gclk       (search_clk)
+    );
+
     // Equal words keep the lower reference and the lower offset
-    always @(posedge clk) begin
+    always @(posedge search_clk) begin
         read_offset <= search_addr;
         data_offset <= read_offset;
         pair_offset <= data_offset;
@@ -397,32 +436,14 @@ module acquisition #(
     wire [9:0] peak_base = acq_mode ? peak_base_data : {peak_base_data[8:0], 1'b0};
     wire [9:0] skip_wrapped = skip_shift[9] ? (skip_shift + sym_length) : skip_shift;
 
+    // Receiver states
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state        <= ST_ACQUIRE;
             have_first   <= 1'b0;
             first_index  <= 8'd0;
-            acq_mode     <= 1'b0;
-            total        <= 8'd0;
-            next_offset  <= 8'd0;
-            window_next  <= 7'd0;
-            first_round  <= 1'b0;
-            last_index   <= 8'd0;
-            threshold    <= 32'd0;
             search_read  <= 1'b0;
-            search_addr  <= 9'd0;
-            best_value   <= 32'd0;
-            best_ref     <= 2'd0;
-            best_offset  <= 9'd0;
-            detected     <= 1'b0;
-            skip_shift   <= 10'd0;
             skip_valid_q <= 1'b0;
-            skip_len_q   <= 10'd0;
-            skip_after_q <= 8'd0;
-            peak_ref     <= 2'd0;
-            peak_offset  <= 9'd0;
-            peak_value   <= 32'd0;
-            peak_valid   <= 1'b0;
         end else if (flush) begin
             state        <= ST_ACQUIRE;
             have_first   <= 1'b0;
@@ -432,33 +453,9 @@ module acquisition #(
         end else begin
             skip_valid_q <= 1'b0;
 
-            // Symbol starts
             if (sym_start_pulse && tag_restart) begin
                 have_first  <= 1'b1;
                 first_index <= start_index;
-                acq_mode    <= start_mode;
-                total       <= start_total;
-                threshold   <= acq_threshold;
-                next_offset <= 8'd1;
-                if (start_last_window == 7'd0) begin
-                    window_next <= 7'd0;
-                    first_round <= 1'b0;
-                end else begin
-                    window_next <= WINDOW_STEP;
-                    first_round <= 1'b1;
-                end
-            end else if (sym_start_pulse && tag_advance) begin
-                next_offset <= next_offset + 8'd1;
-                if (window_next == last_window) begin
-                    window_next <= 7'd0;
-                    first_round <= 1'b0;
-                end else begin
-                    window_next <= window_next + WINDOW_STEP;
-                end
-            end
-
-            if (sym_start_pulse && tag_last) begin
-                last_index <= start_index;
             end
 
             case (state)
@@ -472,24 +469,12 @@ module acquisition #(
                     if (drained) begin
                         state       <= ST_SEARCH;
                         search_read <= 1'b1;
-                        search_addr <= 9'd0;
-                        best_value  <= 32'd0;
-                        best_ref    <= 2'd0;
-                        best_offset <= 9'd0;
                     end
                 end
 
                 ST_SEARCH: begin
-                    if (search_read) begin
-                        search_addr <= search_addr + 9'd1;
-                        if (search_addr == last_addr) begin
-                            search_read <= 1'b0;
-                        end
-                    end
-                    if (quad_valid && quad_value > best_value) begin
-                        best_value  <= quad_value;
-                        best_ref    <= quad_ref;
-                        best_offset <= quad_offset;
+                    if (search_read && search_addr == last_addr) begin
+                        search_read <= 1'b0;
                     end
                     if (search_done) begin
                         state <= ST_DECIDE;
@@ -497,20 +482,12 @@ module acquisition #(
                 end
 
                 ST_DECIDE: begin
-                    detected   <= (best_value >= threshold);
-                    skip_shift <= {1'b0, best_offset} - peak_base - CENTRE_HYP;
-                    state      <= ST_REPORT;
+                    state <= ST_REPORT;
                 end
 
                 ST_REPORT: begin
                     if (detected) begin
                         skip_valid_q <= 1'b1;
-                        skip_len_q   <= acq_mode ? {skip_wrapped[8:0], 1'b0} : skip_wrapped;
-                        skip_after_q <= last_index + 8'd2;
-                        peak_ref     <= best_ref;
-                        peak_offset  <= best_offset;
-                        peak_value   <= best_value;
-                        peak_valid   <= 1'b1;
                         state        <= ST_ALIGN;
                     end else begin
                         first_index  <= last_index + 8'd2;
@@ -546,8 +523,121 @@ module acquisition #(
         end
     end
 
+    // Round registers, loaded as an acquisition symbol starts
+    wire round_clk;
+
+    clk_gate u_round_cg (
+        .clk        (clk),
+        .enable     (sym_start_pulse && (tag_restart || tag_advance)),
+        .test_enable(scan_en),
+        .gclk       (round_clk)
+    );
+
+    always @(posedge round_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            acq_mode    <= 1'b0;
+            total       <= 8'd0;
+            next_offset <= 8'd0;
+            window_next <= 7'd0;
+            first_round <= 1'b0;
+            last_index  <= 8'd0;
+            threshold   <= 32'd0;
+        end else begin
+            if (tag_restart) begin
+                acq_mode    <= start_mode;
+                total       <= start_total;
+                threshold   <= acq_threshold;
+                next_offset <= 8'd1;
+                if (start_last_window == 7'd0) begin
+                    window_next <= 7'd0;
+                    first_round <= 1'b0;
+                end else begin
+                    window_next <= WINDOW_STEP;
+                    first_round <= 1'b1;
+                end
+            end else begin
+                next_offset <= next_offset + 8'd1;
+                if (window_next == last_window) begin
+                    window_next <= 7'd0;
+                    first_round <= 1'b0;
+                end else begin
+                    window_next <= window_next + WINDOW_STEP;
+                end
+            end
+
+            if (tag_last) begin
+                last_index <= start_index;
+            end
+        end
+    end
+
+    // Search, decision, skip and peak
+    always @(posedge search_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            search_addr  <= 9'd0;
+            best_value   <= 32'd0;
+            best_ref     <= 2'd0;
+            best_offset  <= 9'd0;
+            detected     <= 1'b0;
+            skip_shift   <= 10'd0;
+            skip_len_q   <= 10'd0;
+            skip_after_q <= 8'd0;
+            peak_ref     <= 2'd0;
+            peak_offset  <= 9'd0;
+            peak_value   <= 32'd0;
+            peak_valid   <= 1'b0;
+        end else if (!flush) begin
+            case (state)
+                ST_DRAIN: begin
+                    if (drained) begin
+                        search_addr <= 9'd0;
+                        best_value  <= 32'd0;
+                        best_ref    <= 2'd0;
+                        best_offset <= 9'd0;
+                    end
+                end
+
+                ST_SEARCH: begin
+                    if (search_read) begin
+                        search_addr <= search_addr + 9'd1;
+                    end
+                    if (quad_valid && quad_value > best_value) begin
+                        best_value  <= quad_value;
+                        best_ref    <= quad_ref;
+                        best_offset <= quad_offset;
+                    end
+                end
+
+                ST_DECIDE: begin
+                    detected   <= (best_value >= threshold);
+                    skip_shift <= {1'b0, best_offset} - peak_base - CENTRE_HYP;
+                end
+
+                ST_REPORT: begin
+                    if (detected) begin
+                        skip_len_q   <= acq_mode ? {skip_wrapped[8:0], 1'b0} : skip_wrapped;
+                        skip_after_q <= last_index + 8'd2;
+                        peak_ref     <= best_ref;
+                        peak_offset  <= best_offset;
+                        peak_value   <= best_value;
+                        peak_valid   <= 1'b1;
+                    end
+                end
+            endcase
+        end
+    end
+
     // Failed searches
-    always @(posedge clk or negedge rst_n) begin
+    wire fails_clk;
+
+    clk_gate u_fails_cg (
+        .clk        (clk),
+        .enable     (cap_clear || (state == ST_REPORT)),
+        .test_enable(scan_en),
+        .gclk       (fails_clk)
+    );
+
+    always @(posedge fails_clk or negedge rst_n) begin
         if (!rst_n) begin
             fails <= 16'd0;
         end else if (cap_clear) begin

@@ -429,6 +429,7 @@ module cssrx #(
     ) u_acquisition (
         .clk            (clk_core),
         .rst_n          (rst_core_s_n),
+        .scan_en        (scan_en),
         .enable         (rx_en),
         .flush          (flush),
         .cap_clear      (cap_clear),
