@@ -157,7 +157,18 @@ module symbol_stage #(
         end
     end
 
-    always @(posedge clk) begin
+    // The data of the pipeline and the magnitude are used only along with t3_valid, so they
+    // stop while no relevant result is on its way.
+    wire result_clk;
+
+    clk_gate u_result_cg (
+        .clk        (clk),
+        .enable     (relevant || t1_valid || t2_valid),
+        .test_enable(scan_en),
+        .gclk       (result_clk)
+    );
+
+    always @(posedge result_clk) begin
         t1_slot <= res_slot;
         t1_hyp  <= res_hyp;
         t1_z    <= {res_re[25:10], res_im[25:10]};
@@ -172,7 +183,7 @@ module symbol_stage #(
     wire [25:0] mag;
 
     magnitude u_magnitude (
-        .clk(clk),
+        .clk(result_clk),
         .re (res_re),
         .im (res_im),
         .mag(mag)
