@@ -333,9 +333,9 @@ module symbol_stage #(
     end
 
     // Finisher arithmetic clock
-    // Steps 1 to 9 load every register below. The operand and product pipeline also stops
-    // outside them, which is safe because steps 4 to 7 only use products of operands loaded
-    // from step 1 on.
+    // The parabola, product and phase registers load only in steps 1 to 9. The operand and
+    // product pipeline stops outside them as well, because steps 4 to 7 only use products of
+    // operands loaded from step 1 on.
     wire finisher_clk;
 
     clk_gate u_finisher_cg (
@@ -542,8 +542,8 @@ module symbol_stage #(
     end
 
     // Symbol clock
-    // Every register from here to the writers loads only with a finished symbol, a session
-    // start or a CLEAR, so one gate serves them all.
+    // The frame registers, the record's first word and the drop and failure counts load only
+    // with a finished symbol, a session start or a CLEAR, so one gate serves them all.
     wire symbol_clk;
 
     clk_gate u_symbol_cg (
