@@ -434,6 +434,7 @@ module cssrx #(
     ) u_acquisition (
         .clk            (clk_core),
         .rst_n          (rst_core_s_n),
+        .scan_en        (scan_en),
         .enable         (rx_en),
         .flush          (flush),
         .cap_clear      (cap_clear),
@@ -545,6 +546,7 @@ module cssrx #(
     ) u_symbol_stage (
         .clk          (clk_core),
         .rst_n        (rst_core_s_n),
+        .scan_en      (scan_en),
         .flush        (flush),
         .cap_clear    (cap_clear),
         .sfd_pattern  (sfd_pattern),
@@ -621,6 +623,7 @@ module cssrx #(
     ) u_hclk_side (
         .hclk           (hclk_g),
         .rst_n          (rst_hclk_s_n),
+        .scan_en        (scan_en),
         .hsel           (hsel),
         .haddr          (haddr),
         .htrans         (htrans),
