@@ -774,13 +774,15 @@ def attribute_units(netlist, cells, units, kind, domain_of):
         return unit[other] is not None and rule[other] != "clock tree"
 
     # Loads first, sinks before their drivers
+    # Antenna diodes take no unit here, so a driver never waits for one.
     open_cells = [number for number in range(len(unit)) if unit[number] is None
                   and cells[netlist.cells[number]].kind != "antenna"]
+    open_set = set(open_cells)
     waiting = {}
     drivers_of = defaultdict(set)
     for number in open_cells:
         loads = {load for net in output_nets(number) for load, _ in netlist.loads[net]
-                 if load != "port" and unit[load] is None}
+                 if load != "port" and load in open_set}
         loads.discard(number)
         waiting[number] = len(loads)
         for load in loads:
