@@ -9,15 +9,46 @@ repair_routed_timing -setup_margin 0.5 -hold_margin $::env(CSSRX_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $::env(RCX_RULES)]
 
 # Clock mux cells after the last repair
-# The block is routed here, so a resized mux cell is legalized and its nets are routed again
-# incrementally. Global routing has to be in incremental mode before the cells change.
+# Clock mux cells and the clk_core tree after the last repair
+# The block is routed here, so the tree is balanced once more on the extracted wires, which move
+# the lags by up to 20 ps from the estimate of the clock tree stage. Resized cells are legalized
+# with every other cell locked, and their nets are routed again incrementally. Global routing has
+# to be in incremental mode before the cells change.
 global_route -start_incremental
 source [file join [file dirname [info script]] clock_mux_sizing.tcl]
-if {[llength $::clock_mux_resized]} {
+set ::balance_pass routed
+source [file join [file dirname [info script]] clock_balance.tcl]
+set changed [concat $::clock_mux_resized $::balance_resized]
+if {[llength $changed]} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst $changed {
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
 }
 global_route -end_incremental
-if {[llength $::clock_mux_resized]} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_clock_mux_drc.rpt \
+if {[llength $changed]} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_clock_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  set round 0
+  while {[check_antennas] && $round < 3} {
+    incr round
+    repair_antennas
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_clock_drc.rpt \
+      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  }
 }
