@@ -223,29 +223,19 @@ module cfg_bridge (
     end
 
     // Overflow count since CLEAR
+    // The base register stays on the free clock: a gate for 16 flops saves under 0.1 mW and its
+    // short branch left the flops with the least phase margin of the tree.
     reg [15:0] overflow_base;
     reg [15:0] fifo_overflows;
-    wire       base_clk;
-
-    clk_gate u_base_cg (
-        .clk        (clk_core),
-        .enable     (cap_clear),
-        .test_enable(scan_en),
-        .gclk       (base_clk)
-    );
-
-    always @(posedge base_clk or negedge rst_core_n) begin
-        if (!rst_core_n) begin
-            overflow_base <= 16'd0;
-        end else begin
-            overflow_base <= overflow_count;
-        end
-    end
 
     always @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
+            overflow_base <= 16'd0;
             fifo_overflows <= 16'd0;
         end else begin
+            if (cap_clear) begin
+                overflow_base <= overflow_count;
+            end
             fifo_overflows <= overflow_count - overflow_base;
         end
     end
