@@ -209,8 +209,8 @@ flow report that covers the finding; ``tb`` runs are those of
      - high
      - At most one clock gate on any sink's clock path; a new gate's lag is
        made up in the leaves behind it and checked before routing.
-     - the recovery plan of run ``015``; ``make sink-phase`` on every layout
-       of the recovery
+     - the recovery plan of run ``015``; ``make sink-phase`` after the
+       clock tree and after routing of release 1.2 (run ``016``)
    * - P5
      - A TopMetal2 strap has vias only where it crosses a stripe of its own
        net, so with alternating straps each stripe is fed at every second
@@ -230,3 +230,32 @@ flow report that covers the finding; ``tb`` runs are those of
        duties and the Liberty energies, marked as an estimate, and the SRAM
        rows of the power analysis use it.
      - ``make power-report``, SRAM access estimate (run ``015``)
+   * - P6
+     - The LEF abstract holds per-pin antenna figures from the routed wires,
+       so a new layout cannot keep it byte-equal to that of release 1.1.
+     - medium
+     - Only the antenna lines may change. Ports, pins, pin order and outline
+       are held to release 1.1 by the frozen check against the frame of the
+       1.1 layout, and the supply-pin shapes by a plain comparison.
+     - frozen check against ``signoff/cssrx_1.1_frame.def`` and the LEF
+       comparison without antenna lines (run ``016``)
+   * - P7
+     - Once every leaf is a buf_4, a new clock gate fed from a leaf puts its
+       flops 47 to 114 ps early on the falling edge, and placement has no
+       tree to show it.
+     - high
+     - New gates hang on the same tree level as the lane group gates. A
+       delay cell behind each gate gives back the gate's early fall, and the
+       tree's buffers and first inverters are sized for the phases after the
+       tree and again after routing.
+     - ``make sink-phase`` after the clock tree and after routing (run
+       ``016``)
+   * - P9
+     - New gates use the clock-gate wrapper, where a mutant of the test
+       enable survives at a release, and a locked bench cannot get a better
+       test.
+     - medium
+     - The new gates' mutants are listed with their outcome, and a survivor
+       stands in ``signoff/pending`` with what it changes and why no bench
+       run sees it.
+     - mutants of release 1.2 (run ``016``)

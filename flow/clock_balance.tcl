@@ -167,7 +167,7 @@ foreach level [lsort -integer [dict keys $levels]] {
 
 # Delay cells ahead of the clock gates
 # The delay cell's own shift depends on its input slew and its load, so each takes the variant
-# that brings its gate's clock pin nearest the gate lag. This runs between the two sweeps, so that
+# that leaves its gated branch nearest the gate lag. This runs between the two sweeps, so that
 # the second one balances the branches behind the gates with the delays as they end up.
 proc balance_delays {levels gate_lag tolerance} {
   set count 0

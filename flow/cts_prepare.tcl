@@ -79,26 +79,6 @@ dict for {mux cells} $muxes {
   }
 }
 
-# Delay ahead of each clk_core clock gate
-# A clock gate brings the falling edge of its branch about 40 ps forward against the rising one,
-# so its flops lose that much of their high phase. A dlygate4sd1_1 that drives only the gate's
-# clock pin puts the fall about 30 ps behind the rise at that light load. The gate's own clock pin
-# then lags by as much as its flops lead, and both keep a margin over the phase limit. The tree
-# builder balances each gated branch with its delay in it.
-set core_net [[$block findITerm u_clocks.u_core_mux.u_nand_out/Y] getNet]
-set gate_delays 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [[$inst findITerm CLK] getNet] ne $core_net} {
-    continue
-  }
-  set box [$inst getBBox]
-  insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [get_pins [plain_name $inst]/CLK] \
-    -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
-    -buffer_name gate_delay -net_name gate_delay_clk
-  incr gate_delays
-}
-utl::info FLW 954 "cts_prepare.tcl: $gate_delays clk_core clock gates behind a delay cell"
-
 source [file join [file dirname [info script]] region_members.tcl]
 detailed_placement
 
