@@ -628,16 +628,9 @@ module acquisition #(
     end
 
     // Failed searches
-    wire fails_clk;
-
-    clk_gate u_fails_cg (
-        .clk        (clk),
-        .enable     (cap_clear || (state == ST_REPORT)),
-        .test_enable(scan_en),
-        .gclk       (fails_clk)
-    );
-
-    always @(posedge fails_clk or negedge rst_n) begin
+    // The counter stays on the free clock: a gate for 16 flops saves under 0.1 mW, and the short
+    // branch behind it could not be given the lag that the gate takes from the clock's high phase.
+    always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             fails <= 16'd0;
         end else if (cap_clear) begin

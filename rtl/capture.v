@@ -365,16 +365,10 @@ module capture (
     generate
         for (g = 0; g < 4; g = g + 1) begin : g_sram
             reg [8:0] addr_q;
-            wire      addr_clk;
 
-            clk_gate u_cg (
-                .clk        (clk),
-                .enable     (current_hit[g] | overlap_hit[g] | in_reset_q),
-                .test_enable(scan_en),
-                .gclk       (addr_clk)
-            );
-
-            always @(posedge addr_clk or negedge rst_n) begin
+            // Each address register stays on the free clock, since a gate for 9 flops saves
+            // little and its short branch could not be given back the lag that the gate takes.
+            always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
                     addr_q <= 9'd0;
                 end else if (current_hit[g]) begin

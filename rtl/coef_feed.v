@@ -6,7 +6,6 @@
 module coef_feed (
     input             clk,
     input             rst_n,
-    input             scan_en,
 
     input             tap_valid,
     input             tap_first,
@@ -41,6 +40,8 @@ module coef_feed (
             rt_en <= 1'b0;
             rt_we <= 1'b0;
             rt_addr <= 8'd0;
+            write_data <= 12'd0;
+            write_ref <= 2'd0;
             rw_ack <= 1'b0;
             pass_d1 <= 1'b0;
         end else begin
@@ -57,27 +58,9 @@ module coef_feed (
                 end
             end else if (write_now) begin
                 rt_addr <= {1'b0, rw_tap};
+                write_data <= rw_data;
+                write_ref <= rw_ref;
             end
-        end
-    end
-
-    // Reference write, clocked only when it is taken
-    wire write_clk;
-
-    clk_gate u_write_cg (
-        .clk        (clk),
-        .enable     (write_now),
-        .test_enable(scan_en),
-        .gclk       (write_clk)
-    );
-
-    always @(posedge write_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            write_data <= 12'd0;
-            write_ref <= 2'd0;
-        end else begin
-            write_data <= rw_data;
-            write_ref <= rw_ref;
         end
     end
 

@@ -327,7 +327,6 @@ module cssrx #(
     coef_feed u_coef_feed (
         .clk       (clk_core),
         .rst_n     (rst_core_s_n),
-        .scan_en   (scan_en),
         .tap_valid (tap_valid),
         .tap_first (tap_first),
         .tap_pass  (tap_pass),
