@@ -18,6 +18,26 @@ global_route -start_incremental
 source [file join [file dirname [info script]] clock_mux_sizing.tcl]
 set ::balance_pass routed
 source [file join [file dirname [info script]] clock_balance.tcl]
+
+# Clock slew
+# The balance step judges a smaller buffer's slew from a model, which reads low on the longest
+# leaf nets. A tree buffer whose output slew is over 100 ps at the slow corner on the extracted
+# wires is made one size larger, which moves its lag by a few ps only.
+set slew_resized 0
+foreach level [dict keys $levels] {
+  foreach inst [dict get $levels $level] {
+    if {![regexp {^sg13g2_buf_([0-9]+)$} [[$inst getMaster] getName] -> size] || $size >= 16} {
+      continue
+    }
+    set output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+    if {max([get_property $output slew_max_rise], [get_property $output slew_max_fall]) > 0.100} {
+      replace_cell [get_cells [$inst getName]] sg13g2_buf_[expr {$size * 2}]
+      lappend ::balance_resized $inst
+      incr slew_resized
+    }
+  }
+}
+utl::info FLW 967 "route_repair.tcl: $slew_resized clock tree buffers made larger for their slew"
 set changed [concat $::clock_mux_resized $::balance_resized]
 if {[llength $changed]} {
   set locked {}
