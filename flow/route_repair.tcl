@@ -38,6 +38,52 @@ foreach level [dict keys $levels] {
   }
 }
 utl::info FLW 967 "route_repair.tcl: $slew_resized clock tree buffers made larger for their slew"
+
+# SRAM clock pins
+# The tree builds the SRAM clock pins 0.3 ns ahead of their flops, and the balance step's sizing
+# can take them further. A leaf buffer of an SRAM pin that arrives more than 0.57 ns before the
+# latest clk_core sink is made one size smaller, so that the skew stays under its 0.6 ns limit.
+# The SRAM read paths have 0.4 ns to spare.
+proc route_rise_arrival {pin} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 5 $pin]
+  foreach line [split $text \n] {
+    if {[regexp {^\(clk_core_rng \^\) r \S+:(\S+) f} $line -> rise] && $rise ne "---"} {
+      return $rise
+    }
+  }
+  return ""
+}
+
+foreach pins $balance_held {
+  set_case_analysis 0 $pins
+}
+set latest 0.0
+foreach pin [all_registers -clock_pins] {
+  set rise [route_rise_arrival $pin]
+  if {$rise ne "" && $rise > $latest} {
+    set latest $rise
+  }
+}
+set sram_resized 0
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "name =~ ?_CLK"] {
+  set rise [route_rise_arrival $pin]
+  if {$rise eq "" || $rise >= $latest - 0.57} {
+    continue
+  }
+  set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+  set inst [[ord::get_db_block] findInst [get_full_name $driver]]
+  if {[regexp {^sg13g2_buf_([0-9]+)$} [[$inst getMaster] getName] -> size] && $size > 2
+      && [lsearch -exact $::balance_resized $inst] < 0} {
+    replace_cell $driver sg13g2_buf_[expr {$size / 2}]
+    lappend ::balance_resized $inst
+    incr sram_resized
+  }
+}
+foreach pins $balance_held {
+  unset_case_analysis $pins
+}
+utl::info FLW 968 [format "route_repair.tcl: latest clk_core sink at %.3f ns, %d SRAM clock drivers made smaller" \
+  $latest $sram_resized]
 set changed [concat $::clock_mux_resized $::balance_resized]
 if {[llength $changed]} {
   set locked {}
