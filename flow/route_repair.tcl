@@ -84,7 +84,25 @@ foreach pins $balance_held {
 }
 utl::info FLW 968 [format "route_repair.tcl: latest clk_core sink at %.3f ns, %d SRAM clock drivers made smaller" \
   $latest $sram_resized]
-set changed [concat $::clock_mux_resized $::balance_resized]
+# Synchroniser inputs in shift mode
+# In shift mode tck clocks both sides of the sample FIFO's crossings, so the hops into the
+# first stages of its core-to-ADC synchronisers are timed for hold, while the flow's constraints
+# leave them out as crossings. Their hold slack at the fast corner came out between -0.028 and
+# +0.096 ns. A delay cell ahead of each of these inputs gives them margin; the crossings' own
+# bound is a period.
+set sync_delays {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [string map {\\ ""} [$inst getName]]
+  if {![regexp {^u_adc_fifo\.(u_sync_rd_gray|u_xdom_clear\.u_sync_(request|ack)_b)\.stage1_q} $name]} {
+    continue
+  }
+  set delay [insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [get_pins $name/D] \
+    -buffer_name sync_delay -net_name sync_delay_d]
+  lappend sync_delays [[ord::get_db_block] findInst [get_full_name $delay]]
+}
+utl::info FLW 969 "route_repair.tcl: [llength $sync_delays] synchroniser inputs behind a delay cell"
+
+set changed [concat $::clock_mux_resized $::balance_resized $sync_delays]
 if {[llength $changed]} {
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
