@@ -1,6 +1,6 @@
 # Generated file, do not edit. Made by
 #   python3 flow/feed_points.py --def build/cssrx/final/cssrx.def --offset 0 --out signoff/cssrx.feeds.toml
-# from build/cssrx/final/cssrx.def (md5 0e8b98dfc8d4ae08cb6ff056c91fc281).
+# from build/cssrx/final/cssrx.def (md5 4e6402ee9692158f5133bc8bc91d2e9a).
 # Straps on TopMetal2 are 10 um wide, one of each net every 200 um, with VSS 100 um above VDD.
 # The first VDD strap centre lies 0 um above the die's lower edge. Only straps wholly on the die are kept.
 # Each point is a crossing of a strap with a TopMetal1 stripe of its own net.
