@@ -3,8 +3,8 @@
 FEED_DEF      ?= $(BUILD)/final/$(DESIGN).def
 
 # The block's place against the chip's straps is not known, so the sign-off takes the offset
-# with the largest drop of a rail in make feed-offsets (0 um, VSS).
-FEED_OFFSET   ?= 0
+# with the largest drop of a rail in make feed-offsets (150 um, VSS, on the release 1.2 layout).
+FEED_OFFSET   ?= 150
 
 FEED_OFFSETS  ?= 0 25 50 75 100 125 150 175
 FEED_DIR      ?= build/feeds

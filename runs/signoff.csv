@@ -3,17 +3,17 @@ cssrx,bench_sfd_start_ns,121170
 cssrx,bench_slot_cycles,160
 cssrx,bench_stream_end_ns,225395
 cssrx,bench_stream_start_ns,55634.6
-cssrx,cell_area_um2,1.86328e+06
+cssrx,cell_area_um2,1.90374e+06
 cssrx,core_area_um2,5.43776e+06
 cssrx,die_area_um2,5.53978e+06
 cssrx,die_aspect,1.30054
 cssrx,excepted_endpoints,1768
 cssrx,exceptions,47
-cssrx,hold_slack_ns,0.100093
+cssrx,hold_slack_ns,0.056043
 cssrx,max_delays_ns,93.952
 cssrx,period_ns,7.692
-cssrx,power_mw,150.577
-cssrx,setup_slack_ns,0.338161
-cssrx,synth_cells,105918
-cssrx,timed_endpoints,65416
-cssrx,wire_length_um,7.00035e+06
+cssrx,power_mw,119.364
+cssrx,setup_slack_ns,0.409004
+cssrx,synth_cells,103107
+cssrx,timed_endpoints,65747
+cssrx,wire_length_um,6.88832e+06
