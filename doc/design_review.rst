@@ -244,10 +244,11 @@ flow report that covers the finding; ``tb`` runs are those of
        flops 47 to 114 ps early on the falling edge, and placement has no
        tree to show it.
      - high
-     - New gates hang on the same tree level as the lane group gates. A
-       delay cell behind each gate gives back the gate's early fall, and the
-       tree's buffers and first inverters are sized for the phases after the
-       tree and again after routing.
+     - New gates hang on the same tree level as the lane group gates, and
+       the flow sizes the tree's buffers and first inverters for the phases,
+       with 20 ps of lag ahead of each gate, after the tree and again after
+       routing. Gates on banks of 16 flops or fewer, whose branches are too
+       short to give the lag back, are left out.
      - ``make sink-phase`` after the clock tree and after routing (run
        ``016``)
    * - P9

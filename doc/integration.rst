@@ -5,8 +5,11 @@ Integration notes
 clocks, a scan clock, four resets and one supply. This page lists what the chip
 around it must provide and what the hand-off views contain. Ports and
 registers are described in the interface specification (Curlew-CSSRX
-interface). Figures come from the release 1.1 run,
-``runs/013-release-1.1-eco.rst``, unless another run is named.
+interface). Figures come from the release 1.2 run,
+``runs/016-release-1.2.rst``, unless another run is named. Release 1.2 keeps
+the outline, SRAM places, pins and pin order of release 1.1, and its LEF
+abstract differs from that of 1.1 only in the per-pin antenna figures, so the
+chip takes it without a change to its floorplan or its supply connections.
 
 Clocks
 ------
@@ -146,7 +149,7 @@ sign-off's static drop check takes those crossings as its feed points
 (``signoff/cssrx.feeds.toml``, written by ``make feed-points``). Where the
 straps fall on the block is not known, so ``make feed-offsets`` moves the grid
 through eight offsets of 25 um within one 200 um pitch, at the ranging
-workload's power over the frame (150.6 mW).
+workload's power over the frame (119.4 mW).
 
 The offset is that of the first ``VDD`` strap above the die's lower edge:
 
@@ -162,73 +165,70 @@ The offset is that of the first ``VDD`` strap above the die's lower edge:
      - ``VDD`` points
      - ``VSS`` points
    * - 0
-     - 0.0674
-     - 0.809
-     - 0.1121
-     - 1.340
+     - 0.0613
+     - 0.736
+     - 0.0808
+     - 0.969
      - 350
      - 360
    * - 25
-     - 0.0555
-     - 0.666
-     - 0.1116
-     - 1.340
+     - 0.0600
+     - 0.720
+     - 0.0795
+     - 0.954
      - 385
      - 360
    * - 50
-     - 0.0580
-     - 0.696
-     - 0.1092
-     - 1.310
+     - 0.0582
+     - 0.698
+     - 0.0765
+     - 0.918
      - 385
      - 360
    * - 75
-     - 0.0594
-     - 0.713
-     - 0.1067
-     - 1.280
+     - 0.0563
+     - 0.676
+     - 0.0769
+     - 0.923
      - 350
      - 360
    * - 100
-     - 0.0607
-     - 0.729
-     - 0.1033
-     - 1.240
+     - 0.0577
+     - 0.692
+     - 0.0792
+     - 0.950
      - 350
      - 360
    * - 125
-     - 0.0607
-     - 0.729
-     - 0.1077
-     - 1.290
+     - 0.0592
+     - 0.711
+     - 0.0805
+     - 0.966
      - 350
      - 396
    * - 150
-     - 0.0597
-     - 0.716
-     - 0.1101
-     - 1.320
+     - 0.0607
+     - 0.728
+     - 0.0819
+     - 0.983
      - 350
      - 396
    * - 175
-     - 0.0621
-     - 0.745
-     - 0.1113
-     - 1.340
+     - 0.0617
+     - 0.741
+     - 0.0817
+     - 0.980
      - 350
      - 360
 
-The worst offset is 0 um for both rails, which the sign-off uses. The
-worst ``VSS`` point is the clock buffer ``clkbuf_9_1_0__000789_`` beside the
-SRAM ``sb_pong_even``, whose rails are fed from the stripe 65 um away because
-the nearer stripe runs over the SRAM keep-out; at offset 0 it lies half-way
-between two ``VSS`` straps. Most of the drop is in the Metal1 rails near
-large clock buffers. At the whole run's power (119.4 mW), feeding the whole
-length of every stripe gave 0.054% and 0.097%, and the crossings at the worst
-offsets 0.057% and 0.103%, so the straps add at most 0.08 mV.
+The worst rail is ``VSS`` at offset 150 um, which the sign-off uses; the
+worst ``VDD`` figure comes at 175 um. The worst ``VSS`` point is the clock
+buffer ``clkbuf_leaf_2__000789_``. Most of the drop is in the Metal1 rails
+near large clock buffers. Release 1.1 took 0.067% and 0.112% at 150.6 mW
+(run ``015``); the lower power of release 1.2 brings the drop down with it.
 
 Drops of the levels add. Of the chip's budget of 3% per rail the block takes
-at most 0.067% (0.81 mV) on ``VDD`` and 0.112% (1.34 mV) on ``VSS``, and the
+at most 0.062% (0.74 mV) on ``VDD`` and 0.082% (0.98 mV) on ``VSS``, and the
 chip's grid down to the crossings may take the rest. A grid with a wider pitch
 feeds each stripe over longer spans and must be checked again with its own
 points.
@@ -257,30 +257,30 @@ corner with the mode's derates:
      - latest (ns)
      - notes
    * - ``clk_core`` (ranging)
-     - 12,329
-     - 1.787
-     - 2.282
-     - the SRAM clock pins are the earliest, about 0.3 ns ahead of their
+     - 12,354
+     - 1.696
+     - 2.292
+     - the SRAM clock pins are the earliest, 0.3 to 0.4 ns ahead of their
        flops by design
    * - ``clk_core`` (data)
-     - 12,329
-     - 1.763
-     - 2.258
+     - 12,354
+     - 1.711
+     - 2.307
      - through the data-mode test mux
    * - ``clk_adc``
      - 461
-     - 0.974
-     - 0.994
+     - 1.070
+     - 1.105
      - the front end's hold must cover the latest
    * - ``hclk``
      - 687
-     - 1.437
-     - 1.753
+     - 1.630
+     - 2.058
      - port budgets are taken from the mean arrival
    * - ``clk_tx``
      - 195
-     - 0.967
-     - 1.008
+     - 1.020
+     - 1.127
      -
 
 Port budgets
@@ -434,19 +434,20 @@ branch) out of the routed netlist, with an SDF written from the extracted
 parasitics, slow corner at its max and fast corner at its min values. The
 whole netlist with delays would take over four hours a corner.
 
-``make sink-phase`` times all 12,341 sinks of the tree (register and SRAM
-clock pins and the lane clock gates' inputs) from their rise and fall
-arrivals. With the sign-off's extraction the shortest phase is 3.809 ns at the
-slow corner, 3.818 ns at the typical and 3.829 ns at the fast one. The static
-duty-cycle report gives at most 23.0 ps of error from the clock ports to the
-mux output at any corner, on the data-mode side. Release 1.0 had 187 sinks
-under 3.8 ns at the slow corner (3.784 ns at the shortest), which the clock
-tree ECO of release 1.1 removed.
+``make sink-phase`` times all 12,409 sinks of the tree (register and SRAM
+clock pins and the inputs of the 60 clk_core clock gates) from their rise and
+fall arrivals. With the flow's extraction the shortest phase is 3.8137 ns at
+the slow corner, 3.8222 ns at the typical and 3.8329 ns at the fast one, and
+the largest clock slew at a sink is 105.6 ps at the slow corner. The static
+duty-cycle report gives at most 9.3 ps of error from the clock ports to the
+mux output at any corner, on the data-mode side. The flow sizes the tree for
+these phases itself (``flow/clock_balance.tcl``); release 1.1 reached 3.809 ns
+by a clock-tree ECO on the 1.0 layout.
 
 Test
 ----
 
-Eight scan chains of 1,695 and 1,696 flops run from ``scan_in[i]`` to
+Eight scan chains of 1,698 and 1,699 flops run from ``scan_in[i]`` to
 ``scan_out[i]`` on ``tck`` with ``test_mode`` and ``scan_en`` high, at up to
 25 MHz. A chain passes from one clock tree to another only through a lockup
 latch, and ``tck`` reaches the registers between 1.97 and 2.57 ns after its

@@ -153,6 +153,16 @@ record of each run is the file named in the first column.
      - 0 (router), DRC and LVS clean
      - 1.863
      - 24ad12b
+   * - ``016-release-1.2``
+     - release 1.2: the power recovery on a new layout, whole sign-off
+       (SIGNOFF PASS) and release run
+     - +0.409
+     - 0
+     - +0.056 (shift)
+     - 78 tracks on 75 edges against the reduced capacity at global route; detailed routing clean
+     - 0 (router), DRC and LVS clean
+     - 1.904
+     - 7aeca09
 
 RTL freeze
 ----------

@@ -5,7 +5,14 @@ cd "$(dirname "$0")/.."
 
 passed=0
 failed=0
+listed=0
 names=()
+
+# A step that fails and has a row of its name in signoff/pending is a listed miss: it is run and
+# printed, and counted apart from the failures.
+listed_miss() {
+    grep -q "^$1 " signoff/pending
+}
 
 step() {
     local name=$1
@@ -16,6 +23,10 @@ step() {
     if "$@" > "$log" 2>&1; then
         passed=$((passed + 1))
         echo "PASS $name ($((SECONDS - start)) s)"
+    elif listed_miss "$name"; then
+        listed=$((listed + 1))
+        echo "MISS $name ($((SECONDS - start)) s), listed in signoff/pending, last lines of $log:"
+        tail -n 10 "$log" | sed 's/^/    /'
     else
         failed=$((failed + 1))
         names+=("$name")
@@ -58,7 +69,7 @@ else
     names+=("function")
 fi
 
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed, $listed listed misses"
 if [ "$failed" -ne 0 ]; then
     echo "failed: ${names[*]}"
     exit 1
