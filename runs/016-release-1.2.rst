@@ -386,12 +386,23 @@ proves it equal to the RTL, exit 0):
      - 200 mode changes, 7 core resets, 322,250 samples, 1,056 of 1,056
        records and 256 of 256 payload words equal to the model, no clk_core
        phase under 3.8 ns at the mux output and 105 leaves (1,440 s)
+   * - ``make switchover-clock-path``, with the sign-off's extraction of
+       the release run
+     - 1,000 mode changes a corner on the clk_core path of 2,784 cells; no
+       phase under 3.8 ns: mux output 3.834 ns (slow) and 3.844 ns (fast),
+       105 leaves 3.818 ns and 3.829 ns at the shortest; the only timing
+       check misses are at the mux's two synchroniser flops, as in run
+       ``009``
    * - ``make scan-shift``
      - eight chains of 1,698 and 1,699 flops shift bit for bit, the gated
        flops among them, with three lockup latches
 
 The layout and its frame
 ------------------------
+
+.. image:: ../doc/cssrx_placed.png
+   :width: 480
+   :alt: release 1.2 layout, routed: SRAM columns west and east, lane bands either side of the transmit corridor
 
 The layout keeps the floorplan, SRAM places and pin scripts of release 1.1.
 The sign-off's frozen check now holds ``ports``, ``pins``, ``pin_order`` and
@@ -504,7 +515,29 @@ finds each lane group gate at its place, passed in all its runs (``bench``
 Release
 -------
 
-@@RELEASE@@
+``make signoff`` on a fresh clone of commit ce2e448 printed ``SIGNOFF PASS
+cssrx: 31 passed`` and recorded ``runs/signoff.csv``. With that record and the
+feed points at the worst offset committed (7aeca09), ``signoff run
+signoff/cssrx.toml --release`` on the same build printed, in 31 minutes::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rebuilt      8 of 8 items passed, 1 s
+    PASS  bench        20 of 20 items passed, 37 s
+    PASS  mutants      2 of 2 items passed, 292 s
+    PASS  slack        81 of 81 items passed, 292 s
+    PASS  frozen       4 of 4 items passed, 357 s
+    PASS  power        8 of 8 items passed, 1141 s
+    PASS  ir           2 of 2 items passed, 1543 s
+    PASS  gatesim      24 of 24 items passed, 1634 s
+    PASS  lvs          12 of 12 items passed, 1741 s
+    PASS  drc          3 of 3 items passed, 1748 s
+    PASS  rtl          7 of 7 items passed, 1846 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS cssrx: 32 passed; not applicable: levels, faults
+
+The other checks of the release run passed as well, the drop among them with
+the straps at 150 um. @@FULLDRC@@
 
 Open points
 -----------
@@ -521,6 +554,8 @@ Open points
   keeps 4 ps to its limit.
 * With the SRAM access estimate the ranging stream takes 126.2 mW, over the
   125 mW goal that the sign-off's figure meets.
+* The property proof of mutant 91 does not run, since its frozen case reads
+  the symbol stage without the clock-gate wrapper; CI lists it as a miss from
+  ``signoff/pending``.
 * No mutant survivor was tried for equivalence, because the sign-off's prover
   cannot model the sample FIFO's entries as now written.
-* ``make switchover-clock-path`` with the 1.2 routed delays: @@CLOCKPATH@@
