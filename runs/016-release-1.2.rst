@@ -537,7 +537,9 @@ signoff/cssrx.toml --release`` on the same build printed, in 31 minutes::
     SIGNOFF PASS cssrx: 32 passed; not applicable: levels, faults
 
 The other checks of the release run passed as well, the drop among them with
-the straps at 150 um. @@FULLDRC@@
+the straps at 150 um. The kit's whole DRC with its extra and density rules
+(``signoff/cssrx_fulldrc.toml``) has not finished on the release 1.2 GDS yet,
+so it is open.
 
 Open points
 -----------
