@@ -537,9 +537,10 @@ signoff/cssrx.toml --release`` on the same build printed, in 31 minutes::
     SIGNOFF PASS cssrx: 32 passed; not applicable: levels, faults
 
 The other checks of the release run passed as well, the drop among them with
-the straps at 150 um. The kit's whole DRC with its extra and density rules
-(``signoff/cssrx_fulldrc.toml``) has not finished on the release 1.2 GDS yet,
-so it is open.
+the straps at 150 um. ``signoff run signoff/cssrx_fulldrc.toml --only drc`` ran the kit's
+862 rules and the density rules on the release 1.2 GDS of the working tree,
+which ``strmcmp`` finds equal to the signed-off one, and passed in 64 minutes
+with four threads (``PASS  drc  3 of 3 items passed, 3841 s``).
 
 Open points
 -----------
