@@ -172,6 +172,9 @@ picture: $(RESULTS)/3_place.odb
 early: $(RESULTS)/3_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.def -j 4
 
+# Release 1.3 ECO
+include eco/eco.mk
+
 # Netlist simulations: switchover, scan shift and the four-state reset check
 include tests/netlist_tests.mk
 
