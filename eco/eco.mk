@@ -10,7 +10,6 @@ ECO_SYNTH_DIR ?= $(BUILD)/eco_synth
 
 .PHONY: eco-source eco-synth
 eco-source: $(ECO_SOURCE)/design.json
-eco-synth: $(ECO_SYNTH_DIR)/cssrx.v
 
 $(ECO_SOURCE)/design.json: $(call content,$(ECO_COPIED) $(ECO_PATCHES))
 	rm -rf $(ECO_SOURCE)
@@ -24,7 +23,8 @@ $(ECO_SOURCE)/design.json: $(call content,$(ECO_COPIED) $(ECO_PATCHES))
 	python3 eco/copy_design.py design.json $(ECO_SOURCE) > $@.tmp
 	mv $@.tmp $@
 
-# The patched RTL through the same synthesis recipe as the frozen design
-$(ECO_SYNTH_DIR)/cssrx.v: $(ECO_SOURCE)/design.json tools/synth.tcl $(SYNTH_SDC)
+# The patched RTL through the same synthesis recipe as the frozen design. The inner make redoes
+# it when the copy's files are newer than its netlist.
+eco-synth: $(ECO_SOURCE)/design.json
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) \
 	  RTL_FILES="$$(ls $(ECO_SOURCE)/rtl/*.v | sort | tr '\n' ' ')"
