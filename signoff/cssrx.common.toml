@@ -1,17 +1,12 @@
-# Sign-off configuration of cssrx shared by signoff/cssrx.toml and
-# signoff/cssrx_fulldrc.toml, which differ only in [decks]
+# Sign-off configuration of cssrx shared by every configuration of the block: release 1.2
+# (signoff/cssrx.toml) and the release 1.3 ECO (signoff/cssrx_eco.toml, with its whole-DRC
+# and data-mode variants)
 include = "signoff/cssrx.limits.toml"
-design = "design.json"
 patience = 3
 
 # The build folder; another one is named with -D build=PATH
 [vars]
 build = "build/cssrx"
-
-[files]
-synth = "$build/synth/cssrx.v"
-def = "$build/final/cssrx.def"
-gds = "$build/final/cssrx.gds"
 
 [[mode]]
 name = "ranging"
@@ -40,21 +35,6 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
-
-# The runs of design.json once more, with tb/cssrx_watch.sv bound into the RTL. It checks
-# that no gated clock rises while its gate is disabled, that each lane group has a gate of
-# its own, and that the slot finisher is idle at every session end. The design's own bench
-# may not reach inside dut, so these checks count for coverage and mutants but not at a
-# release. Keep the plusargs equal to design.json's.
-[[extra_bench]]
-top = "cssrx_tb"
-files = ["tb/cssrx_tb_pkg.sv", "tb/cssrx_ahb_master.sv", "tb/cssrx_tb.sv", "tb/cssrx_watch.sv"]
-defines = ["CSSRX_WATCH"]
-timescale = "1ns/1ps"
-plusargs = ["+test=workload", "+test=data_mode", "+test=late_offset",
-            "+test=rate_switch +then=tight_order", "+test=wrong_order", "+test=reset_adc",
-            "+test=reset_core +then=core_reset_stream", "+test=reset_hclk +then=fabric_reset_record",
-            "+test=backpressure +then=payload_fill", "+test=fifo_overflow", "+test=ahb", "+test=tx_bus"]
 
 # The fabric releases hresetn in step with hclk, as AMBA requires, so it is
 # timed like the other fabric inputs.
