@@ -62,6 +62,28 @@ sram-paths: report-database
 	@export MODE_SDC=$(CURDIR)/constraints/$(DESIGN)_ranging.sdc; \
 	$(call timing_report,sram_paths.tcl,sram_paths)
 
+# Worst slacks of the flow constraints against those of the modes they stand for, slow and fast
+# The flow set times ranging and scan shift together, so its worst setup and hold slack must
+# match the worse of those two modes within the tolerance, which covers the port budgets that
+# each set takes from its own reference register. CONSTRAINT_SPEF_DIR names the parasitics of a
+# sign-off run, one SPEF for each corner. Without it the reports read the flow's own extraction.
+COMPARE_FLOW_SDC     ?= constraints/$(DESIGN)_flow_eco.sdc
+COMPARE_MODES        ?= ranging shift
+COMPARE_TOLERANCE_NS ?= 0.010
+CONSTRAINT_SPEF_DIR  ?=
+
+.PHONY: flow-constraint-report
+flow-constraint-report: report-database
+	@export CORNERS="slow fast" SPEF_DIR=$(CONSTRAINT_SPEF_DIR) COMPARE_TOLERANCE_NS=$(COMPARE_TOLERANCE_NS); \
+	references=""; \
+	for mode in $(COMPARE_MODES); do \
+	  export CONSTRAINTS=$(CURDIR)/constraints/$(DESIGN)_$$mode.sdc REFERENCE_REPORTS=""; \
+	  $(call timing_report,constraint_compare.tcl,constraints_$$mode) || exit 1; \
+	  references="$$references $(REPORTS)/constraints_$$mode.rpt"; \
+	done; \
+	export CONSTRAINTS=$(abspath $(COMPARE_FLOW_SDC)) REFERENCE_REPORTS="$$references"; \
+	$(call timing_report,constraint_compare.tcl,constraints_flow)
+
 # Constants behind the modes' exceptions, one mode at a time
 .PHONY: mode-constants
 mode-constants: report-database
