@@ -64,9 +64,11 @@ sram-paths: report-database
 
 # Worst slacks of the flow constraints against those of the modes they stand for, slow and fast
 # The flow set times ranging and scan shift together, so its worst setup and hold slack must
-# match the worse of those two modes within the tolerance, which covers the port budgets that
-# each set takes from its own reference register. CONSTRAINT_SPEF_DIR names the parasitics of a
-# sign-off run, one SPEF for each corner. Without it the reports read the flow's own extraction.
+# match the worse of those two modes within the tolerance. The tolerance leaves room for the
+# fabric inputs, which shift mode times from tck and the flow set from hclk alone. On the
+# release 1.2 layout that put the flow's worst hold at the fast corner 4 ps above shift mode's
+# (haddr[11] into records B_REN). CONSTRAINT_SPEF_DIR names the parasitics of a sign-off run,
+# one SPEF for each corner. Without it the reports read the flow's own extraction.
 COMPARE_FLOW_SDC     ?= constraints/$(DESIGN)_flow_eco.sdc
 COMPARE_MODES        ?= ranging shift
 COMPARE_TOLERANCE_NS ?= 0.010
