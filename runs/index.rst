@@ -163,6 +163,16 @@ record of each run is the file named in the first column.
      - 0 (router), DRC and LVS clean
      - 1.904
      - 7aeca09
+   * - ``017-flow-constraints``
+     - flow constraints against the modes on the release 1.2 layout; the
+       corrected set ``cssrx_flow_eco.sdc``
+     - +0.409 (-2.622 under the 1.2 flow set)
+     - 0
+     - +0.059 (flow set), +0.055 (shift)
+     -
+     -
+     - 1.904
+     - 4952c3a
 
 RTL freeze
 ----------
