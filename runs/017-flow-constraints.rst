@@ -12,11 +12,12 @@ it with the modes.
 Path
 ----
 
-The clock tree stage log gives the path. The repair started at -4.334 ns and
-ended with::
-
-    The worst path runs from u_adc_fifo.u_xdom_clear.ack_b_q$_DFF_PP1_/CLK to
-    u_adc_fifo.u_xdom_clear.u_sync_ack_b.stage1_q$_DFF_PP0_/D, with slack -2.619.
+The clock tree stage log gives the path. The setup repair started at
+-4.334 ns and ended at -2.619 ns, from the clock pin of
+``u_adc_fifo.u_xdom_clear.ack_b_q$_DFF_PP1_`` to the D pin of
+``u_adc_fifo.u_xdom_clear.u_sync_ack_b.stage1_q$_DFF_PP0_``. The power
+recovery then judged every step by that slack. The router's lines are in
+``tools/logs/017-flow-constraints.txt``.
 
 ``ack_b_q`` is the core side's acknowledgement in ``rtl/xdom_clear.v`` (side B,
 clk_core), and ``u_sync_ack_b`` is the first stage of its synchroniser on the
@@ -131,9 +132,10 @@ fast, equal to the modes.
 The 4 ps left at the fast corner's hold comes from the fabric inputs. Shift
 mode times them from tck, and the flow set from hclk alone, so the flow never
 sees ``haddr[11]`` into the B_REN pin of ``records`` at +0.055 ns. The
-tolerance allows for it. Run with laypnr on the clock tree database of release
-1.2 and its placement estimate, the hold and release gives -2.600 ns under the
-release 1.2 set and leaves +0.016 ns under the corrected one.
+tolerance allows for it. The router itself, timing the clock tree database of
+release 1.2 on its placement estimate, reads -2.600 ns after the hold and
+release under the release 1.2 set and keeps +0.016 ns under the corrected one.
+With the SDC that the clock tree stage wrote it reads -2.616 ns.
 
 Open
 ----
