@@ -144,6 +144,7 @@ The balance step still drops the constraint's hold on the enable pin. Keeping
 an existing case analysis there would change the clock tree and routing
 stages of release 1.2, so it is left for the next layout. The corrected set
 has not yet been through a clock tree build, where the tree builder sees the
-data-side NAND with a free enable. The data mode is not part of the flow set
-and is not compared. The fabric inputs' shift-mode hold stays unrepaired by
-the flow.
+data-side NAND with a free enable. Data mode is not part of the flow set and is
+not compared. On the same layout it reads +4.875 ns setup at slow and
++0.110 ns hold at fast, so it binds neither figure. The fabric inputs'
+shift-mode hold stays unrepaired by the flow.
