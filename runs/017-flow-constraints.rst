@@ -58,7 +58,9 @@ the flow set, so they are timed as synchronous paths. Setup reads -2.6 ns.
 Hold from clk_adc into clk_core_dat is not cut either, and the hold repair of
 the clock tree stage started at -0.89 ns into ``u_adc_fifo.u_sync_overflow``.
 On the final layout five hold cells stand ahead of its
-``stage1_q[1]``, on a crossing that the modes leave untimed for hold.
+``stage1_q[1]``, whose hold slack at the fast corner is +0.068 ns from
+clk_adc into clk_core_dat and +0.534 ns under tck, the only clock that times
+this hop for hold in the modes.
 
 Read once without the balance step, the flow set agrees with the modes
 (+0.409 ns setup at slow). The sign-off was never affected, because it reads
@@ -72,8 +74,8 @@ line::
 
     set_case_analysis 1 [get_pins u_clocks.u_core_mux.u_nand_out/B]
 
-This is the output of the data-side NAND, which rests high while its enable is
-low, in ranging and in scan shift alike. No hook touches the pin, so
+The pin takes the output of the data-side NAND, which rests high while its
+enable is low, in ranging and in scan shift alike. No hook touches the pin, so
 clk_core_dat stays out of the core tree after the balance step. The file is
 read by the ECO stage and by the next layout (``FLOW_SDC=``). The 1.2 flow
 still reads ``cssrx_flow.sdc``, so release 1.2 rebuilds unchanged. The flow
