@@ -98,16 +98,18 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 	$(call write_def,6_final)
 
 # Sign-off files
-# The final folder holds exactly the DEF of 6_final, the GDS that the flow merges from it
-# (cssrx_nofill.gds) and that GDS with metal and Activ fill added to its top cell (cssrx.gds).
+# The final folder holds exactly the DEF of the ECO's 6_final (release 1.3), the GDS that the flow
+# merges from it (cssrx_nofill.gds) and that GDS with metal and Activ fill added to its top cell
+# (cssrx.gds). Release 1.2's GDS, of the base variant's 6_final, goes to final_1.2 by make final-1.2.
 FILL_INPUTS := flow/fill.py
+FINAL_1_2   := $(abspath $(BUILD))/final_1.2
 
-$(FINAL_DIR)/$(DESIGN)_nofill.gds: $(RESULTS)/6_final.odb
-	$(FLOW) do-gds
+$(FINAL_DIR)/$(DESIGN)_nofill.gds: $(ECO_RESULTS)/6_final.odb
+	$(ECO_FLOW) do-gds
 	rm -rf $(FINAL_DIR)
 	mkdir -p $(FINAL_DIR)
-	cp $(RESULTS)/6_final.def $(FINAL_DIR)/$(DESIGN).def
-	cp $(RESULTS)/6_final.gds $@
+	cp $(ECO_RESULTS)/6_final.def $(FINAL_DIR)/$(DESIGN).def
+	cp $(ECO_RESULTS)/6_final.gds $@
 
 $(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN)_nofill.gds $(call content,$(FILL_INPUTS))
 	mkdir -p $(REPORTS)
@@ -115,6 +117,15 @@ $(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN)_nofill.gds $(call content,$(F
 	  || { rm -f $@; tail -n 20 $(REPORTS)/fill.log; exit 1; }
 	grep -E '^fill: ' $(REPORTS)/fill.log
 	@ls -l $(FINAL_DIR)
+
+.PHONY: final-1.2
+final-1.2: $(FINAL_1_2)/$(DESIGN).gds
+
+$(FINAL_1_2)/$(DESIGN).gds: $(RESULTS)/6_final.odb $(call content,$(FILL_INPUTS))
+	$(FLOW) do-gds
+	mkdir -p $(FINAL_1_2)
+	klayout -b -r flow/fill.py -rd gds_in=$(RESULTS)/6_final.gds -rd gds_out=$@ > $(FINAL_1_2)/fill.log 2>&1 \
+	  || { rm -f $@; tail -n 20 $(FINAL_1_2)/fill.log; exit 1; }
 
 # Placement report
 .PHONY: place-report

@@ -5,7 +5,7 @@ REPORT_SCRIPTS  := $(CURDIR)/flow/reports
 
 # The newest database with clock trees, unless REPORT_DEF names another
 ifndef REPORT_DEF
-  REPORT_DEF := $(firstword $(shell ls -t $(RESULTS)/6_final.def \
+  REPORT_DEF := $(firstword $(shell ls -t $(ECO_RESULTS)/6_final.def $(RESULTS)/6_final.def \
     $(RESULTS)/5_route.def $(RESULTS)/4_cts.def 2>/dev/null))
 endif
 
