@@ -5,7 +5,7 @@ The plan was reviewed before any design work by engineers who had no part in
 it and got only the requirements and the plan. Each finding below was shown
 with a concrete failing case, and the plan was fixed. A second review of the
 plan added the cases marked R2, and a review of the plan for the power work
-after release 1.1 the cases marked P. The last column names the bench run, script or
+after release 1.1 the cases marked P. R3 marks the change of release 1.3. The last column names the bench run, script or
 flow report that covers the finding; ``tb`` runs are those of
 ``tb/cssrx_tb.sv``.
 
@@ -173,6 +173,21 @@ flow report that covers the finding; ``tb`` runs are those of
        ``test_mode`` rises before shifting.
      - ``make scan-shift`` with ``mode_data`` toggling at random during
        shift, and ``make mode-constants`` (the select reads 0 in shift mode)
+   * - R3-1
+     - With the payload buffer full at a frame's last word, that word, which
+       carried the last flag, was dropped, and the stream joined the frame's
+       kept words to the next frame.
+     - high
+     - The core writes a closing word of zero with the last and cut flags in
+       its place, which waits for space as a closing word does. A frame with
+       no word kept writes none.
+     - tb ``payload_fill``, followed by case ``payload_last``: the last word
+       dropped in frames of 20 and of 4 words and the only word of a frame of
+       one, the closing word waiting through the next frame's words, RX_EN
+       cleared, ``mode_data`` changed to the data clock and back, ``rst_adc_n``
+       and ``rst_core_n``, and ``hresetn`` with the stream's closing word on
+       offer; the stream and PAY_DROPS against the model, PAY_CUT word by word,
+       and in every run each frame's single ``pay_last``
    * - P1
      - The watch failed every run when the number of bound clock gates was
        not ten, so a new clock gate would fail the extra bench, the mutants

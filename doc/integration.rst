@@ -86,6 +86,13 @@ domain leaves the others running; the interface specification gives the
 outcome of each, and a payload frame cut by a reset always ends with
 ``pay_last`` and sets IRQ_STATUS.PAY_CUT.
 
+Release 1.3 changes what software sees of a frame whose last word meets a full
+payload buffer. Release 1.2 dropped that word and the frame ran on into the
+next one without ``pay_last``. Release 1.3 closes it with a word of zero with
+``pay_last`` and sets IRQ_STATUS.PAY_CUT when that word is taken, as for a
+frame that ended early, so the chip's software must treat PAY_CUT and the zero
+word the same way in both cases. PAY_DROPS counts as before.
+
 Outline and pins
 ----------------
 

@@ -351,8 +351,9 @@ taken, whatever reset of another domain arrives in the meantime. Only
 ``hresetn``, the stream's own reset, withdraws it. Words that are buffered but
 not yet on offer are lost when a reset empties the buffer.
 
-A frame can end early, and the stream then still closes it with ``pay_last``
-so that the receiver never joins it to the next frame. There are two cases:
+A frame can end early or lose its last word, and the stream then still closes
+it with ``pay_last`` so that the receiver never joins it to the next frame.
+There are three cases:
 
 * The core ends a frame early (RX_EN cleared, or ``rst_adc_n`` alone) after
   some of its payload words were written. It then writes one closing word of
@@ -360,18 +361,36 @@ so that the receiver never joins it to the next frame. There are two cases:
   word waits for space. If the buffer is emptied in the meantime, nothing is
   written, because the stream or the receiver's own reset then closes the
   frame.
+* The last word of a frame meets a full buffer, after at least one word of
+  that frame was kept. The last word is dropped and counted in PAY_DROPS, and
+  the core writes a closing word of zero with the last flag in its place. It
+  waits for space as above, and so does every word that comes while it waits
+  (they are dropped and counted). Clearing RX_EN, ``rst_adc_n`` and a change
+  of ``mode_data`` leave a waiting closing word in place, and it is written
+  once. A reset that empties the buffer discards it along with the buffer. A
+  frame of which no word was kept leaves nothing on the stream.
 * ``rst_core_n`` empties the buffer while a frame is open on the stream. A
   frame is open once one of its words has been taken or is on offer, until a
   word with ``pay_last`` has been taken or is on offer. The word on offer then
   gets ``pay_last``. If no word is on offer, the stream offers one closing
   word of zero with ``pay_last``.
 
-When the stream delivers a word that closed a frame in either way
+When the stream delivers a word that closed a frame in any of these ways
 (``pay_valid`` and ``pay_ready`` high), IRQ_STATUS.PAY_CUT is set, so software
-can tell a cut frame from a whole one. For example, with ``pay_ready`` held low
+can tell a cut frame from a whole one. Every frame that reaches the stream
+thus ends with exactly one ``pay_last``. A frame that lost words in its head or
+middle but kept its last word ends with its own last word and no PAY_CUT, and
+only PAY_DROPS shows the loss. After a PAY_CUT, software cannot tell from the
+stream whether the frame was cut by a reset, ended early or lost its last
+word, nor how many words it lost; PAY_DROPS counts every dropped word of
+every frame. For example, with ``pay_ready`` held low
 and the first word of a frame on offer, a pulse on ``rst_core_n`` leaves that
 word on offer with ``pay_last`` now high. When ``pay_ready`` rises it is taken
 once, PAY_CUT is set, and the next word on the stream starts a new frame.
+Likewise, with the buffer holding 255 words, a frame of 20 words keeps its
+first word, its other 19 are dropped (PAY_DROPS rises by 19), and once one word
+has been taken the stream carries that first word followed by a word of zero
+with ``pay_last``, which sets PAY_CUT.
 
 Interrupt
 ~~~~~~~~~
@@ -466,8 +485,10 @@ Requests on one resource
      - the new record is dropped, REC_DROPS counts it
    * - payload buffer full
      - the new word is dropped, PAY_DROPS counts it; ``pay_last`` still marks
-       the last word of the frame if that word was kept, and a frame whose
-       last word was dropped ends on the stream without ``pay_last``. A
+       the last word of the frame if that word was kept. A frame whose last
+       word was dropped after some of its words were kept is closed by a
+       closing word of zero with ``pay_last`` and PAY_CUT, and a frame of which
+       no word was kept leaves nothing on the stream (see Payload stream). A
        closing word waits for space instead, and a payload word that comes
        while it waits is dropped and counted
    * - FIFO full
