@@ -217,6 +217,9 @@ module cssrx_tb;
 
         if (gate_idle_edges != 0)
             fail($sformatf("%0d gated clock edges came after an idle cycle", gate_idle_edges));
+        foreach (gate_closed_cycles[place])
+            if (gate_closed_cycles[place] == 0)
+                fail($sformatf("clock gate %s was never closed with the port resets released", place));
         note($sformatf("clock gates: %0d in the lane groups and %0d elsewhere, %0d idle cycles (%0d in the lane groups), %0d gated edges, %0d of them after an idle cycle",
                        lane_gates, other_gates.size(), gate_idle_cycles, lane_idle_cycles,
                        gate_busy_edges + gate_idle_edges, gate_idle_edges));

@@ -118,6 +118,8 @@ package cssrx_tb_pkg;
     longint gate_idle_cycles = 0;
     longint gate_idle_edges = 0;
     longint gate_busy_edges = 0;
+    longint gate_closed_cycles [string];
+    bit entry_gate_open [int];
     int hierarchy_marks = 0;
     int finisher_watchers = 0;
     int hand_overs = 0;
@@ -128,27 +130,33 @@ package cssrx_tb_pkg;
     // group gate is at dut.u_bank.g_group[N].u_cg.u_cell, which reads the same with the RTL
     // hierarchy and in the flat netlist, where the part below dut is one escaped name.
     function automatic int lane_group_at(string path);
-        string prefix;
-        string suffix;
+        return index_at(path, ".dut.u_bank.g_group[", "].u_cg.u_cell");
+    endfunction
+
+    // Sample FIFO entry of a clock gate cell, or -1
+    function automatic int fifo_entry_at(string path);
+        return index_at(path, ".dut.u_adc_fifo.g_entry[", "].u_cg.u_cell");
+    endfunction
+
+    // The number N of a path that ends in prefix N suffix, or -1
+    function automatic int index_at(string path, string prefix, string suffix);
         int    at;
-        int    group;
+        int    number;
         byte   character;
-        prefix = ".dut.u_bank.g_group[";
-        suffix = "].u_cg.u_cell";
         for (int n = 0; n + prefix.len() <= path.len(); n++) begin
             if (path.substr(n, n + prefix.len() - 1) != prefix)
                 continue;
             at = n + prefix.len();
-            group = 0;
+            number = 0;
             while (at < path.len()) begin
                 character = path.getc(at);
                 if (character < "0" || character > "9")
                     break;
-                group = 10 * group + int'(character - "0");
+                number = 10 * number + int'(character - "0");
                 at++;
             end
             if (at > n + prefix.len() && at + suffix.len() == path.len() && path.substr(at, path.len() - 1) == suffix)
-                return group;
+                return number;
         end
         return -1;
     endfunction

@@ -5,6 +5,11 @@
 // the gate's own enable was low with scan_en low. The enable is sampled at the falling edge,
 // where it is settled, so the check does not depend on the order of events at the rising edge.
 // The ten lane group gates are told from the others by their place in the hierarchy.
+// A gate must also close where its registers hold. Every enable but those of the sample FIFO's
+// entries is made of event strobes that all fall while the unit waits, so each such gate must be
+// seen closed with every port reset released at least once in a run. The entry gates follow the
+// write pointer and stay open on an entry that takes no sample, so at most one of them may be
+// open in a cycle.
 module cssrx_gate_watch (
     input clock,
     input enable,
@@ -16,6 +21,8 @@ module cssrx_gate_watch (
 
     bit    idle = 1'b0;
     int    group = -1;
+    int    entry = -1;
+    int    open_entries;
     string place;
 
     // The place of the cell, without this check's own instance name
@@ -28,20 +35,35 @@ module cssrx_gate_watch (
             end
         end
         group = lane_group_at(place);
+        entry = fifo_entry_at(place);
         if (group >= 0)
             lane_group_gates[group]++;
         else
             other_gates.push_back(place);
+        if (entry < 0)
+            gate_closed_cycles[place] = 0;
     end
 
-    always @(negedge clock)
+    always @(negedge clock) begin
         idle = enable === 1'b0 && scan_en === 1'b0;
+        if (entry >= 0)
+            entry_gate_open[entry] = enable === 1'b1;
+        else if (idle && cssrx_tb.rst_core_n && cssrx_tb.rst_adc_n && cssrx_tb.hresetn && cssrx_tb.rst_tx_n)
+            gate_closed_cycles[place]++;
+    end
 
     always @(posedge clock) begin
         if (idle) begin
             gate_idle_cycles++;
             if (group >= 0)
                 lane_group_idle_cycles[group]++;
+        end
+        if (entry == 0 && scan_en === 1'b0) begin
+            open_entries = 0;
+            foreach (entry_gate_open[n])
+                open_entries += int'(entry_gate_open[n]);
+            if (open_entries > 1)
+                $error("%0d entry gates of the sample FIFO are open in one cycle", open_entries);
         end
     end
 
