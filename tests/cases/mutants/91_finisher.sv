@@ -21,6 +21,11 @@ module finisher_facts (
         if (!started)
             assume (!rst_n);
 
+    // Each step of the proof is a rising edge, where a clock gate's latch holds what it took
+    // while the clock was low, so the latches stay transparent between steps.
+    always @*
+        assume (!clk);
+
     // The testbench asserts this in every run (cssrx_finisher_watch in tb/cssrx_watch.sv)
 `ifndef WITHOUT_SPACING
     always @*
