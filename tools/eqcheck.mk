@@ -17,7 +17,8 @@ EQUIV_LIBERTY_LIST = [$(subst $(equiv_space),$(equiv_comma)$(equiv_space),$(stri
 # written from the final database.
 ROUTED_NETLIST = $(if $(filter command line,$(origin NETLIST)),$(NETLIST),$(EQCHECK_DIR)/final/cssrx.v)
 
-# One job: $(1) names its folder, $(2) is the netlist, and $(3) is set for a netlist with scan.
+# One job: $(1) names its folder, $(2) is the netlist, $(3) is set for a netlist with scan, $(4)
+# lists the RTL and $(5) is the synthesis folder whose stages guide the proof.
 # eqcheck refuses a path through a symbolic link (build/ is one) and inputs in its working folder,
 # so the job runs in the resolved folder with every input copied one level below it.
 # With scan, scan_en is held low and scan_out, which the RTL ties off, leaves both designs.
@@ -26,10 +27,10 @@ define equiv_job
 	mkdir -p $(EQCHECK_DIR)/$(1)/in
 	$(EQUIV_REF) --top cssrx $(addprefix --lib ,$(EQUIV_LIBERTY)) -G NUM_LANES=$(NUM_LANES) \
 	    $(if $(3),--remove-port scan_out) --findings $(EQCHECK_DIR)/$(1)/in/ref.found \
-	    -o $(EQCHECK_DIR)/$(1)/in/ref.v $(RTL_FILES) > $(EQCHECK_DIR)/$(1)/ref.log 2>&1 \
+	    -o $(EQCHECK_DIR)/$(1)/in/ref.v $(4) > $(EQCHECK_DIR)/$(1)/ref.log 2>&1 \
 	    || { tail -n 20 $(EQCHECK_DIR)/$(1)/ref.log; exit 1; }
 	$(if $(3),python3 tools/drop_ports.py cssrx $(2) $(EQCHECK_DIR)/$(1)/in/cssrx.v scan_out,cp $(2) $(EQCHECK_DIR)/$(1)/in/cssrx.v)
-	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/$(1)/in/stages
+	cp -r $(5)/stages $(EQCHECK_DIR)/$(1)/in/stages
 	sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY_LIST)|" -e "s|@THREADS@|$(EQCHECK_THREADS)|" \
 	    -e "s|@WALL@|$(EQCHECK_WALL_S)|" tools/eqcheck.yaml > $(EQCHECK_DIR)/$(1)/job.yaml
 	$(if $(3),echo "constants: {scan_en: 0}" >> $(EQCHECK_DIR)/$(1)/job.yaml)
@@ -41,10 +42,12 @@ endef
 .PHONY: equivalence-synth equivalence
 
 equivalence-synth: $(SYNTH_DIR)/cssrx.v
-	$(call equiv_job,synth,$(SYNTH_DIR)/cssrx.v,)
+	$(call equiv_job,synth,$(SYNTH_DIR)/cssrx.v,,$(RTL_FILES),$(SYNTH_DIR))
 
-equivalence: $(ROUTED_NETLIST)
-	$(call equiv_job,routed,$(ROUTED_NETLIST),scan)
+# The final layout is the release 1.3 ECO, so the routed netlist is proved against the patched
+# copy of the RTL and guided by that copy's synthesis.
+equivalence: $(ROUTED_NETLIST) eco-synth
+	$(call equiv_job,routed,$(ROUTED_NETLIST),scan,$$(ls $(ECO_SOURCE)/rtl/*.v | sort),$(ECO_SYNTH_DIR))
 
 $(EQCHECK_DIR)/final/cssrx.v: $(FINAL_DEF) flow/reports/netlist.tcl
 	mkdir -p $(dir $@)
