@@ -97,6 +97,9 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 	$(FLOW) do-finish
 	$(call write_def,6_final)
 
+# Release 1.3 ECO on the routed layout of release 1.2
+include eco/eco.mk
+
 # Sign-off files
 # The final folder holds exactly the DEF of the ECO's 6_final (release 1.3), the GDS that the flow
 # merges from it (cssrx_nofill.gds) and that GDS with metal and Activ fill added to its top cell
@@ -183,9 +186,6 @@ picture: $(RESULTS)/3_place.odb
 early: $(RESULTS)/3_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.def -j 4
 
-# Release 1.3 ECO
-include eco/eco.mk
-
 # Netlist simulations: switchover, scan shift and the four-state reset check
 include tests/netlist_tests.mk
 
@@ -213,7 +213,7 @@ test:
 # The hand-off views are built first, since the sign-off holds the committed ones equal to them.
 .PHONY: signoff
 signoff: final handoff-views
-	signoff run signoff/$(DESIGN).toml --record
+	signoff run signoff/$(DESIGN)_eco.toml --record
 
 .PHONY: clean-layout
 clean-layout:
