@@ -12,8 +12,7 @@ a rare condition, which is why the registers are named; the sign-off's equivalen
 proves the patched layout against the new netlist. A register or macro added or removed stops
 the script too, since the ECO copies logic cones only.
 
-usage: cone_patch.py OLD.v NEW.v LIBERTY LEF... --registers PATTERN... --layout START.def --out PATCH.tcl
-       --report REPORT.txt
+usage: cone_patch.py OLD.v NEW.v LIBERTY LEF... --registers PATTERN... --out PATCH.tcl --report REPORT.txt
 """
 import argparse
 import fnmatch
@@ -136,13 +135,6 @@ def leaf_word(*names):
     return int.from_bytes(digest, "big") & MASK
 
 
-KEYS = {}
-
-
-def number(key):
-    return KEYS.setdefault(key, len(KEYS))
-
-
 class Netlist:
     def __init__(self, path, outputs, functions):
         self.cells, self.ports = read_netlist(path)
@@ -192,40 +184,7 @@ class Netlist:
             stack.pop()
         return self.words[net]
 
-    def key(self, net):
-        """Structural number of the logic behind net, the same in both netlists for the same
-        leaves (registers by name and pin) and the same gates in the same order. Buffers are
-        passed through, since synthesis places them anew each time."""
-        known = self.keys
-        stack = [net]
-        while stack:
-            top = stack[-1]
-            if top in known:
-                stack.pop()
-                continue
-            if top not in self.driver:
-                known[top] = number(("port", top) if top in self.ports else ("undriven", id(self), top))
-                stack.pop()
-                continue
-            name, pin = self.driver[top]
-            master = self.cells[name][0]
-            if is_leaf(master):
-                known[top] = number(("tie", master) if master.startswith("sg13g2_tie") else ("leaf", name, pin))
-                stack.pop()
-                continue
-            pending = [n for _, n in self.inputs(name) if n is not None and n not in known]
-            if pending:
-                stack.extend(pending)
-                continue
-            if re.match(r"sg13g2_(buf|dlygate)", master):
-                known[top] = known[self.inputs(name)[0][1]]
-            else:
-                known[top] = number((master, pin, tuple((p, known[n] if n is not None else None)
-                                                        for p, n in self.inputs(name))))
-            stack.pop()
-        return known[net]
-
-    def cone(self, net, stop=()):
+    def cone(self, net):
         """Combinational cells behind net, up to the leaves."""
         found = []
         seen = set()
@@ -235,7 +194,7 @@ class Netlist:
             if current not in self.driver:
                 continue
             name, _ = self.driver[current]
-            if name in seen or is_leaf(self.cells[name][0]) or (current in stop and current != net):
+            if name in seen or is_leaf(self.cells[name][0]):
                 continue
             seen.add(name)
             found.append(name)
@@ -250,7 +209,6 @@ def main():
     parser.add_argument("liberty")
     parser.add_argument("lef", nargs="+")
     parser.add_argument("--registers", nargs="+", required=True)
-    parser.add_argument("--layout", required=True, help="DEF of the routed start layout")
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -298,37 +256,10 @@ def main():
         raise SystemExit("cone_patch.py: the named registers have no D input")
     same = [name for name, pin, net in changed if old.word(old.cells[name][1][pin]) == new.word(net)]
 
-    # Logic that the old netlist has gate for gate is taken from the layout rather than copied,
-    # where the layout still has its driving cell under its own name
-    in_layout = set()
-    with open(args.layout) as layout:
-        inside = False
-        for line in layout:
-            if line.startswith("COMPONENTS"):
-                inside = True
-            elif line.startswith("END COMPONENTS"):
-                break
-            elif inside and line.lstrip().startswith("- "):
-                in_layout.add(line.split()[1].replace("\\", ""))
-    if not in_layout:
-        raise SystemExit(f"cone_patch.py: no components in {args.layout}")
-    old_nets = {}
-    for net in old.driver:
-        old_nets.setdefault(old.key(net), net)
-    reused = {}
-    for name, pin, net in changed:
-        for cell in new.cone(net):
-            for output, inner in new.cells[cell][1].items():
-                if inner is not None and new.is_output(new.cells[cell][0], output) and inner != net:
-                    match = old_nets.get(new.key(inner))
-                    if (match is not None and not is_leaf(old.cells[old.driver[match][0]][0])
-                            and old.driver[match][0] in in_layout):
-                        reused[inner] = match
-
     # Cells of the new cones, named afresh; nets inside a cone get new names too
     cells = []
     for name, pin, net in changed:
-        for cell in new.cone(net, stop=reused):
+        for cell in new.cone(net):
             if cell not in cells:
                 cells.append(cell)
         if len(cells) > 2000:
@@ -340,8 +271,6 @@ def main():
                 local[net] = f"eco_net_{len(local)}"
 
     def reference(net):
-        if net in reused:
-            return ["pin", *old.driver[reused[net]]]
         if net in local:
             return ["new", local[net]]
         if net in new.driver:
@@ -385,7 +314,6 @@ def main():
             note = " (equal on the random words)" if name in same else ""
             report.write(f"  {name}/{pin}: cone of {len(new.cone(net))} cells{note}\n")
         counts = Counter(new.cells[cell][0] for cell in cells)
-        report.write(f"nets of the new cones found gate for gate in the old netlist: {len(set(reused.values()))}\n")
         report.write(f"cells to add: {len(cells)} ({', '.join(f'{n} {m}' for m, n in sorted(counts.items()))})\n")
     print(open(args.report).read(), end="")
 

@@ -63,11 +63,11 @@ start-check: $(RESULTS)/6_final.odb
 	echo "ECO start is the release 1.2 layout (6_final.def md5 $$sum)"
 
 # Cell list of the functional change, from the frozen and the patched synthesis
-$(ECO_PATCH): eco-synth $(RESULTS)/6_final.odb $(call content,$(NETLIST) eco/cone_patch.py)
+$(ECO_PATCH): eco-synth $(call content,$(NETLIST) eco/cone_patch.py)
 	mkdir -p $(dir $@)
 	python3 eco/cone_patch.py $(NETLIST) $(ECO_SYNTH_DIR)/cssrx.v \
 	  $(FLOW_HOME)/platforms/$(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ECO_LEFS) \
-	  --registers '$(ECO_REGISTERS)' --layout $(RESULTS)/6_final.def --out $@.tmp --report $(dir $@)/patch.rpt
+	  --registers '$(ECO_REGISTERS)' --out $@.tmp --report $(dir $@)/patch.rpt
 	mv $@.tmp $@
 
 $(call content,$(ECO_PATCH)): $(ECO_PATCH)
