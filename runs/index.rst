@@ -163,6 +163,15 @@ record of each run is the file named in the first column.
      - 0 (router), DRC and LVS clean
      - 1.904
      - 7aeca09
+   * - ``017-mutant-survivors``
+     - mutant survivors of release 1.2, the FIFO read that the sign-off's prover models, gates that close, proof of 91 with the clock gates
+     -
+     -
+     -
+     -
+     -
+     -
+     - 67fd73c
 
 RTL freeze
 ----------
