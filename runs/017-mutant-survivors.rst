@@ -76,7 +76,9 @@ The FIFO entries of the ECO
     assign {out_rate, out_q, out_i} = entry_view[rd_bin_q[3:0]];
 
 The writes and the 16 entry gates are as before. Synthesis of ``rtl/`` with
-this patch alone wrote a netlist that is byte for byte that of release 1.2.
+this patch alone wrote a netlist that is byte for byte that of release 1.2,
+and ``make equivalence-synth`` proved release 1.2's synthesized netlist equal
+to ``rtl/`` with the patch (exit 0, with registers free).
 ``make eco-synth`` on the patched copy (both ECO patches) wrote a register
 list whose source and instance columns equal those of release 1.2, 13,712
 rows, with the same detail for every FIFO row ("behind the clock gate
@@ -146,8 +148,10 @@ Survivors
        without a write, where the table ignores it
      - set aside by the sign-off's rule for a RAM's idle pins
    * - ref_write_bridge, request synchroniser's second stage without reset
-     - survives: each core edge under reset loads it with the reset first
-       stage's 0, and the domain leaves reset only after two edges
+     - survives: each core edge loads it with the first stage, which the
+       reset clears, and after a core reset the bridge's core side stays in
+       clear, which masks ``rw_valid``, until the reset handshake has taken
+       several core edges, in test mode as well
      - proved equivalent
    * - symbol_stage, ``rec_start`` held at 0 in the record pointer's
        condition
