@@ -28,8 +28,9 @@ The follower, which judges power-saving enables, runs the same mapping and
 stopped with "the design has a cell that cannot be modelled, $mem_v2".
 
 ``rtl/adc_fifo.v`` declares the entries as an unpacked array and writes each
-one in a process of its own, clocked by that entry's gate. The Yosys SystemVerilog
-front end takes every variable with an unpacked dimension for a memory, so
+one in a process of its own, clocked by that entry's gate. The sign-off reads
+the RTL with the SystemVerilog front end of Yosys, which takes a variable with
+an unpacked dimension for a memory unless it is used as a whole somewhere, so
 the array becomes one memory with 16 write ports, each on a different clock.
 Yosys maps a memory to registers only when all its write ports share one
 clock. Small modules of four entries read through the sign-off's own front end
@@ -47,7 +48,9 @@ and the same mapping showed which forms stay a memory:
      - ``$mem_v2``
    * - the same, read by constant indices in a loop instead of by address
      - ``$mem_v2``
-   * - the same, written by a range or in two parts
+   * - the same, written by a range or in two parts, or in ``always_ff``
+     - ``$mem_v2``
+   * - the same, each entry read by a continuous assignment of its own
      - ``$mem_v2``
    * - the same, with the ``mem2reg`` attribute
      - ``$mem_v2`` (the front end ignores it)
