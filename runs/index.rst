@@ -173,6 +173,15 @@ record of each run is the file named in the first column.
      -
      - 1.904
      - 4952c3a
+   * - ``017-mutant-survivors``
+     - mutant survivors of release 1.2, the FIFO read that the sign-off's prover models, gates that close, proof of 91 with the clock gates
+     -
+     -
+     -
+     -
+     -
+     -
+     - 67fd73c
 
 RTL freeze
 ----------
