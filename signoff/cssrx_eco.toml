@@ -10,10 +10,18 @@ include = ["signoff/cssrx.common.toml", "signoff/cssrx_eco.common.toml", "signof
 extra_rules = false
 
 # The ECO keeps everything of release 1.2 but the cells that the change and its repairs need.
+# Its 90 new cells (76 of the closing-word request, 14 hold delay cells) and 10 resized cells (7
+# synchroniser delay cells, 3 SRAM clock leaves) kept every start cell in place, and the fillers
+# where new cells went are not counted by the check. The two gates below were swept as dead
+# logic of the old closing-word request.
 [frozen]
 start = "$build/pnr/results/ihp-sg13g2/cssrx/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "release 1.3 is an ECO on the routed release 1.2 layout, whose frame is that of release 1.1"
+except = [
+  "_137960_",  # a21oi_1 of the old closing-word request, swept
+  "_150818_",  # nor3_1 of the old closing-word request, swept
+]
+reason = "release 1.3 is an ECO on the routed release 1.2 layout, whose frame is that of release 1.1; the excepted cells are the old closing-word request's gates that the new cone left without load and the ECO removed"
 
 # Views that the integrator takes from the release
 [[rebuilt]]
