@@ -171,12 +171,13 @@ check-floorplan: $(RESULTS)/3_place.odb
 floorplan-cases: $(RESULTS)/2_floorplan.odb
 	python3 tests/make_floorplan_cases.py good $(RESULTS)/2_floorplan.def tests/cases/floorplan_good.def
 
-# Layout picture of the placed design, or of the DEF in PICTURE_DEF, coloured by the placed groups
+# Layout picture of the placed design, or of the DEF in PICTURE_DEF, coloured by the placed groups;
+# with ECO_CHANGES naming an ECO's change list, two more pictures mark its cells
 PICTURE_DEF ?= $(RESULTS)/3_place.def
 .PHONY: picture
 picture: $(RESULTS)/3_place.odb
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(abspath $(PICTURE_DEF)) GROUP_DEF=$(RESULTS)/3_place.def \
-	  IMAGE_FILE=$(abspath $(BUILD)/$(DESIGN)_placed.png) \
+	  IMAGE_FILE=$(abspath $(BUILD)/$(DESIGN)_placed.png) ECO_CHANGES=$(ECO_CHANGES) \
 	  openroad -no_init -no_splash -gui -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/picture.log; exit 1; }
 	@ls -l $(BUILD)/$(DESIGN)_placed.png $(BUILD)/$(DESIGN)_placed_density.png

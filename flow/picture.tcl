@@ -113,6 +113,43 @@ set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {
 }]
 save_image -area $area -width 480 $::env(IMAGE_FILE)
 
+# ECO cells
+# With ECO_CHANGES naming the change list of an ECO stage, its added and resized cells are marked
+# alone, once on the whole die and once in the box around them.
+if {[info exists ::env(ECO_CHANGES)] && $::env(ECO_CHANGES) ne ""} {
+  gui::clear_highlights -1
+  set file [open $::env(ECO_CHANGES)]
+  set marked {}
+  while {[gets $file line] >= 0} {
+    if {[regexp {^(added|resized)\s+(\S+)} $line -> kind name]} {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+      }
+      if {$inst eq "NULL"} {
+        error "picture.tcl: ECO cell $name is not in $::env(DEF_FILE)"
+      }
+      gui::highlight_inst [$inst getName] 0
+      lappend marked $inst
+    }
+  }
+  close $file
+  if {![llength $marked]} {
+    error "picture.tcl: no added or resized cell in $::env(ECO_CHANGES)"
+  }
+  save_image -area $area -width 480 [file rootname $::env(IMAGE_FILE)]_eco.png
+  set xs {}
+  set ys {}
+  foreach inst $marked {
+    lappend xs [ord::dbu_to_microns [lindex [$inst getLocation] 0]]
+    lappend ys [ord::dbu_to_microns [lindex [$inst getLocation] 1]]
+  }
+  set box [list [expr {[tcl::mathfunc::min {*}$xs] - 40}] [expr {[tcl::mathfunc::min {*}$ys] - 40}] \
+    [expr {[tcl::mathfunc::max {*}$xs] + 40}] [expr {[tcl::mathfunc::max {*}$ys] + 40}]]
+  save_image -area $box -width 720 [file rootname $::env(IMAGE_FILE)]_eco_box.png
+  gui::clear_highlights -1
+}
+
 # Placement density in 40 um bins, beside the picture
 set map_dir [file dirname $::env(IMAGE_FILE)]
 gui::clear_highlights -1
