@@ -133,10 +133,11 @@ foreach path $short {
 note "hold: [llength $hold_cells] delay cells ahead of endpoints under 0.09 ns in shift mode at the fast corner"
 
 # SRAM clock leaves
-# The earliest clk_core sinks are SRAM clock pins, each on a leaf buffer of its own. A leaf that
-# reaches its pin more than 0.585 ns before the latest clk_core sink is made one size smaller,
-# which delays it by a few ps, and taken back if the pin's slew then passes 100 ps at the slow
-# corner. That keeps the skew at 0.59 ns or less where the slew allows.
+# The earliest clk_core sinks are SRAM clock pins, each on a leaf buffer of its own or shared with
+# the other port. A leaf that reaches its SRAM more than 0.585 ns before the latest clk_core sink
+# gets the buffer size that makes its pins latest, as long as their slew stays at 100 ps or less
+# at the slow corner. A smaller leaf is not always later, since it loads the tree above it less,
+# so every size is timed. That keeps the skew at 0.59 ns or less where the slew allows.
 proc core_rise {pin} {
   with_output_to_variable text [list report_arrival -scene ranging_slow -digits 5 $pin]
   foreach line [split $text \n] {
@@ -146,6 +147,18 @@ proc core_rise {pin} {
   }
   return ""
 }
+proc leaf_timing {pins} {
+  set earliest ""
+  set slew 0.0
+  foreach pin $pins {
+    set rise [core_rise $pin]
+    if {$earliest eq "" || $rise < $earliest} {
+      set earliest $rise
+    }
+    set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
+  }
+  return [list $earliest $slew]
+}
 set latest 0.0
 foreach pin [all_registers -clock_pins] {
   set rise [core_rise $pin]
@@ -153,28 +166,46 @@ foreach pin [all_registers -clock_pins] {
     set latest $rise
   }
 }
-set sram_pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "name =~ ?_CLK"]
-foreach pin $sram_pins {
+set leaves [dict create]
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "name =~ ?_CLK"] {
   set rise [core_rise $pin]
   if {$rise eq "" || $rise >= $latest - 0.585} {
     continue
   }
   set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
-  set inst [$block findInst [get_full_name $driver]]
-  if {![regexp {^sg13g2_buf_([0-9]+)$} [[$inst getMaster] getName] -> size] || $size < 2} {
+  dict lappend leaves [get_full_name $driver] [get_full_name $pin]
+}
+dict for {name pin_names} $leaves {
+  set driver [get_cells $name]
+  set inst [$block findInst $name]
+  set start [[$inst getMaster] getName]
+  if {![regexp {^sg13g2_buf_[0-9]+$} $start]} {
     continue
   }
-  set smaller sg13g2_buf_[expr {$size / 2}]
-  replace_cell $driver $smaller
-  set slew [get_property [get_pins [get_full_name $pin]] slew_max_rise]
-  if {$slew > 0.100} {
+  set pins [get_pins $pin_names]
+  lassign [leaf_timing $pins] best_rise slew
+  set first_rise $best_rise
+  set best $start
+  set tried {}
+  foreach size {1 2 4 8 16} {
     replace_cell $driver sg13g2_buf_$size
-    note [format "SRAM clock leaf %s kept at buf_%d: %.0f ps of slew as %s" [$inst getName] $size [expr {$slew * 1000}] $smaller]
-    continue
+    lassign [leaf_timing $pins] rise slew
+    lappend tried [format "buf_%d %.3f ns, %.0f ps" $size [expr {$latest - $rise}] [expr {$slew * 1000}]]
+    if {$slew <= 0.100 && $rise > $best_rise + 0.001} {
+      set best sg13g2_buf_$size
+      set best_rise $rise
+    }
   }
-  record resized $inst sg13g2_buf_$size $smaller [format "SRAM clock leaf of %s, %.3f ns before the latest clk_core sink" \
-    [get_full_name $pin] [expr {$latest - $rise}]]
-  touch_nets $inst
+  replace_cell $driver $best
+  if {$best ne $start} {
+    record resized $inst $start $best [format "SRAM clock leaf of %s, %.3f to %.3f ns before the latest clk_core sink" \
+      [join $pin_names {, }] [expr {$latest - $first_rise}] [expr {$latest - $best_rise}]]
+    touch_nets $inst
+  } else {
+    note [format "SRAM clock leaf %s of %s kept as %s, %.3f ns before the latest clk_core sink" $name \
+      [join $pin_names {, }] $start [expr {$latest - $first_rise}]]
+  }
+  note "  sizes tried, lead on the latest sink and slew: [join $tried {; }]"
 }
 note [format "latest clk_core sink at %.3f ns (ranging, slow)" $latest]
 
