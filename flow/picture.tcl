@@ -121,7 +121,7 @@ if {[info exists ::env(ECO_CHANGES)] && $::env(ECO_CHANGES) ne ""} {
   set file [open $::env(ECO_CHANGES)]
   set marked {}
   while {[gets $file line] >= 0} {
-    if {[regexp {^(added|resized)\s+(\S+)} $line -> kind name]} {
+    if {[regexp {^(added|resized)\s+([^\s,]+)\s+\S} $line -> kind name]} {
       set inst [$block findInst $name]
       if {$inst eq "NULL"} {
         set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
