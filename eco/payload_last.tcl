@@ -113,11 +113,12 @@ if {$delay_cells != 7} {
 # Shift mode times the fabric inputs from tck, so the paths from haddr, hwdata and hresetn into
 # the fabric side's registers and the records SRAM kept 0.056 to 0.09 ns of hold at the fast
 # corner in release 1.2. The flow's hold repair chained thousands of buffers on them here, so
-# each endpoint under 0.09 ns in shift mode at the fast corner gets one delay cell ahead of its
-# pin. The margin is 0.01 ns over the 0.08 ns aimed for, since the sign-off's extraction read
-# 3 ps less on these paths. Setup in every mode is checked below.
+# each endpoint under 0.11 ns in shift mode at the fast corner gets one delay cell ahead of its
+# pin. The sign-off's extraction reads these input paths up to 24 ps lower than this one
+# (data_addr[10], 0.070 against 0.093 ns), so 0.11 ns here keeps 0.08 ns at the sign-off.
+# Setup in every mode is checked below.
 set hold_cells {}
-set short [find_timing_paths -path_delay min -scenes shift_fast -slack_max 0.09 -group_path_count 200 \
+set short [find_timing_paths -path_delay min -scenes shift_fast -slack_max 0.11 -group_path_count 200 \
   -endpoint_path_count 1]
 foreach path $short {
   set pin [get_property $path endpoint]
@@ -130,7 +131,7 @@ foreach path $short {
   touch_nets $inst
   dict set hold_reasons [$inst getName] [format "hold in shift mode at the fast corner, %.3f ns at %s" $slack $name]
 }
-note "hold: [llength $hold_cells] delay cells ahead of endpoints under 0.09 ns in shift mode at the fast corner"
+note "hold: [llength $hold_cells] delay cells ahead of endpoints under 0.11 ns in shift mode at the fast corner"
 
 # SRAM clock leaves
 # The earliest clk_core sinks are SRAM clock pins, each on a leaf buffer of its own or shared with
