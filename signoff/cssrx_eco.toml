@@ -10,10 +10,10 @@ include = ["signoff/cssrx.common.toml", "signoff/cssrx_eco.common.toml", "signof
 extra_rules = false
 
 # The ECO keeps everything of release 1.2 but the cells that the change and its repairs need.
-# Its 90 new cells (76 of the closing-word request, 14 hold delay cells) and 10 resized cells (7
-# synchroniser delay cells, 3 SRAM clock leaves) kept every start cell in place, and the fillers
-# where new cells went are not counted by the check. The two gates below were swept as dead
-# logic of the old closing-word request.
+# Its 111 new cells (76 of the closing-word request, 35 hold delay cells) and 7 resized
+# synchroniser delay cells kept every start cell in place, and the fillers where new cells went
+# are not counted by the check. The two gates below were swept as dead logic of the old
+# closing-word request.
 [frozen]
 start = "$build/pnr/results/ihp-sg13g2/cssrx/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
