@@ -638,7 +638,9 @@ mutant-proofs`` (``tests/mutant_proofs.mk``). The job compares the patched
 ``session_end`` never meets a busy slot finisher, a finisher load or a
 completing slot, which the testbench asserts in every run. Its task ``proof``
 must pass, ``free`` (the same job without that assumption) must find a
-difference and ``reach`` must reach a session end.
+difference and ``reach`` must reach a session end. The symbol stage is read
+with its clock gates. ``91_gate_cell.sv`` models the kit's latch gate, and the
+job turns every gated register into one with the gate's latch as its enable.
 """
 
 
