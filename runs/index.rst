@@ -163,25 +163,17 @@ record of each run is the file named in the first column.
      - 0 (router), DRC and LVS clean
      - 1.904
      - 7aeca09
-   * - ``017-flow-constraints``
-     - flow constraints against the modes on the release 1.2 layout; the
-       corrected set ``cssrx_flow_eco.sdc``
-     - +0.409 (-2.622 under the 1.2 flow set)
+   * - ``017-release-1.3``
+     - release 1.3: the closing word of a frame that lost its last word, as an
+       ECO on the release 1.2 database; the flow constraints' crossing path;
+       mutant survivors; whole sign-off (SIGNOFF PASS) and release run
+     - +0.409
      - 0
-     - +0.059 (flow set), +0.055 (shift)
-     -
-     -
-     - 1.904
-     - 4952c3a
-   * - ``017-mutant-survivors``
-     - mutant survivors of release 1.2, the FIFO read that the sign-off's prover models, gates that close, proof of 91 with the clock gates
-     -
-     -
-     -
-     -
-     -
-     -
-     - 67fd73c
+     - +0.091 (shift)
+     - incremental route of 128 nets
+     - 0 (router), DRC and LVS clean
+     - 1.905
+     - 67fac3e
 
 RTL freeze
 ----------
