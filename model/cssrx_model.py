@@ -621,6 +621,88 @@ class Receiver:
         return outcome
 
 
+# Payload buffer and stream
+
+PAYLOAD_BUFFER_WORDS = 256
+
+
+class PayloadBuffer:
+    """The 256-word payload buffer between the core and the stream, with the closing word.
+
+    Words come in the order that the receiver produces them and leave as the testbench takes
+    them, so the outcome depends on when the testbench's pay_ready lets words go. The caller
+    interleaves write, take and the resets in that order. A word taken is (word, last, cut)."""
+
+    def __init__(self):
+        self.words = []
+        self.taken = []
+        self.drops = 0
+        self.closing = False
+        self.frame_written = False
+        self.open = False
+
+    @property
+    def full(self):
+        return len(self.words) >= PAYLOAD_BUFFER_WORDS
+
+    def _close(self):
+        if self.closing and not self.full:
+            self.words.append((0, True, True))
+            self.closing = False
+
+    def write(self, word, last):
+        # A word that meets a full buffer or a waiting closing word is dropped and counted. A frame
+        # whose last word is dropped after some of its words were kept gets a closing word.
+        if self.full or self.closing:
+            self.drops = (self.drops + 1) & MASK16
+            if last and self.frame_written:
+                self.closing = True
+        else:
+            self.words.append((word, last, False))
+            self.frame_written = True
+        if last:
+            self.frame_written = False
+        self._close()
+
+    def flush(self):
+        # A frame ended early after some of its words were kept
+        if self.frame_written:
+            self.closing = True
+        self.frame_written = False
+        self._close()
+
+    def take(self, count=None):
+        count = len(self.words) if count is None else count
+        if count > len(self.words):
+            raise ModelError(f"{count} words taken, {len(self.words)} buffered")
+        for _ in range(count):
+            word = self.words.pop(0)
+            self.taken.append(word)
+            self.open = not word[1]
+            self._close()
+
+    def core_reset(self):
+        # The word on offer stays and closes its frame; with nothing on offer an open frame gets
+        # a closing word of zero. PAY_DROPS clears with the core.
+        if self.words:
+            word, last, cut = self.words[0]
+            self.words = [(word, True, cut or not last)]
+        elif self.open:
+            self.words = [(0, True, True)]
+        self.closing = False
+        self.frame_written = False
+        self.drops = 0
+
+    def fabric_reset(self):
+        # The stream withdraws its word and the receiver's own reset ends an open frame. PAY_DROPS is
+        # the core's count and stays. The model leaves out the discard of a frame whose payload is
+        # in progress at the clear.
+        self.words = []
+        self.open = False
+        self.closing = False
+        self.frame_written = False
+
+
 def run(samples, ref_re, ref_im, config):
     receiver = Receiver(ref_re, ref_im, config)
     for rate, xi, xq in samples:

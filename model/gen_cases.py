@@ -50,7 +50,7 @@ RANGING_STRETCH = (300, 1400)
 FIRST_RANGING_STRETCH = (1600, 2000)
 
 # Directed cases, each in a folder of its own with its own README
-DIRECTED_NAMES = ("tight_order", "payload_fill")
+DIRECTED_NAMES = ("tight_order", "payload_fill", "payload_last")
 TIGHT_SWITCH_SYMBOL = 5
 TIGHT_SWITCH_DOWN = 2
 FILL_WORDS = 60
@@ -60,6 +60,22 @@ FILL_GAP_SYMBOLS = 2
 DATA_OVERLAP = 39
 # An acquisition that starts in the gap fails and costs five symbols of the next preamble
 FILL_PREAMBLE_EXTRA = 6
+
+# Payload last case: a filler of frames back to back, then single frames, each segment received
+# from a clean start. The plan's steps say what the testbench does before each segment.
+LAST_FILLER_FRAMES = 4
+LAST_SEGMENTS = (("filler", 60), ("A", 20), ("B", 4), ("C", 1), ("D", 4), ("E", 4), ("G", 4))
+EVENT_NONE = 0
+EVENT_MODE = 1
+EVENT_ADC = 2
+EVENT_CORE = 3
+EVENT_FABRIC = 4
+EVENT_DRAIN = 5
+NO_SEGMENT = 0xFF
+# (event, words taken, segment)
+LAST_PLAN = ((EVENT_NONE, 0, "filler"), (EVENT_NONE, 0, "A"), (EVENT_NONE, 0, "B"),
+             (EVENT_NONE, 1, "C"), (EVENT_NONE, 2, "D"), (EVENT_MODE, 3, "E"), (EVENT_ADC, 3, "G"),
+             (EVENT_CORE, 0, None), (EVENT_FABRIC, 0, "C"), (EVENT_DRAIN, 0, None))
 
 
 @dataclass
@@ -391,6 +407,133 @@ def build_payload_fill(num_lanes=40):
     return case
 
 
+def last_segment(number, name, words, config, rng):
+    frame_cfg = SFD_WAIT << 16 | words << 8 | SFD_PATTERN
+    config = model.Config(freq_step=config.freq_step, acq_rounds=config.acq_rounds,
+                          acq_threshold=config.acq_threshold, frame_cfg=frame_cfg,
+                          num_lanes=config.num_lanes)
+    ref_re, ref_im = air.reference_table()
+    frames = LAST_FILLER_FRAMES if name == "filler" else 1
+    extra = FILL_PREAMBLE_EXTRA if frames > 1 else 0
+    samples = []
+    for index in range(frames):
+        seed = 190 + 10 * number + index
+        payload = [int(value) for value in rng.integers(0, 256, 4 * words)]
+        frame = air.Frame(preamble=preamble_length(model.DATA, config) + extra, sfd=SFD_PATTERN,
+                          payload=payload, seed=seed)
+        channel = air.Channel(delay=2 * float(rng.uniform(0, 192)), seed=seed)
+        gap = FILL_GAP_SYMBOLS * air.SYMBOL_SAMPLES if index < frames - 1 else 3 * air.SYMBOL_SAMPLES
+        part, _ = air.receive(frame, channel, air.frame_length(frame, channel) + gap, initial_rate=1)
+        samples += part
+
+    # cut the segment shortly after its last payload symbol has been handed over
+    whole = model.run(samples, ref_re, ref_im, config)
+    if len(whole.frames_done) != frames:
+        raise model.ModelError(f"payload_last {name}: {len(whole.frames_done)} of {frames} frames")
+    case = Case(f"payload_last {name}", "", config, None, None, initial_rate=1)
+    case.samples = samples[:whole.frames_done[-1] + TAIL_SAMPLES]
+    case.outcome = model.run(case.samples, ref_re, ref_im, config)
+    if case.outcome.payload != whole.payload or len(case.outcome.payload) != frames * words:
+        raise model.ModelError(f"payload_last {name}: cutting the stream changed the frames")
+    return case
+
+
+@dataclass
+class PayloadLast:
+    name: str
+    config: model.Config
+    segments: dict
+    steps: list
+    stream: list
+    samples: list = None
+
+
+def build_payload_last(num_lanes=40):
+    # The segments are received one by one, RX_EN cleared between two, and the payload buffer
+    # follows the plan: what the testbench takes before each segment decides which words are kept.
+    rng = np.random.default_rng(19)
+    base = make_config(model.DATA, num_lanes)
+    segments = {name: last_segment(number, name, words, base, rng)
+                for number, (name, words) in enumerate(LAST_SEGMENTS)}
+    buffer = model.PayloadBuffer()
+    steps = []
+    for event, taken, name in LAST_PLAN:
+        buffer.flush()
+        if event == EVENT_ADC:
+            buffer.flush()
+        elif event == EVENT_CORE:
+            buffer.take()
+            buffer.core_reset()
+        elif event == EVENT_FABRIC:
+            buffer.fabric_reset()
+        elif event == EVENT_DRAIN:
+            buffer.take()
+        buffer.take(taken)
+        if name is not None:
+            for word, last, cut in segments[name].outcome.payload:
+                if cut:
+                    buffer.flush()
+                else:
+                    buffer.write(word, last)
+        number = NO_SEGMENT if name is None else [segment for segment, _ in LAST_SEGMENTS].index(name)
+        steps.append((event, taken, number, buffer.drops, len(buffer.taken)))
+    if buffer.words or buffer.closing:
+        raise model.ModelError("payload_last: the plan leaves words in the buffer")
+    case = PayloadLast("payload_last", segments["filler"].config, segments, steps, buffer.taken)
+    case.samples = [sample for name, _ in LAST_SEGMENTS for sample in segments[name].samples]
+    return case
+
+
+def render_payload_last(case):
+    segments = [case.segments[name] for name, _ in LAST_SEGMENTS]
+    first = setup_writes(segments[0])
+    samples = [rate << 24 | model.sample_word(i, q) for rate, i, q in case.samples]
+    records = [word for segment in segments for record in segment.outcome.records for word in record]
+    payload = [word for segment in segments for word, _, _ in segment.outcome.payload]
+    table = []
+    start = 0
+    for segment in segments:
+        table += [start, len(segment.samples), segment.config.frame_cfg, len(segment.outcome.payload)]
+        start += len(segment.samples)
+    plan = [value for step in case.steps for value in step]
+    stream = [int(cut) << 33 | int(last) << 32 | word for word, last, cut in case.stream]
+    counts = [len(samples), len(records) // 4, len(payload), segments[0].config.payload_words,
+              len(segments), len(case.steps), len(stream)]
+    rows = []
+    for (name, words), segment in zip(LAST_SEGMENTS, segments):
+        frames = len(segment.outcome.payload) // words
+        rows.append(f"   * - {name}\n"
+                    f"     - {frames} x {words}\n"
+                    f"     - {len(segment.samples)}")
+    steps = []
+    names = [name for name, _ in LAST_SEGMENTS]
+    for event, taken, number, drops, delivered in case.steps:
+        steps.append(f"   * - {LAST_EVENTS[event]}\n"
+                     f"     - {taken}\n"
+                     f"     - {names[number] if number != NO_SEGMENT else ''}\n"
+                     f"     - {drops}\n"
+                     f"     - {delivered}")
+    readme = DIRECTED_README["payload_last"].format(segments="\n".join(rows), steps="\n".join(steps),
+                                                    words=len(stream))
+    files = {
+        "setup.hex": hex_lines(first, 12),
+        "samples.hex": hex_lines(samples, 7),
+        "counts.hex": hex_lines(counts, 8),
+        "records.hex": hex_lines(records, 8),
+        "payload.hex": hex_lines(payload, 8),
+        "status.hex": hex_lines(segments[-1].outcome.status, 8),
+        "segments.hex": hex_lines(table, 8),
+        "plan.hex": hex_lines(plan, 8),
+        "stream.hex": hex_lines(stream, 9),
+        "README.rst": readme,
+    }
+    return {f"{case.name}/{name}": text for name, text in files.items()}
+
+
+LAST_EVENTS = {EVENT_NONE: "", EVENT_MODE: "mode_data", EVENT_ADC: "rst_adc_n",
+               EVENT_CORE: "drain, rst_core_n", EVENT_FABRIC: "hresetn", EVENT_DRAIN: "drain"}
+
+
 DIRECTED_README = {
     "tight_order": """\
 Tight rate order case
@@ -424,6 +567,54 @@ starts in the gap fails. The folder is generated by
 The files are those of the other cases (see ``../README.rst``). ``payload.hex``
 lists every word that the receiver produces, whether the buffer keeps it or not.
 """,
+    "payload_last": """\
+Payload last case
+=================
+
+Data-mode segments for the frames whose last word meets a full payload buffer.
+Each segment is received from a clean start, with RX_EN cleared before it and
+its own PAYLOAD_WORDS, and every sample has the data rate. The filler sends its
+frames back to back as ``payload_fill`` does, and the other segments hold one
+frame each. The folder is generated by ``python3 model/gen_cases.py
+--directed``, which also computes the stream that the plan below leaves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - frames x words
+     - samples
+{segments}
+
+The testbench holds ``pay_ready`` low and works through the plan one step at a
+time: it clears RX_EN, applies the step's event, writes FRAME_CFG of the
+segment, takes the given number of words from the stream, sets RX_EN and sends
+the segment. Events: ``mode_data`` goes to the data-mode clock and back,
+``rst_adc_n`` is pulsed, "drain, rst_core_n" stops clk_core, takes every
+buffered word and pulses ``rst_core_n`` with the core still believing the buffer
+full, which leaves the stream's own closing word on offer, ``hresetn`` is pulsed
+and the registers are written again, and "drain" takes every buffered word. PAY_DROPS and the words taken so far are those after
+the step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - taken
+     - segment
+     - PAY_DROPS
+     - words out
+{steps}
+
+``segments.hex`` holds four values for each segment: its first sample, its
+number of samples, FRAME_CFG and the words it produces. ``plan.hex`` holds the
+five values of each step as in the table, with segment 255 for none.
+``stream.hex`` lists the {words} words that the stream delivers in order, with
+the cut flag in bit 33 and ``pay_last`` in bit 32. ``counts.hex`` holds the
+numbers of samples, records, produced words, PAYLOAD_WORDS of the filler,
+segments, steps and stream words, and ``status.hex`` the status of the last
+segment.
+""",
 }
 
 
@@ -432,10 +623,14 @@ def build_directed(name, num_lanes=40):
         return build_tight_order(num_lanes)
     if name == "payload_fill":
         return build_payload_fill(num_lanes)
+    if name == "payload_last":
+        return build_payload_last(num_lanes)
     raise ValueError(f"unknown directed case {name}")
 
 
 def render_directed(case):
+    if case.name == "payload_last":
+        return render_payload_last(case)
     files = render(case)
     files["README.rst"] = DIRECTED_README[case.name].format(
         down=TIGHT_SWITCH_DOWN, symbol=TIGHT_SWITCH_SYMBOL, records=len(case.outcome.records),

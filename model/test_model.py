@@ -206,6 +206,105 @@ def test_flush_without_payload_word():
     assert receiver.outcome.payload == item.outcome.payload
 
 
+# Payload buffer
+
+def filled_buffer(count=model.PAYLOAD_BUFFER_WORDS):
+    buffer = model.PayloadBuffer()
+    for n in range(count):
+        buffer.write(0x100 + n, n % 4 == 3)
+    return buffer
+
+
+def test_buffer_closes_frame_whose_last_word_is_dropped():
+    buffer = filled_buffer(254)
+    frame = [0xA0, 0xA1, 0xA2, 0xA3]
+    for n, word in enumerate(frame):
+        buffer.write(word, n == 3)
+    assert buffer.drops == 2 and buffer.closing and buffer.full
+    buffer.take(1)
+    assert not buffer.closing and buffer.words[-1] == (0, True, True)
+    buffer.take()
+    assert buffer.taken[-3:] == [(0xA0, False, False), (0xA1, False, False), (0, True, True)]
+    assert [cut for _, _, cut in buffer.taken].count(True) == 1
+
+
+def test_buffer_frame_without_kept_word_leaves_nothing():
+    buffer = filled_buffer()
+    buffer.write(0xC0, True)
+    for n in range(4):
+        buffer.write(0xB0 + n, n == 3)
+    assert buffer.drops == 5 and not buffer.closing
+    buffer.take()
+    assert buffer.taken == filled_buffer().words
+
+
+def test_buffer_word_after_waiting_closing_is_dropped():
+    buffer = filled_buffer(255)
+    buffer.write(0xA0, False)
+    buffer.write(0xA1, True)
+    buffer.write(0xB0, False)
+    buffer.write(0xB1, True)
+    assert buffer.drops == 3 and buffer.closing
+    buffer.flush()
+    buffer.take(3)
+    buffer.write(0xD0, False)
+    buffer.write(0xD1, True)
+    buffer.take()
+    assert buffer.taken[-4:] == [(0xA0, False, False), (0, True, True), (0xD0, False, False),
+                                 (0xD1, True, False)]
+
+
+def test_buffer_resets_discard_closing():
+    for reset in ("core_reset", "fabric_reset"):
+        buffer = filled_buffer(255)
+        buffer.write(0xA0, False)
+        buffer.write(0xA1, True)
+        getattr(buffer, reset)()
+        assert not buffer.closing
+        buffer.take()
+        buffer.write(0xC0, True)
+        buffer.take()
+        assert buffer.taken[-1] == (0xC0, True, False)
+        assert not any(word == (0, True, True) for word in buffer.taken[:-1]), reset
+        assert buffer.drops == (0 if reset == "core_reset" else 1)
+
+
+def test_buffer_core_reset_closes_open_frame():
+    buffer = filled_buffer(2)
+    buffer.write(0x102, False)
+    buffer.take(2)
+    buffer.core_reset()
+    assert buffer.words == [(0x102, True, True)]
+    buffer.take()
+    buffer.write(0x200, False)
+    buffer.take()
+    buffer.core_reset()
+    assert buffer.words == [(0, True, True)]
+
+
+def segment_word(item, name, index):
+    return item.segments[name].outcome.payload[index][0]
+
+
+def test_payload_last_plan():
+    item = gen_cases.build_directed("payload_last")
+    closing = [k for k, (word, last, cut) in enumerate(item.stream) if cut]
+    assert all(item.stream[k] == (0, True, True) for k in closing)
+    # every closing word is followed by a frame's first word or ends the stream
+    produced = {word: (name, n) for name, segment in item.segments.items()
+                for n, (word, _, _) in enumerate(segment.outcome.payload)}
+    words = dict(gen_cases.LAST_SEGMENTS)
+    for k in closing[:-1]:
+        name, n = produced[item.stream[k + 1][0]]
+        assert n % words[name] == 0, (k, name, n)
+    assert len(closing) == 3
+    frames = [produced[word][0] for word, _, cut in item.stream if not cut]
+    assert "B" not in frames and frames.count("C") == 1
+    assert item.stream[-2][0] == segment_word(item, "G", 1) and item.stream[-1] == (segment_word(item, "C", 0), True, False)
+    events = [step[0] for step in item.steps]
+    assert events.count(gen_cases.EVENT_CORE) == 1 and events.count(gen_cases.EVENT_FABRIC) == 1
+
+
 def test_timing_matches_delay():
     for name in gen_cases.CASE_NAMES:
         item = case(name)

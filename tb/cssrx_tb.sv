@@ -134,7 +134,7 @@ module cssrx_tb;
     // ------------------------------------------------------------------
 
     string       test_name = "";
-    string       case_root = "tests/cases";
+    string       case_root = cases_beside_bench();
     int unsigned seed = 1;
     int unsigned random_state = 32'h1234_5678;
     int          errors = 0;
@@ -142,6 +142,22 @@ module cssrx_tb;
     realtime     deadline = 4.0e6;
     realtime     core_rng_half = CORE_RNG_HALF;
     int          tx_reset_pulses = 0;
+
+    // The cases in tests/cases next to the folder of this file, so that a patched copy of the
+    // bench reads the copy's cases
+    function automatic string cases_beside_bench();
+        string path;
+        int    slashes;
+        path = `__FILE__;
+        slashes = 0;
+        for (int n = path.len() - 1; n >= 0; n--) begin
+            if (path[n] == "/")
+                slashes++;
+            if (slashes == 2)
+                return {path.substr(0, n), "tests/cases"};
+        end
+        return "tests/cases";
+    endfunction
 
     function automatic int unsigned random_next();
         random_state ^= random_state << 13;
@@ -237,6 +253,7 @@ module cssrx_tb;
     endfunction
 
     task automatic finish_run();
+        check_open_frame();
         report_watch();
         if (u_ahb.stuck_transfers != 0) begin
             $display("[%s] ERROR %0d AHB transfers never completed", now_text(), u_ahb.stuck_transfers);
@@ -274,6 +291,15 @@ module cssrx_tb;
     bit      quiet_clocks = 1'b0;
     bit      clocks_follow_tck = 1'b0;
 
+    // The core clock input that mode_data does not select idles once the mux has settled, unless
+    // the run changes modes. Long streams without software also stop hclk and run clk_adc at half
+    // the ranging clock, on its edges, so that the simulator has fewer time steps to take.
+    bit      mode_changes = 1'b0;
+    bit      rng_idle = 1'b0;
+    bit      dat_idle = 1'b0;
+    bit      fabric_quiet = 1'b0;
+    bit      adc_follows_core = 1'b0;
+
     initial begin
         clk_core_rng = 1'b0;
         wait (configured);
@@ -283,8 +309,8 @@ module cssrx_tb;
                 @(tck);
                 clk_core_rng = tck;
             end else begin
-                if (!core_clocks_run)
-                    wait (core_clocks_run);
+                if (!core_clocks_run || rng_idle)
+                    wait (core_clocks_run && !rng_idle);
                 clk_core_rng = 1'b1;
                 #(core_rng_half);
                 clk_core_rng = 1'b0;
@@ -302,8 +328,8 @@ module cssrx_tb;
                 @(tck);
                 clk_core_dat = tck;
             end else begin
-                if (!core_clocks_run || quiet_clocks)
-                    wait (core_clocks_run && !quiet_clocks);
+                if (!core_clocks_run || quiet_clocks || dat_idle)
+                    wait (core_clocks_run && !quiet_clocks && !dat_idle);
                 clk_core_dat = 1'b1;
                 #(CORE_DAT_HALF);
                 clk_core_dat = 1'b0;
@@ -320,6 +346,17 @@ module cssrx_tb;
             if (clocks_follow_tck) begin
                 @(tck);
                 clk_adc = tck;
+            end else if (adc_follows_core) begin
+                if (mode_data)
+                    @(posedge clk_core_dat);
+                else
+                    @(posedge clk_core_rng);
+                clk_adc = 1'b1;
+                if (mode_data)
+                    @(posedge clk_core_dat);
+                else
+                    @(posedge clk_core_rng);
+                clk_adc = 1'b0;
             end else begin
                 clk_adc = 1'b1;
                 #(adc_half);
@@ -338,6 +375,8 @@ module cssrx_tb;
                 @(tck);
                 hclk = tck;
             end else begin
+                if (fabric_quiet)
+                    wait (!fabric_quiet);
                 hclk = 1'b1;
                 #(HCLK_HALF);
                 hclk = 1'b0;
@@ -404,6 +443,9 @@ module cssrx_tb;
     logic [31:0] count_mem   [0:7];
     logic [31:0] record_mem  [0:4*RECORD_DEPTH-1];
     logic [31:0] payload_mem [0:PAYLOAD_DEPTH-1];
+    int          frame_of    [0:PAYLOAD_DEPTH-1];
+    bit          frame_last  [0:PAYLOAD_DEPTH-1];
+    int          frame_search = 0;
     logic [31:0] status_mem  [0:7];
 
     int  setup_count = 0;
@@ -463,6 +505,11 @@ module cssrx_tb;
             $readmemh({folder, "/records.hex"}, record_mem, 0, 4 * expected_records - 1);
         if (expected_words > 0)
             $readmemh({folder, "/payload.hex"}, payload_mem, 0, expected_words - 1);
+        for (int k = 0; k < expected_words && k < PAYLOAD_DEPTH; k++) begin
+            frame_of[k] = k / payload_words;
+            frame_last[k] = k % payload_words == payload_words - 1;
+        end
+        frame_search = 0;
 
         setup_count = 0;
         while (setup_count < SETUP_DEPTH && setup_mem[setup_count] != 48'hFFFF_FFFF_FFFF)
@@ -929,6 +976,7 @@ module cssrx_tb;
                                        held_data, held_last, pay_data, pay_last));
                 end
                 if (pay_valid === 1'b1 && pay_ready) begin
+                    watch_frame(pay_data, pay_last);
                     if (got_words < PAYLOAD_DEPTH) begin
                         got_payload[got_words] = pay_data;
                         got_payload_last[got_words] = pay_last;
@@ -949,6 +997,61 @@ module cssrx_tb;
             end
         end
     end
+
+    // Frames on the stream
+    // Each word taken is placed among the words that the case's receiver produces, so that every
+    // frame of the receiver is seen to end with exactly one pay_last: on its own last word, on a
+    // closing word of zero, or on the word on offer that a core reset closed. A word of no known
+    // frame, as where a run garbles the payload, leaves its frame unknown until the next pay_last.
+    localparam int FRAME_NONE    = -1;
+    localparam int FRAME_UNKNOWN = -2;
+
+    int frame_open = FRAME_NONE;
+
+    function automatic int find_word(input logic [31:0] word);
+        for (int k = frame_search; k < expected_words; k++)
+            if (payload_mem[k] === word)
+                return k;
+        for (int k = 0; k < frame_search && k < expected_words; k++)
+            if (payload_mem[k] === word)
+                return k;
+        return -1;
+    endfunction
+
+    function automatic void watch_frame(input logic [31:0] word, input logic last);
+        int index;
+        index = find_word(word);
+        if (word === 32'h0 && last) begin
+            if (frame_open == FRAME_NONE)
+                fail("a closing word of zero with pay_last came with no frame open on the stream");
+            frame_open = FRAME_NONE;
+        end else if (index >= 0) begin
+            if (frame_open >= 0 && frame_of[index] != frame_open)
+                fail($sformatf("frame %0d ended on the stream without pay_last: word %0d of frame %0d followed",
+                               frame_open, index, frame_of[index]));
+            if (frame_last[index] && !last)
+                fail($sformatf("payload word %0d ends frame %0d and came without pay_last", index, frame_of[index]));
+            frame_open = last ? FRAME_NONE : frame_of[index];
+            frame_search = index + 1;
+        end else begin
+            frame_open = last ? FRAME_NONE : FRAME_UNKNOWN;
+        end
+    endfunction
+
+    // A frame still open when a run ends passes only if the case's receiver never produced its last
+    // word, so that the samples end inside it
+    function automatic void check_open_frame();
+        if (frame_open < 0)
+            return;
+        if (expected_words > 0 && frame_of[expected_words - 1] == frame_open && !frame_last[expected_words - 1])
+            note($sformatf("frame %0d is still open on the stream, and the case ends inside it", frame_open));
+        else
+            fail($sformatf("frame %0d is still open on the stream at the end of the run", frame_open));
+    endfunction
+
+    // The fabric's own reset ends the frame open on the stream
+    always @(negedge hresetn)
+        frame_open = FRAME_NONE;
 
     // Words from payload_base on are compared with the case as they arrive
     always @(got_words) begin
@@ -1130,6 +1233,8 @@ module cssrx_tb;
 
         // Status crosses over a sampled handshake of at most 16 hclk cycles
         hclk_cycles(40);
+        rng_idle = data_mode && !mode_changes;
+        dat_idle = !data_mode && !mode_changes;
     endtask
 
     // Checks after the last sample of a case frame
@@ -1329,6 +1434,7 @@ module cssrx_tb;
     endfunction
 
     task automatic run_frame(input string name, input bit data_mode, input int policy);
+        mode_changes = policy != RATE_FREE;
         load_case(name);
         sfd_sample = sfd_first_sample();
         timed_sample = sfd_sample;
@@ -1443,7 +1549,9 @@ module cssrx_tb;
             wait_ns(1000.0);
             bus_write(REG_CTRL, CTRL_RX_EN);
             wait_ns(1000.0);
-            stream_samples(k, k + length);
+            stream_start(k, k + length);
+            stream_quietly(k + length);
+            stream_wait();
             if (k == 0 && stream_start_time <= frame_end_time)
                 fail($sformatf("the peak sweep started at %0.3f ns, inside the frame that ended at %0.3f ns",
                                stream_start_time, frame_end_time));
@@ -1502,6 +1610,7 @@ module cssrx_tb;
         logic [31:0] value;
         bit          seen;
         deadline = 2.5e6;
+        mode_changes = 1'b1;
         load_case("frame_rng");
         start_bench(1'b0);
         bus_write(REG_IRQ_ENABLE, IRQ_ERROR);
@@ -2643,6 +2752,8 @@ module cssrx_tb;
         rst_core_n = 1'b0;
         hresetn = 1'b0;
         rst_tx_n = 1'b0;
+        rng_idle = 1'b0;
+        dat_idle = 1'b0;
         @(negedge tck);
         test_mode = 1'b1;
         clocks_follow_tck = 1'b1;
@@ -2673,6 +2784,8 @@ module cssrx_tb;
     // ------------------------------------------------------------------
 
     task automatic fresh_start(input bit data_mode);
+        fabric_quiet = 1'b0;
+        adc_follows_core = 1'b0;
         ready_policy = READY_ALWAYS;
         ready_budget = 0;
         payload_exact = 1'b0;
@@ -2741,6 +2854,7 @@ module cssrx_tb;
         realtime     record_seen;
         bit          seen;
         deadline = $realtime + 1.0e6;
+        mode_changes = 1'b1;
         load_case("tight_order");
         fresh_start(1'b0);
         apply_setup();
@@ -3093,10 +3207,12 @@ module cssrx_tb;
         // The data-rate samples come at 64 MHz with clk_core at 130 MHz. That keeps the
         // 2.03 core cycles a sample of data mode and halves the time to fill the buffer.
         // clk_tx, tck and clk_core_dat stand still until the buffer is full, to save
-        // simulation time. The ranging mode leaves clk_core_dat unused.
+        // simulation time. The ranging mode leaves clk_core_dat unused. hclk stands still as well
+        // until word 248 is on its way.
         ready_policy = READY_COUNT;
         quiet_clocks = 1'b1;
         stream_start(0, sample_count);
+        stream_quietly(word_sample(248));
         wait_produced(256, 256, 0, 3.6e6, "buffer full");
         quiet_clocks = 1'b0;
         wait_produced(257, 256, 1, 20000.0, "word 256 into the full buffer");
@@ -3136,6 +3252,201 @@ module cssrx_tb;
         if (wrong == 0 && taken == expected_words - 2)
             note($sformatf("%0d of %0d payload words taken in order, words 256 and 259 dropped", taken,
                            expected_words));
+        check_open_frame();
+        run_payload_last();
+    endtask
+
+    // First sample of the symbol that completes payload word count, from the case's records
+    function automatic int word_sample(input int count);
+        int symbols;
+        symbols = 0;
+        for (int k = 0; k < expected_records; k++) begin
+            if (record_mem[4 * k][19])
+                symbols++;
+            if (symbols == 4 * count)
+                return sample_at_position(record_mem[4 * k + 1]);
+        end
+        return sample_count;
+    endfunction
+
+    // The stream runs on with hclk stopped and clk_adc on the edges of clk_core until sample stop
+    task automatic stream_quietly(input int stop);
+        fabric_quiet = 1'b1;
+        adc_follows_core = 1'b1;
+        wait (stream_position >= stop || stream_done);
+        fabric_quiet = 1'b0;
+        adc_follows_core = 1'b0;
+        @(negedge hclk);
+    endtask
+
+    // ------------------------------------------------------------------
+    // Frames whose last word meets a full payload buffer
+    // ------------------------------------------------------------------
+
+    // The plan of case payload_last: before each segment RX_EN is cleared, an event applied and
+    // some words taken, and the stream that results is given word by word with its flags.
+    localparam int EVENT_MODE   = 1;
+    localparam int EVENT_ADC    = 2;
+    localparam int EVENT_CORE   = 3;
+    localparam int EVENT_FABRIC = 4;
+    localparam int EVENT_DRAIN  = 5;
+    localparam int LAST_STEPS   = 16;
+
+    logic [31:0] last_segments [0:4*LAST_STEPS-1];
+    logic [31:0] last_plan     [0:5*LAST_STEPS-1];
+    logic [33:0] last_stream   [0:PAYLOAD_DEPTH-1];
+    int          last_base = 0;
+
+    task automatic load_last_plan();
+        int first;
+        int frame;
+        $readmemh({case_root, "/payload_last/segments.hex"}, last_segments, 0, 4 * int'(count_mem[4]) - 1);
+        $readmemh({case_root, "/payload_last/plan.hex"}, last_plan, 0, 5 * int'(count_mem[5]) - 1);
+        $readmemh({case_root, "/payload_last/stream.hex"}, last_stream, 0, int'(count_mem[6]) - 1);
+
+        // Frames of each segment's own length
+        first = 0;
+        frame = 0;
+        for (int segment = 0; segment < int'(count_mem[4]); segment++) begin
+            int words;
+            words = int'(last_segments[4 * segment + 2][15:8]);
+            for (int k = 0; k < int'(last_segments[4 * segment + 3]); k++) begin
+                frame_of[first + k] = frame + k / words;
+                frame_last[first + k] = k % words == words - 1;
+            end
+            first += int'(last_segments[4 * segment + 3]);
+            frame += int'(last_segments[4 * segment + 3]) / words;
+        end
+    endtask
+
+    // Words taken one by one, each against the expected stream; PAY_CUT must rise with exactly the
+    // words that carry the cut flag
+    task automatic take_expected(input int count, input string context_text);
+        logic [31:0] value;
+        for (int n = 0; n < count; n++) begin
+            int index;
+            index = got_words - last_base;
+            take_words(1);
+            bus_read(REG_IRQ_STATUS, value);
+            if (got_payload[got_words - 1] !== last_stream[index][31:0]
+                    || got_payload_last[got_words - 1] !== last_stream[index][32])
+                fail($sformatf("%s: stream word %0d is %08h/%b, expected %08h/%b", context_text, index,
+                               got_payload[got_words - 1], got_payload_last[got_words - 1],
+                               last_stream[index][31:0], last_stream[index][32]));
+            if (value[3] !== last_stream[index][33])
+                fail($sformatf("%s: IRQ_STATUS.PAY_CUT is %b after stream word %0d (%08h/%b), expected %b",
+                               context_text, value[3], index, got_payload[got_words - 1],
+                               got_payload_last[got_words - 1], last_stream[index][33]));
+            if (value[3])
+                bus_write(REG_IRQ_STATUS, IRQ_PAY_CUT);
+        end
+    endtask
+
+    task automatic take_buffered(input string context_text);
+        logic [31:0] value;
+        bus_read(REG_PAY_STATUS, value);
+        take_expected(int'(value[8:0]), context_text);
+    endtask
+
+    // The core believes the buffer full, with the closing word waiting, while the stream is drained
+    task automatic drain_and_reset_core();
+        bit seen;
+        @(negedge clk_core_rng);
+        core_clocks_run = 1'b0;
+        take_buffered("drained with clk_core stopped");
+        rst_core_n = 1'b0;
+        #(100.0 + random_range(0, 100));
+        core_clocks_run = 1'b1;
+        #(200.0 + random_range(0, 100));
+        rst_core_n = 1'b1;
+        poll_register(REG_PAY_STATUS, 32'h0000_01FF, 32'h0, 5000.0, "payload buffer emptied by rst_core_n", seen);
+        hclk_cycles(100);
+        if (pay_valid !== 1'b1 || pay_data !== 32'h0 || pay_last !== 1'b1)
+            fail($sformatf("after rst_core_n with the closing word waiting: pay_valid %b with %08h/%b, expected the stream's closing word of zero with pay_last",
+                           pay_valid, pay_data, pay_last));
+    endtask
+
+    task automatic pulse_fabric_reset();
+        @(negedge hclk);
+        hresetn = 1'b0;
+        payload_forbidden = 1'b1;
+        #(200.0 + random_range(0, 200));
+        @(negedge hclk);
+        hresetn = 1'b1;
+        hclk_cycles(40);
+        expect_register(REG_PAY_STATUS, 32'h0, 32'h0000_01FF, "hresetn with the closing word waiting");
+        apply_registers();
+    endtask
+
+    task automatic change_mode();
+        bit seen;
+        quiet_clocks = 1'b0;
+        dat_idle = 1'b0;
+        hclk_cycles(4);
+        mode_data = 1'b1;
+        poll_register(REG_STATUS, STATUS_CORE_RATE, STATUS_CORE_RATE, 5000.0, "mode_data with the closing word waiting",
+                      seen);
+        mode_data = 1'b0;
+        poll_register(REG_STATUS, STATUS_CORE_RATE, 32'h0, 5000.0, "mode_data back with the closing word waiting",
+                      seen);
+        dat_idle = 1'b1;
+        quiet_clocks = 1'b1;
+    endtask
+
+    task automatic run_payload_last();
+        logic [31:0] value;
+        string       context_text;
+        deadline = $realtime + 9.0e6;
+        load_case("payload_last");
+        load_last_plan();
+        fresh_start(1'b0);
+        apply_setup();
+        ready_policy = READY_COUNT;
+        quiet_clocks = 1'b1;
+        last_base = got_words;
+        for (int step = 0; step < int'(count_mem[5]); step++) begin
+            int event_code;
+            int segment;
+            event_code = int'(last_plan[5 * step]);
+            segment = int'(last_plan[5 * step + 2]);
+            context_text = $sformatf("payload_last step %0d", step);
+            bus_write(REG_CTRL, 32'h0);
+            wait_ns(1000.0);
+            case (event_code)
+                EVENT_MODE:   change_mode();
+                EVENT_ADC:    begin pulse_reset(DOMAIN_ADC); wait_ns(2000.0); end
+                EVENT_CORE:   drain_and_reset_core();
+                EVENT_FABRIC: pulse_fabric_reset();
+                EVENT_DRAIN:  take_buffered(context_text);
+                default: ;
+            endcase
+            take_expected(int'(last_plan[5 * step + 1]), context_text);
+            if (segment < int'(count_mem[4])) begin
+                int first;
+                first = int'(last_segments[4 * segment]);
+                bus_write(REG_FRAME_CFG, last_segments[4 * segment + 2]);
+                bus_write(REG_CTRL, CTRL_RX_EN);
+                wait_ns(1000.0);
+                payload_forbidden = 1'b0;
+                stream_start(first, first + int'(last_segments[4 * segment + 1]));
+                stream_quietly(first + int'(last_segments[4 * segment + 1]));
+                stream_wait();
+                wait_ns(4000.0);
+            end
+            hclk_cycles(50);
+            bus_read(REG_PAY_STATUS, value);
+            if (value[31:16] != last_plan[5 * step + 3][15:0] || got_words - last_base != int'(last_plan[5 * step + 4]))
+                fail($sformatf("%s: PAY_DROPS %0d with %0d words taken, expected %0d and %0d", context_text,
+                               value[31:16], got_words - last_base, last_plan[5 * step + 3],
+                               last_plan[5 * step + 4]));
+        end
+        quiet_clocks = 1'b0;
+        if (got_words - last_base != int'(count_mem[6]))
+            fail($sformatf("payload_last: %0d stream words taken, the case has %0d", got_words - last_base,
+                           count_mem[6]));
+        else
+            note($sformatf("payload_last: %0d stream words taken, PAY_DROPS %0d",
+                           got_words - last_base, value[31:16]));
     endtask
 
     // ------------------------------------------------------------------
@@ -3333,6 +3644,7 @@ module cssrx_tb;
         end
         wait (run_finished);
         if (then_name != "") begin
+            check_open_frame();
             hclk_cycles(4);
             note($sformatf("run %s follows", then_name));
             run_finished = 1'b0;
