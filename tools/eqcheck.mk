@@ -44,10 +44,8 @@ endef
 equivalence-synth: $(SYNTH_DIR)/cssrx.v
 	$(call equiv_job,synth,$(SYNTH_DIR)/cssrx.v,,$(RTL_FILES),$(SYNTH_DIR))
 
-# The final layout is the release 1.3 ECO, so the routed netlist is proved against the patched
-# copy of the RTL and guided by that copy's synthesis.
-equivalence: $(ROUTED_NETLIST) eco-synth
-	$(call equiv_job,routed,$(ROUTED_NETLIST),scan,$$(ls $(ECO_SOURCE)/rtl/*.v | sort),$(ECO_SYNTH_DIR))
+equivalence: $(ROUTED_NETLIST) $(SYNTH_DIR)/cssrx.v
+	$(call equiv_job,routed,$(ROUTED_NETLIST),scan,$(RTL_FILES),$(SYNTH_DIR))
 
 $(EQCHECK_DIR)/final/cssrx.v: $(FINAL_DEF) flow/reports/netlist.tcl
 	mkdir -p $(dir $@)
