@@ -48,11 +48,14 @@ $(call content,$(NETLIST)): $(NETLIST)
 FLOORPLAN_INPUTS := $(NETLIST) $(FLOW_SDC) flow/config.mk flow/tracks.tcl flow/fastroute.tcl \
   flow/scan_swap.tcl flow/scan_rules.tcl flow/pins.tcl flow/sram_columns.tcl flow/floorplan.tcl \
   flow/rows.tcl flow/pdn.tcl
+MODE_INPUTS      := flow/mode_timing.tcl constraints/cssrx_ranging.sdc constraints/cssrx_data.sdc \
+  constraints/cssrx_shift.sdc
 PLACE_INPUTS     := flow/scan_stitch.tcl flow/place_repair.tcl flow/region_members.tcl \
-  flow/clock_mux_sizing.tcl
-CTS_INPUTS       := flow/cts_prepare.tcl flow/cts_repair.tcl flow/clock_balance.tcl flow/port_buffers.tcl \
-  flow/region_members.tcl flow/clock_mux_sizing.tcl
-ROUTE_INPUTS     := flow/route_capacity.tcl flow/route_repair.tcl flow/clock_mux_sizing.tcl
+  flow/clock_mux_sizing.tcl $(MODE_INPUTS)
+CTS_INPUTS       := flow/cts_prepare.tcl flow/cts_repair.tcl flow/clock_leaves.tcl flow/clock_balance.tcl \
+  flow/port_buffers.tcl flow/region_members.tcl flow/clock_mux_sizing.tcl $(MODE_INPUTS)
+ROUTE_INPUTS     := flow/route_capacity.tcl flow/route_repair.tcl flow/clock_mux_sizing.tcl \
+  flow/clock_balance.tcl $(MODE_INPUTS)
 
 # Database to DEF, for the open tools that cannot read the flow's database
 define write_def
@@ -97,22 +100,17 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 	$(FLOW) do-finish
 	$(call write_def,6_final)
 
-# Release 1.3 ECO on the routed layout of release 1.2
-include eco/eco.mk
-
 # Sign-off files
-# The final folder holds exactly the DEF of the ECO's 6_final (release 1.3), the GDS that the flow
-# merges from it (cssrx_nofill.gds) and that GDS with metal and Activ fill added to its top cell
-# (cssrx.gds). Release 1.2's GDS, of the base variant's 6_final, goes to final_1.2 by make final-1.2.
+# The final folder holds exactly the DEF of 6_final, the GDS that the flow merges from it
+# (cssrx_nofill.gds) and that GDS with metal and Activ fill added to its top cell (cssrx.gds).
 FILL_INPUTS := flow/fill.py
-FINAL_1_2   := $(abspath $(BUILD))/final_1.2
 
-$(FINAL_DIR)/$(DESIGN)_nofill.gds: $(ECO_RESULTS)/6_final.odb
-	$(ECO_FLOW) do-gds
+$(FINAL_DIR)/$(DESIGN)_nofill.gds: $(RESULTS)/6_final.odb
+	$(FLOW) do-gds
 	rm -rf $(FINAL_DIR)
 	mkdir -p $(FINAL_DIR)
-	cp $(ECO_RESULTS)/6_final.def $(FINAL_DIR)/$(DESIGN).def
-	cp $(ECO_RESULTS)/6_final.gds $@
+	cp $(RESULTS)/6_final.def $(FINAL_DIR)/$(DESIGN).def
+	cp $(RESULTS)/6_final.gds $@
 
 $(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN)_nofill.gds $(call content,$(FILL_INPUTS))
 	mkdir -p $(REPORTS)
@@ -120,15 +118,6 @@ $(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN)_nofill.gds $(call content,$(F
 	  || { rm -f $@; tail -n 20 $(REPORTS)/fill.log; exit 1; }
 	grep -E '^fill: ' $(REPORTS)/fill.log
 	@ls -l $(FINAL_DIR)
-
-.PHONY: final-1.2
-final-1.2: $(FINAL_1_2)/$(DESIGN).gds
-
-$(FINAL_1_2)/$(DESIGN).gds: $(RESULTS)/6_final.odb $(call content,$(FILL_INPUTS))
-	$(FLOW) do-gds
-	mkdir -p $(FINAL_1_2)
-	klayout -b -r flow/fill.py -rd gds_in=$(RESULTS)/6_final.gds -rd gds_out=$@ > $(FINAL_1_2)/fill.log 2>&1 \
-	  || { rm -f $@; tail -n 20 $(FINAL_1_2)/fill.log; exit 1; }
 
 # Placement report
 .PHONY: place-report
@@ -171,13 +160,12 @@ check-floorplan: $(RESULTS)/3_place.odb
 floorplan-cases: $(RESULTS)/2_floorplan.odb
 	python3 tests/make_floorplan_cases.py good $(RESULTS)/2_floorplan.def tests/cases/floorplan_good.def
 
-# Layout picture of the placed design, or of the DEF in PICTURE_DEF, coloured by the placed groups;
-# with ECO_CHANGES naming an ECO's change list, two more pictures mark its cells
+# Layout picture of the placed design, or of the DEF in PICTURE_DEF, coloured by the placed groups
 PICTURE_DEF ?= $(RESULTS)/3_place.def
 .PHONY: picture
 picture: $(RESULTS)/3_place.odb
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(abspath $(PICTURE_DEF)) GROUP_DEF=$(RESULTS)/3_place.def \
-	  IMAGE_FILE=$(abspath $(BUILD)/$(DESIGN)_placed.png) ECO_CHANGES=$(ECO_CHANGES) \
+	  IMAGE_FILE=$(abspath $(BUILD)/$(DESIGN)_placed.png) \
 	  openroad -no_init -no_splash -gui -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/picture.log; exit 1; }
 	@ls -l $(BUILD)/$(DESIGN)_placed.png $(BUILD)/$(DESIGN)_placed_density.png
@@ -214,7 +202,7 @@ test:
 # The hand-off views are built first, since the sign-off holds the committed ones equal to them.
 .PHONY: signoff
 signoff: final handoff-views
-	signoff run signoff/$(DESIGN)_eco.toml --record
+	signoff run signoff/$(DESIGN).toml --record
 
 .PHONY: clean-layout
 clean-layout:

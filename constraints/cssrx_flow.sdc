@@ -29,8 +29,11 @@ set_clock_groups -logically_exclusive -group tck -group {clk_core_rng clk_core_d
 
 # Clock mux
 # The data-rate side of the glitch-free mux stays off in ranging. Holding its enable at the
-# output NAND keeps clk_core_dat out of the core tree.
+# output NAND keeps clk_core_dat out of the core tree. That NAND's output is held high as well,
+# which is the same state in ranging and in scan shift, so the side stays off at any step that
+# lifts the hold on the enable.
 set_case_analysis 0 [get_pins u_clocks.u_core_mux.u_nand_dat/B]
+set_case_analysis 1 [get_pins u_clocks.u_core_mux.u_nand_out/B]
 
 # Variation
 set_timing_derate -early 0.95 -cell_delay

@@ -34,7 +34,7 @@ $(FEED_DIR)/offset_%.toml: FORCE
 	mkdir -p $(FEED_DIR)
 	python3 flow/feed_points.py --def $(FEED_DEF) --offset $* --out $(FEED_DIR)/feeds_$*.toml
 	printf '# Sign-off of $(DESIGN) fed at the straps of offset $* um, window $(FEED_WINDOW)\n%s\n\n%b' \
-	  'include = ["signoff/$(DESIGN).common.toml", "signoff/$(DESIGN)_eco.common.toml", "$(FEED_DIR)/feeds_$*.toml"]' \
+	  'include = ["signoff/$(DESIGN).common.toml", "signoff/$(DESIGN).design.toml", "$(FEED_DIR)/feeds_$*.toml"]' \
 	  '$(FEED_WINDOW_KEYS)' > $@
 
 # A run's report is removed first, so a failed run can't leave old figures in the table.

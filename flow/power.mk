@@ -18,22 +18,22 @@ power_to_shared        := stream_end_ns
 POWER_CONFIGS := $(foreach mode,$(POWER_MODES),$(foreach span,$(POWER_SPANS),$(POWER_DIR)/$(mode)_$(span).toml))
 
 # The stream windows are the committed configurations; the others are written here
-$(POWER_DIR)/ranging_stream.toml: signoff/cssrx_eco.toml
+$(POWER_DIR)/ranging_stream.toml: signoff/cssrx.toml
 	@mkdir -p $(dir $@)
-	echo 'include = "signoff/cssrx_eco.toml"' > $@
+	echo 'include = "signoff/cssrx.toml"' > $@
 
 $(POWER_DIR)/data_stream.toml: signoff/cssrx_data.toml
 	@mkdir -p $(dir $@)
 	echo 'include = "signoff/cssrx_data.toml"' > $@
 
-$(POWER_DIR)/%_shared.toml $(POWER_DIR)/%_run.toml: signoff/cssrx.common.toml signoff/cssrx_eco.common.toml signoff/cssrx.feeds.toml
+$(POWER_DIR)/%_shared.toml $(POWER_DIR)/%_run.toml: signoff/cssrx.common.toml signoff/cssrx.design.toml signoff/cssrx.feeds.toml
 	@mkdir -p $(dir $@)
 	printf '%s\n' '# Written by make power-runs' \
-	  'include = ["signoff/cssrx.common.toml", "signoff/cssrx_eco.common.toml", "signoff/cssrx.feeds.toml"]' '[power]' \
+	  'include = ["signoff/cssrx.common.toml", "signoff/cssrx.design.toml", "signoff/cssrx.feeds.toml"]' '[power]' \
 	  'mode = "$*"' 'workload = "$(power_workload_$*)"' \
 	  'from_ns = "$(power_from_shared)"' 'to_ns = "$(power_to_shared)"' > $(POWER_DIR)/$*_shared.toml
 	printf '%s\n' '# Written by make power-runs' \
-	  'include = ["signoff/cssrx.common.toml", "signoff/cssrx_eco.common.toml", "signoff/cssrx.feeds.toml"]' '[power]' \
+	  'include = ["signoff/cssrx.common.toml", "signoff/cssrx.design.toml", "signoff/cssrx.feeds.toml"]' '[power]' \
 	  'mode = "$*"' 'workload = "$(power_workload_$*)"' > $(POWER_DIR)/$*_run.toml
 
 # A run that fails leaves no report.json, so the power report can't read old figures

@@ -5,7 +5,7 @@ REPORT_SCRIPTS  := $(CURDIR)/flow/reports
 
 # The newest database with clock trees, unless REPORT_DEF names another
 ifndef REPORT_DEF
-  REPORT_DEF := $(firstword $(shell ls -t $(ECO_RESULTS)/6_final.def $(RESULTS)/6_final.def \
+  REPORT_DEF := $(firstword $(shell ls -t $(RESULTS)/6_final.def \
     $(RESULTS)/5_route.def $(RESULTS)/4_cts.def 2>/dev/null))
 endif
 
@@ -69,7 +69,7 @@ sram-paths: report-database
 # release 1.2 layout that put the flow's worst hold at the fast corner 4 ps above shift mode's
 # (haddr[11] into records B_REN). CONSTRAINT_SPEF_DIR names the parasitics of a sign-off run,
 # one SPEF for each corner. Without it the reports read the flow's own extraction.
-COMPARE_FLOW_SDC     ?= constraints/$(DESIGN)_flow_eco.sdc
+COMPARE_FLOW_SDC     ?= constraints/$(DESIGN)_flow.sdc
 COMPARE_MODES        ?= ranging shift
 COMPARE_TOLERANCE_NS ?= 0.010
 CONSTRAINT_SPEF_DIR  ?=

@@ -1,6 +1,4 @@
-# Sign-off configuration of cssrx shared by every configuration of the block: release 1.2
-# (signoff/cssrx.toml) and the release 1.3 ECO (signoff/cssrx_eco.toml, with its whole-DRC
-# and data-mode variants)
+# Sign-off configuration of cssrx shared by every configuration of the block
 include = "signoff/cssrx.limits.toml"
 patience = 3
 

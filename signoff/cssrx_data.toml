@@ -1,6 +1,6 @@
 # Power of data mode over the frame's stream, on the same layout and feed points as
-# signoff/cssrx_eco.toml; run with --only power
-include = ["signoff/cssrx.common.toml", "signoff/cssrx_eco.common.toml", "signoff/cssrx.feeds.toml"]
+# signoff/cssrx.toml; run with --only power
+include = ["signoff/cssrx.common.toml", "signoff/cssrx.design.toml", "signoff/cssrx.feeds.toml"]
 
 [power]
 mode = "data"

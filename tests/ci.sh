@@ -39,14 +39,10 @@ step model python3 model/test_model.py
 step mutant_proofs make mutant-proofs
 step power_report_fails make power-report-fails
 
-# Release 1.3 is the patched copy of the design in build/eco, which make eco-source writes. Its
-# bench, coverage and mutant runs need no layout, so they run beside the flow. Their step reports
-# into a file, which is read once the flow steps are done. The release 1.2 design's own bench
-# runs too, since its RTL is the ECO's start.
-step eco_source make eco-source
-step function_1_2 signoff run signoff/cssrx.toml --only lock,design,bench -j 2 --out build/signoff/ci_function_1_2
+# The bench, coverage and mutant runs need no layout, so they run beside the flow. Their step
+# reports into a file, which is read once the flow steps are done.
 mkdir -p build/ci
-( step function signoff run signoff/cssrx_eco.toml --only lock,design,bench,coverage,mutants -j 6 \
+( step function signoff run signoff/cssrx.toml --only lock,design,bench,coverage,mutants -j 6 \
     --out build/signoff/ci_function > build/ci/function.result 2>&1 ) &
 function_job=$!
 
@@ -60,7 +56,7 @@ step equivalence make equivalence
 step mode_constants make mode-constants
 step sink_phase make sink-phase
 step feed_points make feed-points-check
-step layout_checks signoff run signoff/cssrx_eco.toml --only frozen,macros,grid,routing,slack -j 8 --out build/signoff/ci_layout
+step layout_checks signoff run signoff/cssrx.toml --only frozen,macros,grid,routing,slack -j 8 --out build/signoff/ci_layout
 step handoff make handoff
 step handoff_fails make handoff-fails
 
