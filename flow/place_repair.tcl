@@ -11,3 +11,6 @@ repair_timing -setup -setup_margin 0.0 -repair_tns $::env(TNS_END_PERCENT) \
 source [file join [file dirname [info script]] clock_mux_sizing.tcl]
 report_worst_slack -max -digits 3
 report_tns -digits 3
+
+# Spare cells go in after repair, so that it never sizes or buffers around them.
+source [file join [file dirname [info script]] spare_cells.tcl]
