@@ -63,8 +63,19 @@ if {[info exists ::env(GROUP_DEF)] && $::env(GROUP_DEF) ne ""} {
   }
 }
 
-# A lane group is west or east of the corridor by the mean x of its cells.
+# Spare cells
+# They come first and keep a colour of their own, also where they joined a lane group.
 set coloured [dict create]
+set spares {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    gui::highlight_inst [$inst getName] 7
+    dict set coloured [$inst getId] 1
+    lappend spares [$inst getName]
+  }
+}
+
+# A lane group is west or east of the corridor by the mean x of its cells.
 dict for {name members} $groups {
   set insts [lmap member $members {
     set inst [$block findInst $member]
@@ -84,8 +95,10 @@ dict for {name members} $groups {
     continue
   }
   foreach inst $insts {
-    gui::highlight_inst [$inst getName] $colour
-    dict set coloured [$inst getId] 1
+    if {![dict exists $coloured [$inst getId]]} {
+      gui::highlight_inst [$inst getName] $colour
+      dict set coloured [$inst getId] 1
+    }
   }
 }
 set units {
@@ -112,6 +125,18 @@ set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {
   ord::dbu_to_microns $value
 }]
 save_image -area $area -width 480 $::env(IMAGE_FILE)
+
+# Spare cells
+# Blue is hard to see among the units at this width, so a second picture shows the spares
+# alone, in red.
+if {[llength $spares] > 0} {
+  gui::clear_highlights -1
+  foreach name $spares {
+    gui::highlight_inst $name 4
+  }
+  save_image -area $area -width 480 [file rootname $::env(IMAGE_FILE)]_spares.png
+  gui::clear_highlights -1
+}
 
 # ECO cells
 # With ECO_CHANGES naming the change list of an ECO stage, its added and resized cells are marked
