@@ -91,7 +91,7 @@ foreach inst [$block getInsts] {
   set total_area [expr {$total_area + $area}]
 }
 if {$total_area <= 0.0} {
-  utl::error FLW 950 "spare_cells.tcl: no placed logic cells to spread spares over"
+  utl::error FLW 945 "spare_cells.tcl: no placed logic cells to spread spares over"
 }
 
 # Groups by bin
@@ -238,5 +238,5 @@ foreach net $tie_nets {
   $net setDoNotTouch 1
 }
 
-utl::info FLW 951 [format "spare_cells.tcl: %d groups, %d cells, %.1f um2, %d cells in region groups" \
+utl::info FLW 946 [format "spare_cells.tcl: %d groups, %d cells, %.1f um2, %d cells in region groups" \
   $group [llength $spares] $spare_area $joined]
