@@ -51,7 +51,7 @@ FLOORPLAN_INPUTS := $(NETLIST) $(FLOW_SDC) flow/config.mk flow/tracks.tcl flow/f
 MODE_INPUTS      := flow/mode_timing.tcl constraints/cssrx_ranging.sdc constraints/cssrx_data.sdc \
   constraints/cssrx_shift.sdc
 PLACE_INPUTS     := flow/scan_stitch.tcl flow/place_repair.tcl flow/region_members.tcl \
-  flow/clock_mux_sizing.tcl $(MODE_INPUTS)
+  flow/clock_mux_sizing.tcl flow/spare_cells.tcl $(MODE_INPUTS)
 CTS_INPUTS       := flow/cts_prepare.tcl flow/cts_repair.tcl flow/clock_leaves.tcl flow/clock_balance.tcl \
   flow/port_buffers.tcl flow/region_members.tcl flow/clock_mux_sizing.tcl $(MODE_INPUTS)
 ROUTE_INPUTS     := flow/route_capacity.tcl flow/route_repair.tcl flow/clock_mux_sizing.tcl \
@@ -189,6 +189,9 @@ include flow/power.mk
 
 # Hand-off views and their read-back
 include flow/handoff.mk
+
+# Spare cells and their report
+include flow/spares.mk
 
 # Feed points of the chip's straps and the drop at each strap offset
 include flow/feeds.mk

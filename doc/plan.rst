@@ -354,6 +354,34 @@ keeps the sinks' phases within 3.809 to 3.883 ns at the slow corner (release
 buffers of other sizes at 78 leaves, whose sinks lost up to 60 ps of the low
 phase (``runs/013-release-1.1-eco.rst``).
 
+The clk_core tree of releases 1.2 and 1.3 spread its sinks over 0.596 ns in
+both modes, of the 0.6 ns allowed. The earliest sinks were the clock pins of
+``acc_ref0`` (A and B) and ``acc_ref1``, each on a buf_4 leaf, since every
+SRAM clock pin is built 0.3 ns ahead of the flops around it for the read path
+(see Timing budgets). The latest were the lane groups. Each group's clock gate
+hangs on a buf_16 leaf shared by four to seven gates across a lane band, with
+200 to 230 fF of wire and pins. Those leaves had 100 to 130 ps of slew in the
+tree stage's estimate and 135.6 ps at the slow corner with the sign-off's
+extraction, and the gate and its own tree follow them.
+
+Release 1.4 keeps the SRAM lead, because the read paths had 0.379 ns of
+slack in release 1.3 and must keep 0.30 ns. It brings the lane groups
+forward instead. After the tree is built, each leaf that drives clock gates
+and has more than 85 ps of slew gets a twin of the same buffer on the same
+input net. The loads are split at the median along the longer side of their
+box, and each buffer moves to the centre of its own half. The shorter leaf
+nets reach the gates earlier and with less slew. A twin is the same master
+as the buffer it copies, so the branch keeps its falling-edge shift, and the
+duty balance step runs after the split. The one tree serves both modes, so
+the split moves the sinks of both in the same way; the two modes differ only
+in the mux input, which the mux cells' sizing keeps within a few ps. After
+routing, any tree buffer with more than 85 ps of slew on the flow's
+extraction is made one size larger, since the sign-off's extraction reads
+clock slew about 1.3 times higher, and the SRAM leaves that run more than
+0.57 ns ahead of the latest sink are made one size smaller. Every sink's phase
+is then checked at three corners with the sign-off's extraction
+(``make sink-phase``).
+
 Each domain has a reset synchronizer with asynchronous assertion and
 synchronous release; in test mode the port reset passes directly. Shared
 buffers (the FIFO, the record ring and the payload buffer) have the

@@ -21,10 +21,25 @@ if {[info exists ::balance_pass] && $::balance_pass eq "routed"} {
 }
 set balance_max_slew 0.085
 
+# Case analysis value of a port or pin, X where none is set
+proc balance_case_value {object} {
+  if {[catch {sta::get_port_pin $object} pin]} {
+    set pin $object
+  }
+  return [sta::pin_case_logic_value $pin]
+}
+
 # Ranging view: scan, test mode and the data-rate side held off, as in the ranging constraints
-set balance_held [list [get_ports {test_mode scan_en}] [get_pins u_clocks.u_core_mux.u_nand_dat/B]]
-foreach pins $balance_held {
-  set_case_analysis 0 $pins
+# The constraints that the stage reads may hold some of these pins already. Only those found free
+# are held here and released at the end, so that no case analysis of the constraints is lost.
+set balance_held {}
+foreach pin [concat [get_ports {test_mode scan_en}] [get_pins u_clocks.u_core_mux.u_nand_dat/B]] {
+  if {[balance_case_value $pin] ni {0 1}} {
+    lappend balance_held $pin
+  }
+}
+foreach pin $balance_held {
+  set_case_analysis 0 $pin
 }
 
 # Fall minus rise at a pin in ns, each the late arrival after the port edge that causes it
@@ -33,11 +48,11 @@ proc balance_lag {pin} {
   set rise ""
   set fall ""
   foreach line [split $text \n] {
-    if {[regexp {^\(clk_core_rng \^\) r \S+:(\S+) f \S+:(\S+)} $line -> r f]} {
+    if {[regexp {^\(clk_core(?:_rng)? \^\) r \S+:(\S+) f \S+:(\S+)} $line -> r f]} {
       if {$r ne "---"} { set rise $r }
       if {$f ne "---"} { set fall $f }
     }
-    if {[regexp {^\(clk_core_rng v\) r \S+:(\S+) f \S+:(\S+)} $line -> r f]} {
+    if {[regexp {^\(clk_core(?:_rng)? v\) r \S+:(\S+) f \S+:(\S+)} $line -> r f]} {
       if {$r ne "---"} { set rise [expr {$r - $::balance_half}] }
       if {$f ne "---"} { set fall [expr {$f - $::balance_half}] }
     }
@@ -256,7 +271,7 @@ foreach sweep {1 2} {
   }
 }
 
-foreach pins $balance_held {
-  unset_case_analysis $pins
+foreach pin $balance_held {
+  unset_case_analysis $pin
 }
 utl::info FLW 966 "clock_balance.tcl: [dict size $seen] tree cells in [dict size $levels] levels, $inverters_resized top inverters, $resized of $checked buffers and $delays_resized gate delays resized"

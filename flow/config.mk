@@ -78,14 +78,15 @@ export TNS_END_PERCENT        = 100
 # A skew bound of 0.3 ns keeps clk_core near 2.4 ns of insertion. At 0.05 ns it rose to 3.3 ns.
 # The sink clusters are driven by buf_4, whose early falling edge offsets the lag that the larger
 # buffers above add, and the hook then sizes the tree's buffers for the clk_core phases.
-# Port budgets follow the built tree, so timing repair moves into our own hook. Hold into the
-# SRAM inputs is repaired with 0.1 ns in hand, since a smaller margin left misses there.
+# Port budgets follow the built tree, so timing repair moves into our own hook, which reads the
+# three modes. Hold is repaired with 0.11 ns in hand, since the sign-off's extraction reads the
+# fabric input paths of shift mode up to 24 ps lower than the flow's.
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_prepare.tcl
 export CTS_ARGS               = -sink_clustering_size 8 -max_skew 0.3 -latency_as_skew \
                                 -sink_clustering_buffer sg13g2_buf_4
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
-export HOLD_SLACK_MARGIN      = 0.1
+export HOLD_SLACK_MARGIN      = 0.11
 export CSSRX_HOLD_MARGIN      = $(HOLD_SLACK_MARGIN)
 
 # Routing
@@ -96,6 +97,9 @@ export CSSRX_HOLD_MARGIN      = $(HOLD_SLACK_MARGIN)
 export MIN_ROUTING_LAYER     = Metal2
 export MAX_ROUTING_LAYER     = Metal5
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route_capacity.tcl
+# The flow's repair after global routing would read the flow set alone, so it is left out. The
+# repair after detailed routing reads the three modes on extracted wires.
+export SKIP_INCREMENTAL_REPAIR = 1
 export GLOBAL_ROUTE_ARGS     = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
 

@@ -1,19 +1,15 @@
-# Timing repair on extracted parasitics
-# Repair before routing works on estimates. Extracted, the routed block kept its setup slack, but
-# 45 endpoints, scan hops among them, fell under the 0.1 ns hold margin, the worst to +0.011 ns.
-# The routed design is extracted, repaired for setup and hold and routed again, for as long as a
-# round gains. The setup margin covers the gap to the sign-off extraction, which read the
-# wire-heavy paths into the payload flags up to 0.45 ns slower than this one (last_flags[13]
-# at -0.023 ns against +0.42 ns here), while most endpoints agreed within 0.1 ns.
-repair_routed_timing -setup_margin 0.5 -hold_margin $::env(CSSRX_HOLD_MARGIN) \
-  -extract_args [list -ext_model_file $::env(RCX_RULES)]
-
-# Clock mux cells after the last repair
-# Clock mux cells and the clk_core tree after the last repair
+# Clock tree on the extracted wires
 # The block is routed here, so the tree is balanced once more on the extracted wires, which move
 # the lags by up to 20 ps from the estimate of the clock tree stage. Resized cells are legalized
 # with every other cell locked, and their nets are routed again incrementally. Global routing has
-# to be in incremental mode before the cells change.
+# to be in incremental mode before the cells change. Timing is repaired after this, so that the
+# last repair sees the tree as it stays.
+# The balance step works in the flow set's view, as at the clock tree stage, and the stage SDC
+# that the flow wrote has lost the set's case analysis, so the set is read again.
+set ::clock_tree_built 1
+read_sdc $::env(CSSRX_FLOW_SDC)
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+
 global_route -start_incremental
 source [file join [file dirname [info script]] clock_mux_sizing.tcl]
 set ::balance_pass routed
@@ -21,8 +17,10 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 
 # Clock slew
 # The balance step judges a smaller buffer's slew from a model, which reads low on the longest
-# leaf nets. A tree buffer whose output slew is over 100 ps at the slow corner on the extracted
-# wires is made one size larger, which moves its lag by a few ps only.
+# leaf nets. The sign-off's extraction reads the slew of long clock nets about 1.3 times this
+# one's (135.6 against 105.5 ps on release 1.3), so a tree buffer whose output slew is over 85 ps
+# at the slow corner on the extracted wires is made one size larger, which moves its lag by a
+# few ps only.
 set slew_resized 0
 foreach level [dict keys $levels] {
   foreach inst [dict get $levels $level] {
@@ -30,7 +28,7 @@ foreach level [dict keys $levels] {
       continue
     }
     set output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
-    if {max([get_property $output slew_max_rise], [get_property $output slew_max_fall]) > 0.100} {
+    if {max([get_property $output slew_max_rise], [get_property $output slew_max_fall]) > 0.085} {
       replace_cell [get_cells [$inst getName]] sg13g2_buf_[expr {$size * 2}]
       lappend ::balance_resized $inst
       incr slew_resized
@@ -47,15 +45,15 @@ utl::info FLW 967 "route_repair.tcl: $slew_resized clock tree buffers made large
 proc route_rise_arrival {pin} {
   with_output_to_variable text [list report_arrival -scene slow -digits 5 $pin]
   foreach line [split $text \n] {
-    if {[regexp {^\(clk_core_rng \^\) r \S+:(\S+) f} $line -> rise] && $rise ne "---"} {
+    if {[regexp {^\(clk_core(?:_rng)? \^\) r \S+:(\S+) f} $line -> rise] && $rise ne "---"} {
       return $rise
     }
   }
   return ""
 }
 
-foreach pins $balance_held {
-  set_case_analysis 0 $pins
+foreach pin $balance_held {
+  set_case_analysis 0 $pin
 }
 set latest 0.0
 foreach pin [all_registers -clock_pins] {
@@ -79,30 +77,12 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"]
     incr sram_resized
   }
 }
-foreach pins $balance_held {
-  unset_case_analysis $pins
+foreach pin $balance_held {
+  unset_case_analysis $pin
 }
 utl::info FLW 968 [format "route_repair.tcl: latest clk_core sink at %.3f ns, %d SRAM clock drivers made smaller" \
   $latest $sram_resized]
-# Synchroniser inputs in shift mode
-# In shift mode tck clocks both sides of the sample FIFO's crossings, so the hops into the
-# first stages of its core-to-ADC synchronisers are timed for hold, while the flow's constraints
-# leave them out as crossings. Their hold slack at the fast corner came out between -0.028 and
-# +0.096 ns. A delay cell ahead of each of these inputs gives them margin; the crossings' own
-# bound is a period.
-set sync_delays {}
-foreach inst [[ord::get_db_block] getInsts] {
-  set name [string map {\\ ""} [$inst getName]]
-  if {![regexp {^u_adc_fifo\.(u_sync_rd_gray|u_xdom_clear\.u_sync_(request|ack)_b)\.stage1_q} $name]} {
-    continue
-  }
-  set delay [insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [get_pins $name/D] \
-    -buffer_name sync_delay -net_name sync_delay_d]
-  lappend sync_delays [[ord::get_db_block] findInst [get_full_name $delay]]
-}
-utl::info FLW 969 "route_repair.tcl: [llength $sync_delays] synchroniser inputs behind a delay cell"
-
-set changed [concat $::clock_mux_resized $::balance_resized $sync_delays]
+set changed [concat $::clock_mux_resized $::balance_resized]
 if {[llength $changed]} {
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -136,3 +116,19 @@ if {[llength $changed]} {
       -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
   }
 }
+
+# Timing repair on extracted parasitics
+# Repair before routing works on estimates. Extracted, the routed block kept its setup slack, but
+# 45 endpoints, scan hops among them, fell under the 0.1 ns hold margin, the worst to +0.011 ns.
+# The routed design is extracted, repaired for setup and hold in the three modes and routed
+# again, for as long as a round gains. The setup margin covers the gap to the sign-off
+# extraction, which read the wire-heavy paths into the payload flags up to 0.45 ns slower than
+# this one (last_flags[13] at -0.023 ns against +0.42 ns here), while most endpoints agreed
+# within 0.1 ns.
+source [file join [file dirname [info script]] mode_timing.tcl]
+tree_hold
+repair_routed_timing -setup_margin 0.5 -hold_margin $::env(CSSRX_HOLD_MARGIN) \
+  -extract_args [list -ext_model_file $::env(RCX_RULES)]
+tree_release
+mode_slack_table "slack of the routed layout"
+mode_timing_end
