@@ -4,8 +4,9 @@
 // reference 2p and the east half against reference 2p+1, with lane h of a half
 // on hypothesis h. The next pass is launched NH cycles before the current one
 // ends, while its first samples fill the preload chain, so passes of K taps
-// (80 ranging, 40 data) run back to back. The result registers of all lanes
-// form one chain that empties through lane 0 during the following pass.
+// (80 ranging, 40 data) run back to back. Each lane keeps its sums in a result
+// register for the following pass, during which a select reads them out one a
+// cycle, west half first.
 module mf_bank #(
     parameter NUM_LANES = 32
 ) (
@@ -350,18 +351,15 @@ module mf_bank #(
     // The west groups register these one cycle later, the east groups two, behind the
     // corridor register. A lane group has three gated clocks. The preload clock runs while
     // the preload samples arrive, four cycles behind the lead. The lane clock runs from the
-    // load to the last accumulation, and the result clock from the result load until the last
-    // result has reached lane 0.
+    // load to the last accumulation, and the result clock in the one cycle of the result load.
     wire preloads_arriving = (lead_active && lead_count >= 5'd2)
                              || (pass_active && tap_count < 7'd2);
     wire taps_running = (pass_active && tap_count >= 7'd2) || last_delay[3:0] != 4'd0;
-    wire results_moving = pass_end || (out_active && out_count != LAST_RESULT);
 
     reg ctl_load;
     reg ctl_first;
     reg ctl_result_load;
     reg ctl_preload_clock;
-    reg ctl_result_clock;
     reg ctl_clock;
 
     always @(posedge clk or negedge rst_n) begin
@@ -370,21 +368,18 @@ module mf_bank #(
             ctl_first <= 1'b0;
             ctl_result_load <= 1'b0;
             ctl_preload_clock <= 1'b0;
-            ctl_result_clock <= 1'b0;
             ctl_clock <= 1'b0;
         end else if (flush) begin
             ctl_load <= 1'b0;
             ctl_first <= 1'b0;
             ctl_result_load <= 1'b0;
             ctl_preload_clock <= 1'b0;
-            ctl_result_clock <= 1'b0;
             ctl_clock <= 1'b0;
         end else begin
             ctl_load <= pass_active && tap_count == 7'd2;
             ctl_first <= pass_active && tap_count == 7'd4;
             ctl_result_load <= pass_end;
             ctl_preload_clock <= preloads_arriving;
-            ctl_result_clock <= results_moving;
             ctl_clock <= taps_running;
         end
     end
@@ -394,7 +389,6 @@ module mf_bank #(
     reg        cross_first;
     reg        cross_result_load;
     reg        cross_preload_clock;
-    reg        cross_result_clock;
     reg        cross_clock;
     reg [11:0] cross_coef;
     reg [23:0] cross_sample;
@@ -406,14 +400,12 @@ module mf_bank #(
             cross_first <= 1'b0;
             cross_result_load <= 1'b0;
             cross_preload_clock <= 1'b0;
-            cross_result_clock <= 1'b0;
             cross_clock <= 1'b0;
         end else begin
             cross_load <= ctl_load;
             cross_first <= ctl_first;
             cross_result_load <= ctl_result_load;
             cross_preload_clock <= ctl_preload_clock;
-            cross_result_clock <= ctl_result_clock;
             cross_clock <= ctl_clock;
         end
     end
@@ -430,7 +422,6 @@ module mf_bank #(
     wire [NUM_GROUPS-1:0]    group_result_clk;
     wire [NUM_GROUPS-1:0]    group_load;
     wire [NUM_GROUPS-1:0]    group_first;
-    wire [NUM_GROUPS-1:0]    group_result_load;
     wire [12*NUM_GROUPS-1:0] group_coef;
 
     genvar group;
@@ -441,7 +432,6 @@ module mf_bank #(
             reg         first_q;
             reg         result_load_q;
             reg         preload_clock_q;
-            reg         result_clock_q;
             reg         clock_q;
             reg  [11:0] coef_q;
 
@@ -451,14 +441,12 @@ module mf_bank #(
                     first_q <= 1'b0;
                     result_load_q <= 1'b0;
                     preload_clock_q <= 1'b0;
-                    result_clock_q <= 1'b0;
                     clock_q <= 1'b0;
                 end else begin
                     load_q <= WEST ? ctl_load : cross_load;
                     first_q <= WEST ? ctl_first : cross_first;
                     result_load_q <= WEST ? ctl_result_load : cross_result_load;
                     preload_clock_q <= WEST ? ctl_preload_clock : cross_preload_clock;
-                    result_clock_q <= WEST ? ctl_result_clock : cross_result_clock;
                     clock_q <= WEST ? ctl_clock : cross_clock;
                 end
             end
@@ -483,22 +471,20 @@ module mf_bank #(
 
             clk_gate u_cg_result (
                 .clk        (clk),
-                .enable     (result_clock_q),
+                .enable     (result_load_q),
                 .test_enable(scan_en),
                 .gclk       (group_result_clk[group])
             );
 
             assign group_load[group] = load_q;
             assign group_first[group] = first_q;
-            assign group_result_load[group] = result_load_q;
             assign group_coef[12*group +: 12] = coef_q;
         end
     endgenerate
 
     // Lanes
-    // Samples, preloads and results move one lane down per cycle. The top lane of the west half
-    // takes the feed and the results of the bottom east lane, the top lane of the east half the
-    // corridor register.
+    // Samples and preloads move one lane down per cycle. The top lane of the west half takes
+    // the feed, the top lane of the east half the corridor register.
     // The bottom lane of each half passes its sample and preload to no lane.
     // verilator lint_off UNUSEDSIGNAL
     wire [24*NUM_LANES-1:0] lane_sample;
@@ -511,7 +497,6 @@ module mf_bank #(
         for (lane = 0; lane < NUM_LANES; lane = lane + 1) begin : g_lane
             wire [23:0] sample_in;
             wire [23:0] preload_in;
-            wire [51:0] result_in;
 
             if (lane == NH - 1) begin : g_west_top
                 assign sample_in = chain_sample;
@@ -524,26 +509,15 @@ module mf_bank #(
                 assign preload_in = lane_preload[24*(lane+1) +: 24];
             end
 
-            if (lane == NUM_LANES - 1) begin : g_chain_top
-                assign result_in = 52'd0;
-            end else begin : g_chain
-                assign result_in = lane_result[52*(lane+1) +: 52];
-            end
-
-            mf_lane #(
-                .EAST     (lane >= NH),
-                .CHAIN_TOP(lane == NUM_LANES - 1)
-            ) u_lane (
+            mf_lane u_lane (
                 .clk        (group_clk[lane/4]),
                 .preload_clk(group_preload_clk[lane/4]),
                 .load       (group_load[lane/4]),
                 .first      (group_first[lane/4]),
-                .result_load(group_result_load[lane/4]),
                 .coef       (group_coef[12*(lane/4) +: 12]),
                 .sample_in  (sample_in),
                 .preload_in (preload_in),
                 .result_clk (group_result_clk[lane/4]),
-                .result_in  (result_in),
                 .sample_out (lane_sample[24*lane +: 24]),
                 .preload_out(lane_preload[24*lane +: 24]),
                 .result_out (lane_result[52*lane +: 52])
@@ -551,7 +525,7 @@ module mf_bank #(
         end
     endgenerate
 
-    // Result pipeline, aligned with the bottom of the result chain
+    // Result pipeline, aligned with the result load of the west lanes
     reg       cap1_valid;
     reg       cap1_east;
     reg [4:0] cap1_hyp;
@@ -623,9 +597,16 @@ module mf_bank #(
         end
     end
 
+    // Result select
+    // The west lanes load their sums two cycles after pass_end and the east lanes one cycle
+    // later, so the first read of a lane never comes before its load. The next load comes a
+    // pass after its own, when the read of that lane is over.
+    wire [5:0]  read_lane = cap2_east ? {1'b0, cap2_hyp} + HALF_RESULTS : {1'b0, cap2_hyp};
+    wire [51:0] read_result = lane_result[52*read_lane +: 52];
+
     always @(posedge clk) begin
-        res_re <= lane_result[51:26];
-        res_im <= lane_result[25:0];
+        res_re <= read_result[51:26];
+        res_im <= read_result[25:0];
     end
 
     // Symbol fields of the result

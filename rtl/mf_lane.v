@@ -2,27 +2,19 @@
 // against one reference. The sample register takes the sample of the lane
 // above every cycle, or the preload register at a pass boundary. The first
 // stage forms the product of sample and conjugate tap, and the second adds it
-// into the 26-bit accumulators. The finished sums enter the result chain,
-// which moves one lane down every cycle. The preload and result chains have
-// clocks of their own, gated for the cycles in which they carry samples or
-// results.
-module mf_lane #(
-    parameter EAST = 0,
-    parameter CHAIN_TOP = 0
-) (
+// into the 26-bit accumulators. The finished sums are copied into the result
+// register once a pass, where the bank's result select reads them. The preload
+// and result registers have clocks of their own, gated for the cycles in which
+// they take samples or sums.
+module mf_lane (
     input         clk,
     input         preload_clk,
     input         load,
     input         first,
-    input         result_load,
     input  [11:0] coef,
     input  [23:0] sample_in,
     input  [23:0] preload_in,
-    // The top lane of the chain has nothing above it and no register of its own
-    // verilator lint_off UNUSEDSIGNAL
     input         result_clk,
-    input  [51:0] result_in,
-    // verilator lint_on UNUSEDSIGNAL
     output [23:0] sample_out,
     output [23:0] preload_out,
     output [51:0] result_out
@@ -86,32 +78,15 @@ module mf_lane #(
         acc_im <= acc_im_next;
     end
 
-    // Result chain, real part on top
-    // An east lane finishes one cycle after the west lanes, when the chain has already moved
-    // once. It hands its sums straight to the lane below, so that they land where the chain
-    // would have carried them, and the top east lane needs no register of its own.
-    wire [51:0] sums = {acc_re, acc_im};
+    // Result register, real part on top
+    // The result clock runs in one cycle a pass, while the finished sums stand in the
+    // accumulators, so the register needs no load select and holds them through the next pass.
+    reg [51:0] result_q;
 
-    generate
-        if (!EAST) begin : g_west
-            reg [51:0] result_q;
+    always @(posedge result_clk) begin
+        result_q <= {acc_re, acc_im};
+    end
 
-            always @(posedge result_clk) begin
-                result_q <= result_load ? sums : result_in;
-            end
-
-            assign result_out = result_q;
-        end else if (!CHAIN_TOP) begin : g_east
-            reg [51:0] result_q;
-
-            always @(posedge result_clk) begin
-                result_q <= result_in;
-            end
-
-            assign result_out = result_load ? sums : result_q;
-        end else begin : g_east_top
-            assign result_out = result_load ? sums : 52'd0;
-        end
-    endgenerate
+    assign result_out = result_q;
 
 endmodule
