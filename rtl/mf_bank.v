@@ -3,7 +3,7 @@
 // two passes, and in pass p the west half (lanes 0 to NH-1) correlates against
 // reference 2p and the east half against reference 2p+1, with lane h of a half
 // on hypothesis h. The next pass is launched NH cycles before the current one
-// ends, while its first samples fill the preload chain, so passes of K taps
+// ends, while its first samples fill the preload registers, so passes of K taps
 // (80 ranging, 40 data) run back to back. Each lane keeps its sums in a result
 // register for the following pass, during which a select reads them out one a
 // cycle, west half first.
@@ -349,17 +349,20 @@ module mf_bank #(
 
     // Lane controls
     // The west groups register these one cycle later, the east groups two, behind the
-    // corridor register. A lane group has three gated clocks. The preload clock runs while
-    // the preload samples arrive, four cycles behind the lead. The lane clock runs from the
-    // load to the last accumulation, and the result clock in the one cycle of the result load.
-    wire preloads_arriving = (lead_active && lead_count >= 5'd2)
-                             || (pass_active && tap_count < 7'd2);
+    // corridor register. A lane group has three gated clocks. The preload samples arrive
+    // four cycles behind the lead, bottom lane first, and the preload clock of a group runs
+    // for the four of its own lanes. The lane clock runs from the load to the last
+    // accumulation, and the result clock in the one cycle of the result load.
+    wire lead_arriving = lead_active && lead_count >= 5'd2;
+    wire preloads_arriving = lead_arriving || (pass_active && tap_count < 7'd2);
+    wire [4:0] preload_lane = lead_arriving ? lead_count - 5'd2 : LEAD_LAST - 5'd1 + {4'd0, tap_count[0]};
     wire taps_running = (pass_active && tap_count >= 7'd2) || last_delay[3:0] != 4'd0;
 
     reg ctl_load;
     reg ctl_first;
     reg ctl_result_load;
     reg ctl_preload_clock;
+    reg [2:0] ctl_preload_group;
     reg ctl_clock;
 
     always @(posedge clk or negedge rst_n) begin
@@ -368,18 +371,21 @@ module mf_bank #(
             ctl_first <= 1'b0;
             ctl_result_load <= 1'b0;
             ctl_preload_clock <= 1'b0;
+            ctl_preload_group <= 3'd0;
             ctl_clock <= 1'b0;
         end else if (flush) begin
             ctl_load <= 1'b0;
             ctl_first <= 1'b0;
             ctl_result_load <= 1'b0;
             ctl_preload_clock <= 1'b0;
+            ctl_preload_group <= 3'd0;
             ctl_clock <= 1'b0;
         end else begin
             ctl_load <= pass_active && tap_count == 7'd2;
             ctl_first <= pass_active && tap_count == 7'd4;
             ctl_result_load <= pass_end;
             ctl_preload_clock <= preloads_arriving;
+            ctl_preload_group <= preload_lane[4:2];
             ctl_clock <= taps_running;
         end
     end
@@ -389,6 +395,7 @@ module mf_bank #(
     reg        cross_first;
     reg        cross_result_load;
     reg        cross_preload_clock;
+    reg [2:0]  cross_preload_group;
     reg        cross_clock;
     reg [11:0] cross_coef;
     reg [23:0] cross_sample;
@@ -400,12 +407,14 @@ module mf_bank #(
             cross_first <= 1'b0;
             cross_result_load <= 1'b0;
             cross_preload_clock <= 1'b0;
+            cross_preload_group <= 3'd0;
             cross_clock <= 1'b0;
         end else begin
             cross_load <= ctl_load;
             cross_first <= ctl_first;
             cross_result_load <= ctl_result_load;
             cross_preload_clock <= ctl_preload_clock;
+            cross_preload_group <= ctl_preload_group;
             cross_clock <= ctl_clock;
         end
     end
@@ -428,6 +437,7 @@ module mf_bank #(
     generate
         for (group = 0; group < NUM_GROUPS; group = group + 1) begin : g_group
             localparam  WEST = group < NUM_GROUPS / 2;
+            localparam [2:0] PLACE = WEST ? group : group - NUM_GROUPS / 2;
             reg         load_q;
             reg         first_q;
             reg         result_load_q;
@@ -446,7 +456,8 @@ module mf_bank #(
                     load_q <= WEST ? ctl_load : cross_load;
                     first_q <= WEST ? ctl_first : cross_first;
                     result_load_q <= WEST ? ctl_result_load : cross_result_load;
-                    preload_clock_q <= WEST ? ctl_preload_clock : cross_preload_clock;
+                    preload_clock_q <= WEST ? ctl_preload_clock && ctl_preload_group == PLACE
+                                            : cross_preload_clock && cross_preload_group == PLACE;
                     clock_q <= WEST ? ctl_clock : cross_clock;
                 end
             end
@@ -483,9 +494,11 @@ module mf_bank #(
     endgenerate
 
     // Lanes
-    // Samples and preloads move one lane down per cycle. The top lane of the west half takes
-    // the feed, the top lane of the east half the corridor register.
-    // The bottom lane of each half passes its sample and preload to no lane.
+    // Samples move one lane down per cycle. The top lane of the west half takes the feed, the
+    // top lane of the east half the corridor register. Preloads move down within a group only,
+    // whose top lane takes the same feed.
+    // The bottom lane of each half passes its sample to no lane, and that of each group its
+    // preload.
     // verilator lint_off UNUSEDSIGNAL
     wire [24*NUM_LANES-1:0] lane_sample;
     wire [24*NUM_LANES-1:0] lane_preload;
@@ -500,12 +513,15 @@ module mf_bank #(
 
             if (lane == NH - 1) begin : g_west_top
                 assign sample_in = chain_sample;
-                assign preload_in = preload_sample;
             end else if (lane == NUM_LANES - 1) begin : g_east_top
                 assign sample_in = cross_sample;
-                assign preload_in = cross_preload;
             end else begin : g_inner
                 assign sample_in = lane_sample[24*(lane+1) +: 24];
+            end
+
+            if (lane % 4 == 3) begin : g_group_top
+                assign preload_in = lane < NH ? preload_sample : cross_preload;
+            end else begin : g_group_inner
                 assign preload_in = lane_preload[24*(lane+1) +: 24];
             end
 
