@@ -73,6 +73,10 @@ module mf_bank #(
     localparam NH = NUM_LANES / 2;
     localparam NUM_GROUPS = NUM_LANES / 4;
 
+    // Result roles of the symbol tag, as acquisition gives them
+    localparam [1:0] ROLE_IGNORE = 2'd0;
+    localparam [1:0] ROLE_TRACK = 2'd3;
+
     // Lane counts in the widths of their counters
     localparam [4:0] LEAD_LAST = NUM_LANES[5:1] - 5'd1;
     localparam [6:0] HALF_TAPS = NUM_LANES[7:1];
@@ -620,7 +624,23 @@ module mf_bank #(
     wire [5:0]  read_lane = cap2_east ? {1'b0, cap2_hyp} + HALF_RESULTS : {1'b0, cap2_hyp};
     wire [51:0] read_result = lane_result[52*read_lane +: 52];
 
-    always @(posedge clk) begin
+    // Result output
+    // Acquisition takes only the results of its write and add symbols, and the symbol stage
+    // only those of a tracked symbol whose reference is the slot's own. The sums of every
+    // other result are left out, so that the output and the units' result inputs hold.
+    wire [1:0] read_role = info_tag[4*cap2_buf +: 2];
+    wire       read_track = read_role == ROLE_TRACK;
+    wire       read_used = read_track ? {cap2_pass, cap2_east} == cap2_slot : read_role != ROLE_IGNORE;
+    wire       read_clk;
+
+    clk_gate u_cg_read (
+        .clk        (clk),
+        .enable     (cap2_valid && read_used),
+        .test_enable(scan_en),
+        .gclk       (read_clk)
+    );
+
+    always @(posedge read_clk) begin
         res_re <= read_result[51:26];
         res_im <= read_result[25:0];
     end
