@@ -3,9 +3,10 @@
 // two passes, and in pass p the west half (lanes 0 to NH-1) correlates against
 // reference 2p and the east half against reference 2p+1, with lane h of a half
 // on hypothesis h. The next pass is launched NH cycles before the current one
-// ends, while its first samples fill the preload chain, so passes of K taps
-// (80 ranging, 40 data) run back to back. The result registers of all lanes
-// form one chain that empties through lane 0 during the following pass.
+// ends, while its first samples fill the preload registers, so passes of K taps
+// (80 ranging, 40 data) run back to back. Each lane keeps its sums in a result
+// register for the following pass, during which a select reads them out one a
+// cycle, west half first.
 module mf_bank #(
     parameter NUM_LANES = 32
 ) (
@@ -71,6 +72,10 @@ module mf_bank #(
 
     localparam NH = NUM_LANES / 2;
     localparam NUM_GROUPS = NUM_LANES / 4;
+
+    // Result roles of the symbol tag, as acquisition gives them
+    localparam [1:0] ROLE_IGNORE = 2'd0;
+    localparam [1:0] ROLE_TRACK = 2'd3;
 
     // Lane counts in the widths of their counters
     localparam [4:0] LEAD_LAST = NUM_LANES[5:1] - 5'd1;
@@ -348,20 +353,20 @@ module mf_bank #(
 
     // Lane controls
     // The west groups register these one cycle later, the east groups two, behind the
-    // corridor register. A lane group has three gated clocks. The preload clock runs while
-    // the preload samples arrive, four cycles behind the lead. The lane clock runs from the
-    // load to the last accumulation, and the result clock from the result load until the last
-    // result has reached lane 0.
-    wire preloads_arriving = (lead_active && lead_count >= 5'd2)
-                             || (pass_active && tap_count < 7'd2);
+    // corridor register. A lane group has three gated clocks. The preload samples arrive
+    // four cycles behind the lead, bottom lane first, and the preload clock of a group runs
+    // for the four of its own lanes. The lane clock runs from the load to the last
+    // accumulation, and the result clock in the one cycle of the result load.
+    wire lead_arriving = lead_active && lead_count >= 5'd2;
+    wire preloads_arriving = lead_arriving || (pass_active && tap_count < 7'd2);
+    wire [4:0] preload_lane = lead_arriving ? lead_count - 5'd2 : LEAD_LAST - 5'd1 + {4'd0, tap_count[0]};
     wire taps_running = (pass_active && tap_count >= 7'd2) || last_delay[3:0] != 4'd0;
-    wire results_moving = pass_end || (out_active && out_count != LAST_RESULT);
 
     reg ctl_load;
     reg ctl_first;
     reg ctl_result_load;
     reg ctl_preload_clock;
-    reg ctl_result_clock;
+    reg [2:0] ctl_preload_group;
     reg ctl_clock;
 
     always @(posedge clk or negedge rst_n) begin
@@ -370,21 +375,21 @@ module mf_bank #(
             ctl_first <= 1'b0;
             ctl_result_load <= 1'b0;
             ctl_preload_clock <= 1'b0;
-            ctl_result_clock <= 1'b0;
+            ctl_preload_group <= 3'd0;
             ctl_clock <= 1'b0;
         end else if (flush) begin
             ctl_load <= 1'b0;
             ctl_first <= 1'b0;
             ctl_result_load <= 1'b0;
             ctl_preload_clock <= 1'b0;
-            ctl_result_clock <= 1'b0;
+            ctl_preload_group <= 3'd0;
             ctl_clock <= 1'b0;
         end else begin
             ctl_load <= pass_active && tap_count == 7'd2;
             ctl_first <= pass_active && tap_count == 7'd4;
             ctl_result_load <= pass_end;
             ctl_preload_clock <= preloads_arriving;
-            ctl_result_clock <= results_moving;
+            ctl_preload_group <= preload_lane[4:2];
             ctl_clock <= taps_running;
         end
     end
@@ -394,7 +399,7 @@ module mf_bank #(
     reg        cross_first;
     reg        cross_result_load;
     reg        cross_preload_clock;
-    reg        cross_result_clock;
+    reg [2:0]  cross_preload_group;
     reg        cross_clock;
     reg [11:0] cross_coef;
     reg [23:0] cross_sample;
@@ -406,14 +411,14 @@ module mf_bank #(
             cross_first <= 1'b0;
             cross_result_load <= 1'b0;
             cross_preload_clock <= 1'b0;
-            cross_result_clock <= 1'b0;
+            cross_preload_group <= 3'd0;
             cross_clock <= 1'b0;
         end else begin
             cross_load <= ctl_load;
             cross_first <= ctl_first;
             cross_result_load <= ctl_result_load;
             cross_preload_clock <= ctl_preload_clock;
-            cross_result_clock <= ctl_result_clock;
+            cross_preload_group <= ctl_preload_group;
             cross_clock <= ctl_clock;
         end
     end
@@ -430,18 +435,17 @@ module mf_bank #(
     wire [NUM_GROUPS-1:0]    group_result_clk;
     wire [NUM_GROUPS-1:0]    group_load;
     wire [NUM_GROUPS-1:0]    group_first;
-    wire [NUM_GROUPS-1:0]    group_result_load;
     wire [12*NUM_GROUPS-1:0] group_coef;
 
     genvar group;
     generate
         for (group = 0; group < NUM_GROUPS; group = group + 1) begin : g_group
             localparam  WEST = group < NUM_GROUPS / 2;
+            localparam [2:0] PLACE = WEST ? group : group - NUM_GROUPS / 2;
             reg         load_q;
             reg         first_q;
             reg         result_load_q;
             reg         preload_clock_q;
-            reg         result_clock_q;
             reg         clock_q;
             reg  [11:0] coef_q;
 
@@ -451,14 +455,13 @@ module mf_bank #(
                     first_q <= 1'b0;
                     result_load_q <= 1'b0;
                     preload_clock_q <= 1'b0;
-                    result_clock_q <= 1'b0;
                     clock_q <= 1'b0;
                 end else begin
                     load_q <= WEST ? ctl_load : cross_load;
                     first_q <= WEST ? ctl_first : cross_first;
                     result_load_q <= WEST ? ctl_result_load : cross_result_load;
-                    preload_clock_q <= WEST ? ctl_preload_clock : cross_preload_clock;
-                    result_clock_q <= WEST ? ctl_result_clock : cross_result_clock;
+                    preload_clock_q <= WEST ? ctl_preload_clock && ctl_preload_group == PLACE
+                                            : cross_preload_clock && cross_preload_group == PLACE;
                     clock_q <= WEST ? ctl_clock : cross_clock;
                 end
             end
@@ -483,23 +486,23 @@ module mf_bank #(
 
             clk_gate u_cg_result (
                 .clk        (clk),
-                .enable     (result_clock_q),
+                .enable     (result_load_q),
                 .test_enable(scan_en),
                 .gclk       (group_result_clk[group])
             );
 
             assign group_load[group] = load_q;
             assign group_first[group] = first_q;
-            assign group_result_load[group] = result_load_q;
             assign group_coef[12*group +: 12] = coef_q;
         end
     endgenerate
 
     // Lanes
-    // Samples, preloads and results move one lane down per cycle. The top lane of the west half
-    // takes the feed and the results of the bottom east lane, the top lane of the east half the
-    // corridor register.
-    // The bottom lane of each half passes its sample and preload to no lane.
+    // Samples move one lane down per cycle. The top lane of the west half takes the feed, the
+    // top lane of the east half the corridor register. Preloads move down within a group only,
+    // whose top lane takes the same feed.
+    // The bottom lane of each half passes its sample to no lane, and that of each group its
+    // preload.
     // verilator lint_off UNUSEDSIGNAL
     wire [24*NUM_LANES-1:0] lane_sample;
     wire [24*NUM_LANES-1:0] lane_preload;
@@ -511,39 +514,30 @@ module mf_bank #(
         for (lane = 0; lane < NUM_LANES; lane = lane + 1) begin : g_lane
             wire [23:0] sample_in;
             wire [23:0] preload_in;
-            wire [51:0] result_in;
 
             if (lane == NH - 1) begin : g_west_top
                 assign sample_in = chain_sample;
-                assign preload_in = preload_sample;
             end else if (lane == NUM_LANES - 1) begin : g_east_top
                 assign sample_in = cross_sample;
-                assign preload_in = cross_preload;
             end else begin : g_inner
                 assign sample_in = lane_sample[24*(lane+1) +: 24];
+            end
+
+            if (lane % 4 == 3) begin : g_group_top
+                assign preload_in = lane < NH ? preload_sample : cross_preload;
+            end else begin : g_group_inner
                 assign preload_in = lane_preload[24*(lane+1) +: 24];
             end
 
-            if (lane == NUM_LANES - 1) begin : g_chain_top
-                assign result_in = 52'd0;
-            end else begin : g_chain
-                assign result_in = lane_result[52*(lane+1) +: 52];
-            end
-
-            mf_lane #(
-                .EAST     (lane >= NH),
-                .CHAIN_TOP(lane == NUM_LANES - 1)
-            ) u_lane (
+            mf_lane u_lane (
                 .clk        (group_clk[lane/4]),
                 .preload_clk(group_preload_clk[lane/4]),
                 .load       (group_load[lane/4]),
                 .first      (group_first[lane/4]),
-                .result_load(group_result_load[lane/4]),
                 .coef       (group_coef[12*(lane/4) +: 12]),
                 .sample_in  (sample_in),
                 .preload_in (preload_in),
                 .result_clk (group_result_clk[lane/4]),
-                .result_in  (result_in),
                 .sample_out (lane_sample[24*lane +: 24]),
                 .preload_out(lane_preload[24*lane +: 24]),
                 .result_out (lane_result[52*lane +: 52])
@@ -551,7 +545,7 @@ module mf_bank #(
         end
     endgenerate
 
-    // Result pipeline, aligned with the bottom of the result chain
+    // Result pipeline, aligned with the result load of the west lanes
     reg       cap1_valid;
     reg       cap1_east;
     reg [4:0] cap1_hyp;
@@ -623,9 +617,32 @@ module mf_bank #(
         end
     end
 
-    always @(posedge clk) begin
-        res_re <= lane_result[51:26];
-        res_im <= lane_result[25:0];
+    // Result select
+    // The west lanes load their sums two cycles after pass_end and the east lanes one cycle
+    // later, so the first read of a lane never comes before its load. The next load comes a
+    // pass after its own, when the read of that lane is over.
+    wire [5:0]  read_lane = cap2_east ? {1'b0, cap2_hyp} + HALF_RESULTS : {1'b0, cap2_hyp};
+    wire [51:0] read_result = lane_result[52*read_lane +: 52];
+
+    // Result output
+    // Acquisition takes only the results of its write and add symbols, and the symbol stage
+    // only those of a tracked symbol whose reference is the slot's own. The sums of every
+    // other result are left out, so that the output and the units' result inputs hold.
+    wire [1:0] read_role = info_tag[4*cap2_buf +: 2];
+    wire       read_track = read_role == ROLE_TRACK;
+    wire       read_used = read_track ? {cap2_pass, cap2_east} == cap2_slot : read_role != ROLE_IGNORE;
+    wire       read_clk;
+
+    clk_gate u_cg_read (
+        .clk        (clk),
+        .enable     (cap2_valid && read_used),
+        .test_enable(scan_en),
+        .gclk       (read_clk)
+    );
+
+    always @(posedge read_clk) begin
+        res_re <= read_result[51:26];
+        res_im <= read_result[25:0];
     end
 
     // Symbol fields of the result
