@@ -8,7 +8,7 @@
 # that the flow wrote has lost the set's case analysis, so the set is read again.
 set ::clock_tree_built 1
 read_sdc $::env(CSSRX_FLOW_SDC)
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 
 global_route -start_incremental
 source [file join [file dirname [info script]] clock_mux_sizing.tcl]
