@@ -275,3 +275,119 @@ flow report that covers the finding; ``tb`` runs are those of
        stands in ``signoff/pending`` with what it changes and why no bench
        run sees it.
      - mutants of release 1.2 (run ``016``)
+   * - P10
+     - Last pass of a slot in data mode, with the next symbol's first pass
+       back to back. Passes are 40 taps, so the next ``pass_end`` comes at
+       P+40 and loads the west lanes at the end of P+42 and the east lanes at
+       the end of P+43. The last west read is at P+22 and the read of lane 39
+       at P+42, so no register is loaded before its read. The east half has
+       one cycle of margin, as the chain had.
+     - none
+     - None needed. A pass is never shorter than 40 taps, and a waiting
+       reference write or the parity rule only delays a launch. A shorter
+       pass would need the margin checked again.
+     - tb ``data_mode`` and ``workload`` (records against the model,
+       ``FIGURE slot_cycles`` 160)
+   * - P11
+     - Flush in mid-drain. The flush clears ``out_active``, both stages of
+       the result pipeline and ``res_valid`` in its own cycle, so no result of
+       the cut pass leaves. A result load already in the group registers
+       still lands one or two cycles later, and a result in the last stage may
+       still load the output register, but ``res_valid`` stays low, so neither
+       unit takes it. The next read follows the next pass's own load, at least
+       a lead and a pass later.
+     - none
+     - None needed.
+     - tb ``fifo_overflow`` (one flush during a drain), ``reset_adc`` and
+       ``reset_hclk`` (a flush during a lead)
+   * - P12
+     - Mode switch between symbols. A ranging pass is followed by a data pass
+       when the next symbol is in the other mode, and the launch at tap 59 of
+       the 80-tap pass puts the data pass's ``pass_end`` 40 cycles after the
+       ranging one, the case of P10. The result registers hold their sums
+       without clock edges, so a clock change in mid-drain has nothing to
+       drain.
+     - none
+     - None needed.
+     - tb ``rate_switch`` and ``tight_order`` (three mode changes with passes
+       40 cycles apart), ``make switchover`` on the netlist (to be run on the
+       new layout)
+   * - P13
+     - Scan shift. ``scan_en`` opens every gate, so the result registers, the
+       new register of the top east lane and the output register shift on the
+       chains. Their functional inputs are the accumulators and the select,
+       with no load multiplexer, so a capture cycle loads them only if the
+       shifted enable flops allow it. The lanes gain 52 scan flops and the
+       bank's enables lose 12 and gain 6, so the eight chains no longer have
+       1,698 and 1,699 flops.
+     - medium
+     - None in the RTL. The chains are stitched by the layout, and ``make
+       scan-shift`` must run on the new netlist.
+     - ``make scan-shift`` (not run, needs the new layout)
+   * - P14
+     - ``rst_core_n`` in mid-pass. The reset clears the sequencer, the result
+       load and preload enables and the result pipeline. The result, preload
+       and output registers have no reset and keep their contents. The first
+       read after the reset comes after the first pass's own load. After
+       power-up the output register is unknown until the first result that a
+       unit takes, and no unit loads it before then.
+     - low
+     - None needed. The netlist's unknown check must be run again, since the
+       output no longer follows lane 0 every cycle.
+     - tb ``reset_core`` (one reset during a pass) and ``core_reset_stream``,
+       ``make xcheck`` on the new netlist (not run)
+   * - P15
+     - The select gathers 40 buses of 52 bits from both lane bands, where the
+       chain needed one bus across the transmit corridor, and its low index
+       bit changes in every result cycle and drives about 1,000 select inputs.
+       Placement may spread the tree and load the corridor, and the select
+       may cost more power than the 0.5 mW estimated for it.
+     - medium
+     - None yet. Synthesis builds the select as one tree of multiplexers
+       (96,246 logic cells at d0ab075, 2,215 fewer than release 1.3). If the
+       layout shows congestion or a long path, a select register in each half
+       (52 flops a side, one more cycle in the result pipeline) brings the
+       crossing back to one bus.
+     - routing, congestion and slack of the new layout, and its power over
+       the stream (not run)
+   * - P16
+     - The output register holds through results that neither unit takes.
+       The rule (acquisition takes the results of write and add symbols, the
+       symbol stage those of a tracked symbol whose reference is the slot's
+       own) is written again in the bank, so a later change of what a unit
+       takes can read held sums with no check in the bank failing. A mutant
+       that loads more results than the rule changes nothing at the ports
+       and survives every bench run.
+     - medium
+     - The rule stands beside the gate with its reason. A unit that reads a
+       held result gives records or payload that differ from the model.
+     - every tb run against the model; such survivors are listed with the
+       mutant results
+   * - P17
+     - A twin buffer on a clock-gate leaf moves that gate's branch forward,
+       and the gate's flops could lose part of a phase on the falling edge,
+       as the leaves of P7 did.
+     - medium
+     - A twin is the same master as the leaf it copies, so the branch keeps
+       its falling-edge shift, and the balance step sizes the tree after the
+       split, at the tree stage and again after routing.
+     - ``make sink-phase`` at three corners with the sign-off's extraction,
+       and ``make duty-report`` (run ``018``)
+   * - P18
+     - The twin loads the level above with one more buffer input, and every
+       branch below that buffer arrives later, which could undo the gain in
+       skew.
+     - low
+     - Only leaves that drive clock gates and have more than 85 ps of slew
+       are split, a few a layout, and the upper levels stay as built.
+     - ``make clock-report`` in both modes (run ``018``)
+   * - P19
+     - The SRAM clock pins keep their 0.3 ns lead while the lane groups come
+       forward, so the SRAM read paths lose no margin, but a tree that brings
+       every branch forward would take the early SRAM pins with it and leave
+       the skew where it was.
+     - low
+     - The SRAM leaves that run more than 0.57 ns ahead of the latest sink
+       after routing are made one size smaller, as in release 1.2, and the
+       read paths are held at 0.30 ns.
+     - ``make sram-paths`` and ``make clock-report`` (run ``018``)

@@ -96,10 +96,8 @@ export CSSRX_HOLD_MARGIN      = $(HOLD_SLACK_MARGIN)
 # HOLD_SLACK_MARGIN before that step, so the hook reads it as CSSRX_HOLD_MARGIN.
 export MIN_ROUTING_LAYER     = Metal2
 export MAX_ROUTING_LAYER     = Metal5
-export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route_capacity.tcl
-# The flow's repair after global routing would read the flow set alone, so it is left out. The
-# repair after detailed routing reads the three modes on extracted wires.
-export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route_prepare.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_end.tcl
 export GLOBAL_ROUTE_ARGS     = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
 
