@@ -85,8 +85,10 @@ detailed_placement
 # SRAMs ahead of their flops
 # The read path from an SRAM into its capture flop has only 0.14 to 0.17 ns to spare at the slow
 # corner, while its address and data inputs have ns. The SRAM clock pins get a latency of
-# -0.3 ns, which the tree builds as skew (-latency_as_skew) and then removes.
+# -0.2 ns, which the tree builds as skew (-latency_as_skew) and then removes. With -0.3 ns, as in
+# releases 1.2 and 1.3, the tree of release 1.4's netlist came out 3.15 to 3.3 ns deep after
+# routing, over the 3.0 ns limit, and -0.25 ns left 0.76 ns of skew.
 set sram_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] \
   -filter "name =~ ?_CLK"]
-set_clock_latency -0.3 $sram_clocks
-utl::info FLW 953 "cts_prepare.tcl: [llength $sram_clocks] SRAM clock pins 0.3 ns ahead"
+set_clock_latency -0.2 $sram_clocks
+utl::info FLW 953 "cts_prepare.tcl: [llength $sram_clocks] SRAM clock pins 0.2 ns ahead"

@@ -37,6 +37,13 @@ foreach level [dict keys $levels] {
 }
 utl::info FLW 967 "route_repair.tcl: $slew_resized clock tree buffers made larger for their slew"
 
+# A larger buffer delays the falling edge of its branch by up to 28 ps against the rising one,
+# which on release 1.4's first layout put 8,720 sinks under the 3.81 ns phase. So the tree is
+# balanced once more with the larger buffers in place.
+set slew_changed $::balance_resized
+source [file join [file dirname [info script]] clock_balance.tcl]
+set ::balance_resized [concat $slew_changed $::balance_resized]
+
 # SRAM clock pins
 # The tree builds the SRAM clock pins 0.3 ns ahead of their flops, and the balance step's sizing
 # can take them further. A leaf buffer of an SRAM pin that arrives more than 0.57 ns before the
