@@ -126,3 +126,11 @@ power-report-fails:
 	echo "register groups: exit $$status: $$output"; \
 	[ $$status -ne 0 ] && grep -qF "instances.tsv:4: cannot parse" <<< "$$output" \
 	  || { echo "register groups did not fail on power_bad_row"; exit 1; }
+
+# Hold cells of the routed layout by endpoint unit and pin kind
+.PHONY: hold-report
+hold-report: report-database
+	@DEF_FILE=$(REPORT_DEF) REPORT_FILE=$(REPORTS)/hold_cells.rpt \
+	  $(REPORT_OPENROAD) -exit $(REPORT_SCRIPTS)/hold_cells.tcl > $(REPORTS)/hold_cells.log 2>&1 \
+	  || { tail -n 20 $(REPORTS)/hold_cells.log; exit 1; }
+	@cat $(REPORTS)/hold_cells.rpt
