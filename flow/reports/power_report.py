@@ -835,6 +835,10 @@ def attribute_units(netlist, cells, units, kind, domain_of):
                              if load != "port" and unit[load] is not None)
         if votes:
             unit[number], rule[number] = vote(votes), "net"
+    # Spare cells for metal-only ECOs drive nothing and form a unit of their own
+    for number in range(len(unit)):
+        if unit[number] is None and netlist.names[number].startswith("spare_"):
+            unit[number], rule[number] = "spare cells", "name"
     left = [netlist.names[number] for number in range(len(unit)) if unit[number] is None]
     if left:
         fail(f"{len(left)} cells could not be given a unit, for example {left[0]}")
