@@ -174,6 +174,17 @@ record of each run is the file named in the first column.
      - 0 (router), DRC and LVS clean
      - 1.905
      - 67fac3e
+   * - ``018-release-1.4``
+     - release 1.4: the 1.3 patches folded in, the per-pass cuts of the
+       matched filter, the flow's repairs on the mode constraints, split
+       clock-gate leaves, SRAM pins 0.2 ns ahead, spare cells
+     - +0.221 (flow)
+     - 0
+     - +0.111 (flow)
+     - 0
+     - 0 (router)
+     - 1.949
+     - 246f122
 
 RTL freeze
 ----------

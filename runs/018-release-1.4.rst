@@ -1,0 +1,320 @@
+Release 1.4: the 1.3 function on a new layout built on the mode constraints
+===========================================================================
+
+Release 1.3 (run ``017``) was an ECO on the routed 1.2 database. Release 1.4
+folds its patches into the RTL and the bench, cuts the matched filter's work
+done once a pass, and builds a new layout with a flow whose repairs read the
+three mode constraints, a planned change to the clock tree and spare cells.
+This record covers the fold, the data-mode power split and the three RTL
+changes, the flow, the clock tree, the spare cells, the layout and what is
+left open. Figures name the run or report that gave them; the layout figures
+are those of the build of commit 246f122.
+
+The fold
+--------
+
+``eco/10-payload-last.patch`` and ``eco/20-fifo-entries.patch`` were applied
+to ``rtl/``, ``tb/``, ``model/`` and ``tests/cases`` (commit c1baf18), and
+``tb/`` is then byte-equal to the locked bench. The synthesis of the folded
+``rtl/`` writes the netlist of release 1.3's patched copy byte for byte (md5
+f5e0506a for both), and ``make equivalence-synth`` proves that netlist equal
+to the folded RTL (``Verdict: EQUIVALENT (exit 0)``, 50 s). The ECO stage,
+its patches and ``signoff/cssrx_eco*.toml`` left the tree; ``signoff/cssrx.toml``
+is the 1.4 configuration, and the data-mode and whole-DRC configurations
+share its design and files through ``signoff/cssrx.design.toml``.
+
+Data-mode power: the split
+--------------------------
+
+The split comes from the 1.3 layout's stream-window power runs in a clone of
+73f2c99 (``make power-runs``, ``make power-report``): the block takes 119.24
+and 70.05 mW, ``clk_core`` 114.30 and 65.58 mW (0.574), which leaves 8.44 mW
+of data-mode core power above one half. Registers are grouped by RTL name,
+clock buffers by the gate above them and logic by the registers it drives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 14 26
+
+   * - cause (clk_core)
+     - ranging (mW)
+     - data (mW)
+     - above one half (mW, share)
+   * - result chain, registers, their clock tree and load muxes
+     - 9.62
+     - 9.12
+     - 4.30 (51%)
+   * - preload chain, registers, clock tree and logic
+     - 2.98
+     - 2.66
+     - 1.17 (14%)
+   * - lanes' per-tap work (samples, products, accumulators)
+     - 61.21
+     - 32.18
+     - 1.58 (19%)
+   * - lane and free clock trees, other gated trees
+     - 19.24
+     - 9.81
+     - 0.18 (2%)
+   * - symbol stage, acquisition, result output
+     - 2.00
+     - 1.60
+     - 0.60 (7%)
+   * - SRAMs (timer's figures)
+     - 6.12
+     - 3.28
+     - 0.22 (3%)
+   * - leakage
+     - 0.03
+     - 0.03
+     - 0.01 (0.1%)
+   * - other registers and logic
+     - 13.11
+     - 6.92
+     - 0.37 (4%)
+
+The clock network takes 1.78 mW (21%) of the excess, 1.59 mW of it behind the
+result and preload gates; leakage takes 0.1%. A cut of X mW that both modes
+share lowers the excess by X/2 only, so one half needs about 17 mW of per-pass
+work removed. The three planned cuts remove about 11.4 mW in ranging and
+10.7 mW in data mode, which should give (65.58 - 10.7) / (114.30 - 11.4) =
+0.534. The rest lies in the lanes' data-dependent toggling (data mode's
+samples and every-other reference tap change more bits a product), the symbol
+stage and the SRAMs.
+
+Data-mode power: the changes
+----------------------------
+
+Each change is a commit of its own; the estimate came before the RTL, the
+pre-layout measure counts clock edges and output changes of the changed
+registers in the bench's ``workload`` and ``data_mode`` runs over the stream
+windows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - change
+     - estimate, ranging / data (mW)
+     - pre-layout measure
+   * - d0ab075, result select: each lane loads its result register once a
+       pass and a 40:1 select reads them out
+     - 8.9 / 8.4
+     - result register edges 97.5% fewer, changes 94% fewer
+   * - fdd6737, preload lead: one preload chain a lane group, clocked for its
+       own four samples
+     - 2.2 / 2.0
+     - preload register edges and changes 80% fewer
+   * - adda90f, result output: loaded only for results that acquisition or
+       the symbol stage takes
+     - 0.35 / 0.3
+     - output register edges 86% (ranging) and 76% (data) fewer
+
+The three together take the netlist from 98,461 to 95,223 logic cells. Each
+passes ``signoff run --only lock,design,bench`` (20 of 20, 160 cycles a slot),
+coverage (lines 99.0%, branches 98.2%) and mutants (30 of 30, 19 of 20, the
+survivor being mutant 91 as before), and ``model/test_model.py``; the cases
+are unchanged. The measured saving on the 1.4 layout is in Power below. The
+result select and the output gate were reviewed by reading before they were
+built (design review rows P10 to P16).
+
+The flow on the mode constraints
+--------------------------------
+
+``flow/mode_timing.tcl`` reads ranging, data and shift as modes of their own
+with a slow and a fast scene each. A mode's port budgets follow the mean
+clock arrival, which needs a scene of that mode when the file is read, so
+each file is read twice. The repair after placement, the repair and power
+recovery after the tree, the flow's repair after global routing and the
+repair on extracted parasitics after detailed routing all read the modes;
+the stage SDC goes back to the flow set at the end of each hook, since the
+tree builder, the placer and the router read it. The hold repair so reads
+shift mode, which alone times the fabric inputs from ``tck``.
+
+The balance step held ``test_mode``, ``scan_en`` and the data-side mux
+enable at 0 and released all three at its end, which dropped the flow set's
+own hold on the enable. It now holds only the pins it finds free and
+releases only those. The stage SDCs that the flow writes carry no case
+analysis at all, so the clock tree and routing hooks read the flow set
+itself. The tree's cells are held during repair, so that only the tree's own
+steps size them.
+
+The flow's hold repair added 3,310 cells after the tree, 1,937 after global
+routing and 32 on the extracted routed layout (``make hold-report`` on the
+final layout counts 5,284 hold cells in all). By the endpoints they delay,
+1,800 sit ahead of scan inputs, which only shift mode times, and the rest
+ahead of data pins, which every mode times:
+
+.. code-block:: text
+
+   u_bank.g_lane[*]             scan input, shift        1155
+   (not traced to a pin)        -                         836
+   u_bank.g_lane[*]             data pin, all modes       697
+   (logic ahead of a register)  data pin, all modes       658
+   u_symbol_stage               scan input, shift         278
+   u_tx_pipe                    data pin, all modes       228
+   u_hclk_side.u_bridge         data pin, all modes       222
+
+The report follows a hold cell through buffers to the first register or SRAM
+pin; 836 cells it could not trace, which is a weakness of the report.
+
+The power recovery after the tree resized 773 cells, 1,381 um2 less in all
+(246 buf_2 to buf_1, 167 inv_2 to inv_1, 35 buf_4 to buf_1 and the rest in
+small numbers; ``power_recovery.rpt`` of the clock tree stage). It saw
++0.206 ns of setup in ranging at the slow corner before and +0.178 ns after.
+
+``make flow-constraint-report`` compares the flow set with the worse of
+ranging and shift. At the clock tree stage every figure agreed within 10 ps
+(setup +0.071 ns, hold -0.234 ns before routing's repair, in both). On the
+routed layout setup agrees, and hold does not:
+
+.. code-block:: text
+
+   check  corner    flow ns   modes ns    diff ns  result
+   setup  slow        0.221      0.221     -0.000  ok
+   setup  fast        2.508      2.508     -0.000  ok
+   hold   slow        0.246      0.215     +0.031  FAIL
+   hold   fast        0.094      0.079     +0.014  FAIL
+
+The repairs read the modes themselves, so the flow set's difference decides
+no repair; the modes' 0.079 ns at the fast corner is the report's own
+extraction, and the sign-off's figure stands in Release of the README.
+
+Clock tree
+----------
+
+The plan (``doc/plan.rst``, Clocking) keeps the SRAM pins early for the read
+path and brings the lane groups forward by splitting the clock-gate leaves
+over 85 ps. The first layouts of the 1.4 netlist, with the SRAM pins 0.3 ns
+ahead as before, had 3.15 to 3.3 ns of insertion after routing and 0.71 to
+0.92 ns of skew. The 1.2 flow scripts on the folded 1.3 netlist gave 3.139 ns
+and 0.546 ns as well, so the depth comes from the new netlist's tree (19 to 20
+levels against 16 in release 1.2), not from the mode repairs. A looser skew
+bound for the tree builder (0.45 ns) built the same tree. With the SRAM pins
+0.2 ns ahead the tree has 19 levels, 2.914 ns of insertion and 0.553 ns of
+skew; 0.25 ns ahead gave 0.759 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure (after routing)
+     - release 1.4
+     - release 1.3
+   * - clk_core insertion, ranging / data
+     - 2.765 / 2.791 ns
+     - 2.292 / 2.307 ns
+   * - clk_core skew
+     - 0.467 ns
+     - 0.596 ns
+   * - shortest phase, slow / typ / fast (flow's extraction)
+     - **3.7821** / **3.7881** / 3.8164 ns
+     - 3.8142 / 3.8188 / 3.8279 ns
+   * - largest clock slew at a sink, slow (flow's extraction)
+     - 94.0 ps
+     - 105.5 ps
+   * - duty-cycle error, clk_core_rng / clk_core_dat, slow
+     - 2.4 / 15.4 ps
+     - 6.2 / 9.3 ps
+   * - clk_adc insertion, skew
+     - 1.284 ns, 0.051 ns
+     - 1.105 ns, 0.035 ns
+   * - SRAM read paths, worst
+     - +0.221 ns (``sb_ping_even``)
+     - +0.379 ns
+
+The phase is missed. The routing stage sizes 52 tree buffers up for their
+slew (the threshold went from 100 to 85 ps for the sign-off's extraction) and
+then balances the tree again, but the balance step keeps a buffer's size
+where a smaller one would break its slew model, so the larger buffers keep
+their shift of the falling edge, up to 28 ps each. The low phase falls to
+3.7821 ns at the slow corner and 7,701 sinks are under 3.81 ns. A run with
+the 100 ps threshold of release 1.3 was started to tell the two apart.
+The leaf split took five leaves at the tree stage.
+
+Spare cells
+-----------
+
+``flow/spare_cells.tcl`` places 150 groups after placement repair, in 160 um
+bins over the core in proportion to each bin's logic area, outside keep-outs,
+the channel blockages and the exclusive regions; a group inside a lane or
+symbol region joins that region. Each group holds two nand2_1, two nor2_1, an
+and2_1, two inv_2, a mux2_1 and a buf_2, with a tielo and a tiehi that each
+hold eight inputs, the Liberty fanout limit. Outputs stay open and every cell
+and tie net is dont_touch. Cells are named ``spare_<group>_<kind>_<n>``.
+There are no spare flops: a flop added after stitching is in no chain, and a
+dont_touch flop stops the tree builder.
+
+``make spare-report`` on the final layout::
+
+   total: 150 groups, 1650 cells, 14152.3 um2, 0 used by an ECO
+   spare cells passed
+
+On a placed design without spares it fails (``FAIL no spare cell found``),
+and on a copy with one spare unplaced and one mux input opened it names both.
+The placed design is at 60.99% (60.73% without spares), within the floorplan
+check's 62%. The layout picture marks the spares in their own colour.
+
+The structure check counts an open output as no finding and the tied inputs
+as driven, so no allowance is needed. The spares drive no register or port,
+so the equivalence proof ignores them. They are cells of both the GDS and the
+netlist for LVS, and they hold no flop for scan.
+
+Layout and power
+----------------
+
+The routed layout has 63.84% utilization (1.3: 63.04%). The LEF abstract
+differs from that of release 1.3 only in its ANTENNA lines (4,731 changed
+lines, ``git diff 7c6b95d 813d883 -- views/cssrx.lef``), and ``make
+equivalence`` proves the routed netlist equal to the RTL with ``scan_en``
+held at 0 (EQUIVALENT). ``make xcheck`` passes on the routed netlist.
+
+``make power-runs`` and ``make power-report`` over the frame's stream:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - ranging (mW)
+     - data (mW)
+     - ratio
+   * - block (1.3)
+     - 118.96 (119.24)
+     - 64.80 (70.05)
+     - 0.545
+   * - clk_core (1.3)
+     - 113.58 (114.30)
+     - 60.01 (65.58)
+     - 0.528 (0.574)
+   * - clk_adc
+     - 1.064
+     - 0.540
+     - 0.507
+   * - block with the SRAM access estimate
+     - 125.75 (126.0)
+     - 68.43
+     -
+
+The three cuts together saved 5.57 mW of data-mode core power, against 10.7
+mW estimated, and 0.72 mW in ranging, against 11.4 mW. The ratio, 0.528, is
+below the 0.534 estimated because ranging lost less than data mode. The new
+layout's clk_core clock network takes 23.20 mW in ranging against 22.47 mW
+before, and its 5,284 hold cells and larger tree take back part of the cuts,
+so the saving of each change alone is not known. The front end stays at
+0.507.
+
+Open
+----
+
+* Data mode: 0.528 (core) and 0.507 (front end), above one half.
+* clk_core phase 3.7821 ns at the shortest, under 3.81 and 3.8 ns.
+* SRAM read paths +0.221 ns, under the 0.30 ns aimed at; setup is judged by
+  the sign-off.
+* Ranging power with the SRAM access estimate 125.75 mW, over 125 mW.
+* The flow set reads hold 14 ps above the modes on the routed layout.
+* No layout of the folded RTL alone through the 1.4 flow, so no saving of
+  each change alone.
+* Not run on the 1.4 layout: the whole DRC, ``make
+  switchover-clock-path``, ``make feed-offsets``.
+* The ``read_used`` mutant of the result output gate is not settled.
