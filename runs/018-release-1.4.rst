@@ -223,13 +223,15 @@ skew; 0.25 ns ahead gave 0.759 ns.
      - +0.221 ns (``sb_ping_even``)
      - +0.379 ns
 
-The phase is missed. The routing stage sizes 52 tree buffers up for their
-slew (the threshold went from 100 to 85 ps for the sign-off's extraction) and
-then balances the tree again, but the balance step keeps a buffer's size
-where a smaller one would break its slew model, so the larger buffers keep
-their shift of the falling edge, up to 28 ps each. The low phase falls to
-3.7821 ns at the slow corner and 7,701 sinks are under 3.81 ns. A run with
-the 100 ps threshold of release 1.3 was started to tell the two apart.
+The phase is missed, and its cause is not settled. The routing stage sizes
+52 tree buffers up for their slew (the threshold went from 100 to 85 ps, for
+the sign-off's extraction), and a larger buffer shifts its branch's falling
+edge by up to 28 ps. A second pass of the balance step after the sizing
+(305 buffers resized) left the phase where it was (3.7825 ns before it,
+3.7821 ns after), so the balance step's own view of the lags may differ from
+``make sink-phase``'s; the 100 ps threshold was not tried again on this
+netlist. The low phase falls to 3.7821 ns at the slow corner and 7,701 sinks
+are under 3.81 ns.
 The leaf split took five leaves at the tree stage.
 
 Spare cells
