@@ -306,9 +306,74 @@ before, and its 5,284 hold cells and larger tree take back part of the cuts,
 so the saving of each change alone is not known. The front end stays at
 0.507.
 
+Netlist runs and sign-off
+-------------------------
+
+On the routed netlist, ``make netlist-tests``: ``make switchover`` made 200
+mode changes and 7 core resets over 322,250 samples, with 1,056 of 1,056
+records and 256 of 256 payload words equal to the model and no clk_core phase
+under 3.8 ns at the mux (3.846 ns at the shortest, zero delay); ``make
+scan-shift`` shifted eight chains of 1,704 flops bit for bit with
+``mode_data`` toggled 34 times during shift; ``make xcheck`` passed.
+
+``make signoff`` on the build of commit 246f122 (working tree) printed:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  rebuilt      8 of 8 items passed, 6 s
+   PASS  design       14 of 14 items passed, 8 s
+   PASS  size         2 of 2 items passed, 48 s
+   PASS  bench        20 of 20 items passed, 126 s
+   PASS  placement    3 of 3 items passed, 144 s
+   PASS  structure    7 of 7 items passed, 197 s
+   PASS  antenna      1 of 1 items passed, 337 s
+   PASS  grid         7 of 7 items passed, 451 s
+   PASS  coverage     3 of 3 items passed, 567 s
+   PASS  equiv        6 of 6 items passed, 663 s
+   PASS  crossings    12 of 12 items passed, 700 s
+   PASS  macros       15 of 15 items passed, 758 s
+   PASS  parasitics   3 of 3 items passed, 806 s
+   FAIL  electrical   25 of 28 items passed, 809 s
+   FAIL  slack        79 of 81 items passed, 832 s
+   PASS  corners      15 of 15 items passed, 845 s
+   PASS  frozen       4 of 4 items passed, 1072 s
+   PASS  constrained  26 of 26 items passed, 1516 s
+   PASS  clocks       27 of 27 items passed, 1519 s
+   PASS  exceptions   3 of 3 items passed, 1519 s
+   PASS  sdc          34 of 34 items passed, 1527 s
+   PASS  power        8 of 8 items passed, 2141 s
+   PASS  gatesim      24 of 24 items passed, 2290 s
+   PASS  routing      6 of 6 items passed, 2302 s
+   PASS  mutants      2 of 2 items passed, 2392 s
+   PASS  ir           2 of 2 items passed, 2698 s
+   PASS  rtl          7 of 7 items passed, 2962 s
+   PASS  lvs          12 of 12 items passed, 3101 s
+   PASS  drc          3 of 3 items passed, 3321 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL cssrx (not signed off): 29 passed; failed: slack, electrical; not applicable: levels, faults, record
+
+The two failures are one output port path, ``data_addr[5]`` to
+``hrdata[2]`` at -0.040 ns in ranging and data mode at the slow corner, and
+one pin, ``rebuffer35217/X``, at 310.8 fF of its 300 fF limit. The
+sign-off's maximum RC is its rules' capacitance times 1.12, and the flow's
+routed repair judges both on its own extraction with no margin at ports or
+on capacitance. Both stand in ``signoff/pending``; a scripted ECO stage on the
+routed database, or those margins in the routed repair, is the next step.
+Hold at the fast corner is +0.0645 ns in the functional modes and +0.0753 ns
+in shift mode, under the 0.08 ns aimed at; the flow read +0.111 ns. Other
+figures: power 118.96 mW, IR drop 0.114%, mutants 30 of 30 and 19 of 20,
+lines 99.0% and branches 98.2%, bench runs 71.0 s. ``runs/signoff.csv`` holds
+the run's 18 figures. The release run was not made.
+
 Open
 ----
 
+* Sign-off: output setup -0.040 ns and one capacitance pin (pending rows);
+  functional hold +0.0645 ns under the 0.08 ns aim; no release run.
 * Data mode: 0.528 (core) and 0.507 (front end), above one half.
 * clk_core phase 3.7821 ns at the shortest, under 3.81 and 3.8 ns.
 * SRAM read paths +0.221 ns, under the 0.30 ns aimed at; setup is judged by
