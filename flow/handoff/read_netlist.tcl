@@ -28,9 +28,11 @@ with_output_to_variable annotation {report_parasitic_annotation -report_unannota
 puts $annotation
 
 # A driver without parasitics passes only if nothing loads its net, such as an SRAM output
-# that the logic leaves unread.
+# that the logic leaves unread, or if it has no net at all, as the outputs of the spare cells.
+# The timer gives an open pin's net as NULL, which is taken for what it is, not looked up.
 set unannotated 0
 set loaded 0
+set open 0
 foreach line [split $annotation "\n"] {
   if {![regexp {^ (\S+)$} $line match name]} {
     continue
@@ -39,6 +41,10 @@ foreach line [split $annotation "\n"] {
   set pin [get_pins -quiet $name]
   if {$pin ne ""} {
     set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || $net eq "NULL"} {
+      incr open
+      continue
+    }
   } else {
     set net [get_nets -quiet $name]
   }
@@ -49,7 +55,7 @@ foreach line [split $annotation "\n"] {
     lappend failures "no parasitics for $name, whose net has a load"
   }
 }
-puts "parasitics: $unannotated unannotated drivers, $loaded of them with a load"
+puts "parasitics: $unannotated unannotated drivers, $open of them open, $loaded with a load"
 
 # Constraints of the mode, with the tree built
 set ::clock_tree_built 1
