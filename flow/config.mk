@@ -87,13 +87,17 @@ export CTS_ARGS               = -sink_clustering_size 8 -max_skew 0.3 -latency_a
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
 export HOLD_SLACK_MARGIN      = 0.11
-export CSSRX_HOLD_MARGIN      = $(HOLD_SLACK_MARGIN)
+export CSSRX_HOLD_MARGIN      = 0.13
 
 # Routing
 # Signals stay on Metal2 to Metal5. The per-layer capacity for routing is set in its own hook,
 # ahead of global routing, so the placer keeps the uniform adjustment of the floorplan. Timing
 # is repaired once more after detailed routing, on extracted parasitics. The flow drops
-# HOLD_SLACK_MARGIN before that step, so the hook reads it as CSSRX_HOLD_MARGIN.
+# HOLD_SLACK_MARGIN before that step, so the hook reads it as CSSRX_HOLD_MARGIN. On the routed
+# layout it is 0.13 ns: the sign-off's fast corner (capacitance 12% under the nominal extraction)
+# read the tx_din input paths 45 ps below the flow on release 1.4's first layout (+0.0645 ns
+# against +0.110 ns), and the flow's extraction put only 53 endpoints in ranging and 81 in shift
+# mode between 0.11 and 0.13 ns at the fast corner, so the routed repair pads those few.
 export MIN_ROUTING_LAYER     = Metal2
 export MAX_ROUTING_LAYER     = Metal5
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route_prepare.tcl

@@ -136,6 +136,7 @@ source [file join [file dirname [info script]] mode_timing.tcl]
 tree_hold
 repair_routed_timing -setup_margin 0.5 -hold_margin $::env(CSSRX_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $::env(RCX_RULES)]
+source [file join [file dirname [info script]] signoff_eco.tcl]
 tree_release
 mode_slack_table "slack of the routed layout"
 mode_timing_end
