@@ -140,20 +140,21 @@ itself. The tree's cells are held during repair, so that only the tree's own
 steps size them.
 
 The flow's hold repair added 3,310 cells after the tree, 1,937 after global
-routing and 32 on the extracted routed layout (``make hold-report`` on the
-final layout counts 5,284 hold cells in all). By the endpoints they delay,
-1,800 sit ahead of scan inputs, which only shift mode times, and the rest
-ahead of data pins, which every mode times:
+routing and 143 on the extracted routed layout, whose margin is 0.13 ns
+(below); ``make hold-report`` on the final layout counts 5,395 hold cells in
+all (5,284 on the first 1.4 layout, whose routed repair kept 0.11 ns and added
+32). By the endpoints they delay, 1,866 sit ahead of scan inputs, which only
+shift mode times, and the rest ahead of data pins, which every mode times:
 
 .. code-block:: text
 
-   u_bank.g_lane[*]             scan input, shift        1155
+   u_bank.g_lane[*]             scan input, shift        1174
    (not traced to a pin)        -                         836
-   u_bank.g_lane[*]             data pin, all modes       697
-   (logic ahead of a register)  data pin, all modes       658
-   u_symbol_stage               scan input, shift         278
-   u_tx_pipe                    data pin, all modes       228
-   u_hclk_side.u_bridge         data pin, all modes       222
+   u_bank.g_lane[*]             data pin, all modes       707
+   (logic ahead of a register)  data pin, all modes       657
+   u_symbol_stage               scan input, shift         287
+   u_tx_pipe                    data pin, all modes       230
+   u_hclk_side.u_bridge         data pin, all modes       225
 
 The report follows a hold cell through buffers to the first register or SRAM
 pin; 836 cells it could not trace, which is a weakness of the report.
@@ -166,19 +167,72 @@ small numbers; ``power_recovery.rpt`` of the clock tree stage). It saw
 ``make flow-constraint-report`` compares the flow set with the worse of
 ranging and shift. At the clock tree stage every figure agreed within 10 ps
 (setup +0.071 ns, hold -0.234 ns before routing's repair, in both). On the
-routed layout setup agrees, and hold does not:
+final layout every figure agrees within 10 ps as well:
 
 .. code-block:: text
 
    check  corner    flow ns   modes ns    diff ns  result
-   setup  slow        0.221      0.221     -0.000  ok
+   setup  slow        0.216      0.216     +0.000  ok
    setup  fast        2.508      2.508     -0.000  ok
-   hold   slow        0.246      0.215     +0.031  FAIL
-   hold   fast        0.094      0.079     +0.014  FAIL
+   hold   slow        0.260      0.260     +0.000  ok
+   hold   fast        0.104      0.102     +0.003  ok
 
-The repairs read the modes themselves, so the flow set's difference decides
-no repair; the modes' 0.079 ns at the fast corner is the report's own
-extraction, and the sign-off's figure stands in Release of the README.
+On the first 1.4 layout, whose routed repair kept 0.11 ns of hold, the hold
+figures differed by 31 and 14 ps. The repairs read the modes themselves, so
+the flow set's difference decides no repair.
+
+The sign-off's corners on the routed layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off times its slow corner on the nominal extraction with every
+capacitance 12% higher and its fast corner with every capacitance 12% lower;
+the flow's repairs read the nominal extraction at both. On the first 1.4
+layout (build of 246f122) the sign-off failed on one output path and one
+pin, and its hold was under the 0.08 ns aimed at:
+
+* ``data_addr[5]`` to ``hrdata[2]``: -0.040 ns at the slow corner in ranging
+  and data mode, where the flow read +0.363 ns. The path passes a buf_1 and an
+  and2_2 that drive 145 and 292 fF (161 and 323 fF at the sign-off's corner) with 0.8 to 0.9 ns of slew, and five hold
+  cells that the output's zero hold budget needs; the data path read 0.48 ns
+  slower at the sign-off's corner and the launch clock 0.14 ns later.
+* ``rebuffer35217/X`` at 310.8 fF of its 300 fF limit.
+* Hold +0.0645 ns at the fast corner, on the ``tx_din`` inputs into
+  ``u_tx_pipe``, whose port nets carry 100 to 200 fF (the flow read +0.110 ns).
+
+A flow-wide slew limit of 0.8 ns for the repair would have broken 6,818 pins
+on that layout, so the step is aimed at the sign-off's corners instead.
+``flow/signoff_eco.tcl``, run by the route stage after the routed repair,
+extracts the layout, writes the SPEF, scales its capacitance unit by 1.12 and
+0.88 as the sign-off does, reads the two files into every mode's slow and
+fast scene, mends capacitance and setup (0.05 ns in hand) there by resizing
+and buffering, legalizes the changed cells with all others locked and routes
+their nets again. Hold is reported, not mended, there, since a hold cell's new
+nets would be timed without parasitics; the routed repair's hold margin goes
+from 0.11 to 0.13 ns instead (the flow's extraction put 53 endpoints in
+ranging and 81 in shift mode between the two at the fast corner). On the
+final layout the step changed six cells
+(``5_route_signoff_eco.rpt``)::
+
+   resized  rebuffer35217     sg13g2_buf_1 to sg13g2_buf_2
+   resized  hold41511         sg13g2_dlygate4sd3_1 to sg13g2_buf_1
+   resized  hold41515         sg13g2_dlygate4sd3_1 to sg13g2_buf_1
+   resized  hold41516         sg13g2_buf_1 to sg13g2_dlygate4sd2_1
+   resized  rebuffer47834     sg13g2_buf_1 to sg13g2_buf_2
+   added    max_cap48068      sg13g2_buf_2
+
+and read, at the sign-off's corners (route log, FLW-0981 and FLW-0992):
+
+.. code-block:: text
+
+                       before the step        after the step
+   ranging  slow  setup     -0.012 ns            +0.223 ns
+   data     slow  setup     -0.012 ns            +0.484 ns
+   every mode fast  hold    +0.109 ns            +0.109 ns
+   pins over their capacitance limit   2          0
+
+``signoff run --only slack,electrical`` on this layout passed both checks
+(setup +0.2296 ns, hold +0.0826 ns), where the first 1.4 layout gave -0.0403
+and +0.0645 ns.
 
 Clock tree
 ----------
@@ -202,7 +256,7 @@ skew; 0.25 ns ahead gave 0.759 ns.
      - release 1.4
      - release 1.3
    * - clk_core insertion, ranging / data
-     - 2.765 / 2.791 ns
+     - 2.766 / 2.791 ns
      - 2.292 / 2.307 ns
    * - clk_core skew
      - 0.467 ns
@@ -210,28 +264,44 @@ skew; 0.25 ns ahead gave 0.759 ns.
    * - shortest phase, slow / typ / fast (flow's extraction)
      - **3.7821** / **3.7881** / 3.8164 ns
      - 3.8142 / 3.8188 / 3.8279 ns
+   * - shortest phase, slow / typ / fast (sign-off's extraction)
+     - **3.7859** / **3.7851** / 3.8125 ns
+     - not measured
    * - largest clock slew at a sink, slow (flow's extraction)
      - 94.0 ps
      - 105.5 ps
+   * - largest clock slew at a sink, slow (sign-off's extraction)
+     - **126.1 ps**
+     - 135.6 ps
    * - duty-cycle error, clk_core_rng / clk_core_dat, slow
-     - 2.4 / 15.4 ps
+     - 2.3 / 15.5 ps
      - 6.2 / 9.3 ps
    * - clk_adc insertion, skew
      - 1.284 ns, 0.051 ns
      - 1.105 ns, 0.035 ns
    * - SRAM read paths, worst
-     - +0.221 ns (``sb_ping_even``)
+     - +0.216 ns (``sb_ping_even``)
      - +0.379 ns
 
-The phase is missed, and its cause is not settled. The routing stage sizes
-52 tree buffers up for their slew (the threshold went from 100 to 85 ps, for
-the sign-off's extraction), and a larger buffer shifts its branch's falling
-edge by up to 28 ps. A second pass of the balance step after the sizing
-(305 buffers resized) left the phase where it was (3.7825 ns before it,
-3.7821 ns after), so the balance step's own view of the lags may differ from
-``make sink-phase``'s; the 100 ps threshold was not tried again on this
-netlist. The low phase falls to 3.7821 ns at the slow corner and 7,701 sinks
-are under 3.81 ns.
+The phase is missed. ``make sink-phase`` lists the stages to the ten
+worst sinks with each stage's growth of the falling arrival over the rising
+one: the two NAND stages of the test mux and the two of the glitch-free mux
+add 32 ps together, the tree's two inverting stages near its root take back
+a little, and each of the 8 to 11 non-inverting buffer stages below them adds
+up to 6 ps, so the falling edge reaches the worst sinks 58 to 64 ps late
+against the rising one and the low phase shrinks by that much. The tree of
+releases 1.2 and 1.3 had 16 levels, this one 19. The slew sizing of the routing stage is not the
+cause: with the threshold at 100 ps instead of 85 ps (11 buffers sized instead
+of 52; a build of its own) the shortest phase was 3.7783 ns at the slow
+corner, with 8,550 sinks under 3.81 ns, and the largest slew 115.1 ps. A tree
+whose lower half inverts the edge, so that the buffers' growth of the falling
+edge turns into growth of the rising one below the turn, is the next step.
+With the sign-off's extraction (``make sink-phase`` with
+``SINK_PHASE_SPEF_DIR`` on the parasitics of ``signoff run --only
+slack,electrical``) the shortest phase is 3.7859 ns at the slow corner, with
+7,852 sinks under 3.81 ns, and one sink's clock slew is 126.1 ps: the symbol
+stage's sums clock gate on the buf_16 leaf ``clkbuf_leaf_5__000789__twin``,
+which drives three gates over 172.4 fF; the next sink reads 106.6 ps.
 The leaf split took five leaves at the tree stage.
 
 Spare cells
