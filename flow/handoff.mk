@@ -126,8 +126,9 @@ $(HANDOFF_CHECKS)/netlist_%.rpt: $(HANDOFF_DIR)/$(DESIGN).v \
 	  $(HANDOFF_TIMER) $(HANDOFF_SCRIPTS)/read_netlist.tcl
 	sed -n '/^corner /,/^fast /p' $@
 
-# The read-back must fail on constraints that name a port the block does not have, and on a
-# model whose pin differs from the netlist's port.
+# The read-back must fail on constraints that name a port the block does not have, on a
+# netlist whose loaded nets have no parasitics (a typical SPEF with all net sections but the first cut out), and
+# on a model whose pin differs from the netlist's port.
 handoff-fails: $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN)_typ.spef \
     $(HANDOFF_DIR)/sdc/$(DESIGN)_ranging.sdc $(HANDOFF_DIR)/$(DESIGN).lef \
     $(HANDOFF_DIR)/$(DESIGN)_ranging_slow.lib
@@ -138,6 +139,16 @@ handoff-fails: $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN)_typ.spef \
 	  && { echo "the read-back passed constraints that name a missing port"; exit 1; } \
 	  || grep -q "port 'hsel_late' not found" $(HANDOFF_WORK)/missing_port.log
 	@echo "the netlist read-back failed on the missing port, as it should"
+	@mkdir -p $(HANDOFF_WORK)/no_parasitics
+	@ln -sf $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_WORK)/no_parasitics/$(DESIGN).v
+	@awk '/^\*D_NET /{n++; cut=(n > 1)} !cut{print} /^\*END/{cut=0}' $(HANDOFF_DIR)/$(DESIGN)_typ.spef \
+	  > $(HANDOFF_WORK)/no_parasitics/$(DESIGN)_typ.spef
+	@HANDOFF_DIR=$(HANDOFF_WORK)/no_parasitics CORNERS=typ MODE_SDC=$(HANDOFF_DIR)/sdc/$(DESIGN)_ranging.sdc \
+	  bash flow/handoff/readback.sh $(HANDOFF_WORK)/no_parasitics.log $(HANDOFF_WORK)/no_parasitics.rpt \
+	  $(HANDOFF_TIMER) $(HANDOFF_SCRIPTS)/read_netlist.tcl \
+	  && { echo "the read-back passed a netlist without parasitics"; exit 1; } \
+	  || grep -q "whose net has a load" $(HANDOFF_WORK)/no_parasitics.log
+	@echo "the netlist read-back failed on the nets without parasitics, as it should"
 	@mkdir -p $(HANDOFF_WORK)/top_renamed_pin
 	@sed 's/pin("irq")/pin("irq_late")/' $(HANDOFF_DIR)/$(DESIGN)_ranging_slow.lib \
 	  > $(HANDOFF_WORK)/renamed_pin.lib

@@ -335,9 +335,10 @@ netlist for LVS, and they hold no flop for scan.
 Layout and power
 ----------------
 
-The routed layout has 63.84% utilization (1.3: 63.04%). The LEF abstract
+The routed layout has 63.86% utilization (1.3: 63.04%; 63.84% on the first 1.4
+layout). The LEF abstract
 differs from that of release 1.3 only in its ANTENNA lines (4,731 changed
-lines, ``git diff 7c6b95d 813d883 -- views/cssrx.lef``), and ``make
+lines, ``git diff 7c6b95d aa702ac -- views/cssrx.lef``), and ``make
 equivalence`` proves the routed netlist equal to the RTL with ``scan_en``
 held at 0 (EQUIVALENT). ``make xcheck`` passes on the routed netlist.
 
@@ -352,27 +353,27 @@ held at 0 (EQUIVALENT). ``make xcheck`` passes on the routed netlist.
      - data (mW)
      - ratio
    * - block (1.3)
-     - 118.96 (119.24)
-     - 64.80 (70.05)
+     - 118.98 (119.24)
+     - 64.81 (70.05)
      - 0.545
    * - clk_core (1.3)
-     - 113.58 (114.30)
-     - 60.01 (65.58)
+     - 113.60 (114.30)
+     - 60.02 (65.58)
      - 0.528 (0.574)
    * - clk_adc
      - 1.064
      - 0.540
      - 0.507
    * - block with the SRAM access estimate
-     - 125.75 (126.0)
-     - 68.43
+     - 125.77 (126.0)
+     - 68.45
      -
 
-The three cuts together saved 5.57 mW of data-mode core power, against 10.7
-mW estimated, and 0.72 mW in ranging, against 11.4 mW. The ratio, 0.528, is
+The three cuts together saved 5.56 mW of data-mode core power, against 10.7
+mW estimated, and 0.70 mW in ranging, against 11.4 mW. The ratio, 0.528, is
 below the 0.534 estimated because ranging lost less than data mode. The new
 layout's clk_core clock network takes 23.20 mW in ranging against 22.47 mW
-before, and its 5,284 hold cells and larger tree take back part of the cuts,
+before, and its 5,395 hold cells and larger tree take back part of the cuts,
 so the saving of each change alone is not known. The front end stays at
 0.507.
 
