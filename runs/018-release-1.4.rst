@@ -8,7 +8,9 @@ three mode constraints, a planned change to the clock tree and spare cells.
 This record covers the fold, the data-mode power split and the three RTL
 changes, the flow, the clock tree, the spare cells, the layout and what is
 left open. Figures name the run or report that gave them; the layout figures
-are those of the build of commit 246f122.
+are those of the build of commit 7f9e976, whose final DEF a fresh clone of
+aa702ac rebuilt byte for byte (md5 92629c21), and those of the first 1.4
+layout (build of 246f122) are named as such.
 
 The fold
 --------
@@ -380,79 +382,138 @@ so the saving of each change alone is not known. The front end stays at
 Netlist runs and sign-off
 -------------------------
 
-On the routed netlist, ``make netlist-tests``: ``make switchover`` made 200
-mode changes and 7 core resets over 322,250 samples, with 1,056 of 1,056
-records and 256 of 256 payload words equal to the model and no clk_core phase
-under 3.8 ns at the mux (3.846 ns at the shortest, zero delay); ``make
-scan-shift`` shifted eight chains of 1,704 flops bit for bit with
-``mode_data`` toggled 34 times during shift; ``make xcheck`` passed.
+``make equivalence`` proves the routed netlist of the final layout equal to
+the RTL with ``scan_en`` held at 0 (EQUIVALENT, 3 min 49 s). On that netlist
+``make netlist-tests TEST_NETLIST=build/cssrx/eqcheck/final/cssrx.v`` (35
+minutes) passed: ``make switchover`` made 200 mode changes and 7 core resets
+over 322,250 samples, with 1,056 of 1,056 records and 256 of 256 payload
+words equal to the model and no clk_core phase under 3.8 ns at the mux
+(3.846 ns at the shortest, zero delay); ``make scan-shift`` shifted eight
+chains of 1,704 flops bit for bit with ``mode_data`` toggled 34 times during
+shift; ``make xcheck`` passed.
 
-``make signoff`` on the build of commit 246f122 (working tree) printed:
+``make switchover-clock-path SIGNOFF_PARASITICS=build/signoff/slack2/parasitics``
+(the sign-off's extraction of the same layout) made 1,000 mode changes on the
+clk_core path at each corner. At the mux output no phase fell under 3.846
+ns, so the switchover cuts none; at the fast corner the shortest phase at the
+106 observed leaves was 3.816 ns (pass), and at the slow corner the leaves saw
+low phases down to 3.780 ns (``u_window_feed.u_preload_cg``, then clock gates
+and SRAM clock pins from 3.78 to 3.80 ns), which fails: the tree's own phase
+of the Clock tree section. The 19 and 9 timing-check notes at the two corners
+fall on the first flops of the glitch-free mux's synchronizers, which take the
+other clock's enable asynchronously by design.
+
+``make signoff`` on a fresh clone of commit aa702ac (``../shared`` beside it,
+``build/`` linked to an empty folder; 65 minutes from synthesis to verdict)
+printed:
 
 .. code-block:: text
 
    PASS  lock         3 of 3 items passed, 0 s
-   PASS  rebuilt      8 of 8 items passed, 6 s
-   PASS  design       14 of 14 items passed, 8 s
-   PASS  size         2 of 2 items passed, 48 s
-   PASS  bench        20 of 20 items passed, 126 s
-   PASS  placement    3 of 3 items passed, 144 s
-   PASS  structure    7 of 7 items passed, 197 s
-   PASS  antenna      1 of 1 items passed, 337 s
-   PASS  grid         7 of 7 items passed, 451 s
-   PASS  coverage     3 of 3 items passed, 567 s
-   PASS  equiv        6 of 6 items passed, 663 s
-   PASS  crossings    12 of 12 items passed, 700 s
-   PASS  macros       15 of 15 items passed, 758 s
-   PASS  parasitics   3 of 3 items passed, 806 s
-   FAIL  electrical   25 of 28 items passed, 809 s
-   FAIL  slack        79 of 81 items passed, 832 s
-   PASS  corners      15 of 15 items passed, 845 s
-   PASS  frozen       4 of 4 items passed, 1072 s
-   PASS  constrained  26 of 26 items passed, 1516 s
-   PASS  clocks       27 of 27 items passed, 1519 s
-   PASS  exceptions   3 of 3 items passed, 1519 s
-   PASS  sdc          34 of 34 items passed, 1527 s
-   PASS  power        8 of 8 items passed, 2141 s
-   PASS  gatesim      24 of 24 items passed, 2290 s
-   PASS  routing      6 of 6 items passed, 2302 s
-   PASS  mutants      2 of 2 items passed, 2392 s
-   PASS  ir           2 of 2 items passed, 2698 s
-   PASS  rtl          7 of 7 items passed, 2962 s
-   PASS  lvs          12 of 12 items passed, 3101 s
-   PASS  drc          3 of 3 items passed, 3321 s
+   PASS  rebuilt      8 of 8 items passed, 2 s
+   PASS  design       14 of 14 items passed, 5 s
+   PASS  size         2 of 2 items passed, 32 s
+   PASS  bench        20 of 20 items passed, 82 s
+   PASS  placement    3 of 3 items passed, 95 s
+   PASS  structure    7 of 7 items passed, 116 s
+   PASS  antenna      1 of 1 items passed, 191 s
+   PASS  grid         7 of 7 items passed, 191 s
+   PASS  equiv        6 of 6 items passed, 363 s
+   PASS  crossings    12 of 12 items passed, 375 s
+   PASS  coverage     3 of 3 items passed, 381 s
+   PASS  parasitics   3 of 3 items passed, 403 s
+   PASS  electrical   28 of 28 items passed, 405 s
+   PASS  slack        81 of 81 items passed, 428 s
+   PASS  corners      15 of 15 items passed, 459 s
+   PASS  macros       15 of 15 items passed, 465 s
+   PASS  frozen       4 of 4 items passed, 525 s
+   PASS  constrained  26 of 26 items passed, 890 s
+   PASS  clocks       27 of 27 items passed, 922 s
+   PASS  exceptions   3 of 3 items passed, 925 s
+   PASS  sdc          34 of 34 items passed, 935 s
+   PASS  routing      6 of 6 items passed, 1010 s
+   PASS  power        8 of 8 items passed, 1127 s
+   PASS  ir           2 of 2 items passed, 1488 s
+   PASS  mutants      2 of 2 items passed, 1580 s
+   PASS  drc          3 of 3 items passed, 1621 s
+   PASS  lvs          12 of 12 items passed, 1637 s
+   PASS  gatesim      24 of 24 items passed, 1759 s
+   PASS  rtl          7 of 7 items passed, 1805 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        5 of 5 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       18 figures were written to runs/signoff.csv, not compared
-   SIGNOFF FAIL cssrx (not signed off): 29 passed; failed: slack, electrical; not applicable: levels, faults, record
+   SIGNOFF PASS cssrx: 31 passed; not applicable: levels, faults, record
 
-The two failures are one output port path, ``data_addr[5]`` to
-``hrdata[2]`` at -0.040 ns in ranging and data mode at the slow corner, and
-one pin, ``rebuffer35217/X``, at 310.8 fF of its 300 fF limit. The
-sign-off's maximum RC is its rules' capacitance times 1.12, and the flow's
-routed repair judges both on its own extraction with no margin at ports or
-on capacitance. Both stand in ``signoff/pending``; a scripted ECO stage on the
-routed database, or those margins in the routed repair, is the next step.
-Hold at the fast corner is +0.0645 ns in the functional modes and +0.0753 ns
-in shift mode, under the 0.08 ns aimed at; the flow read +0.111 ns. Other
-figures: power 118.96 mW, IR drop 0.114%, mutants 30 of 30 and 19 of 20,
-lines 99.0% and branches 98.2%, bench runs 71.0 s. ``runs/signoff.csv`` holds
-the run's 18 figures. The release run was not made.
+Its figures: power 118.98 mW, setup +0.2296 ns (ranging, slow corner,
+``sb_ping_even`` into ``b_q[23]``), hold +0.0826 ns (ranging and data, fast
+corner, ``tx_din[89]`` into ``u_tx_pipe``; shift +0.0964 ns), IR drop 0.114%
+(VSS), mutants 30 of 30 and 19 of 20 (survivor 91, the slot finisher's),
+lines 99.0% and branches 98.2%, bench runs 41 s. ``runs/signoff.csv`` holds
+its 18 figures (41a94c2). The first 1.4 layout's sign-off (build of 246f122)
+had failed slack (-0.040 ns at ``hrdata[2]``) and electrical (310.8 fF at
+``rebuffer35217``), which the repair at the sign-off's corners mends.
+
+With that record committed (41a94c2), ``signoff run signoff/cssrx.toml
+--release`` on the working build, whose final DEF equals the clean clone's,
+ran with the machine to itself in 25.5 minutes and printed:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  rebuilt      8 of 8 items passed, 2 s
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  size         2 of 2 items passed, 26 s
+   PASS  bench        20 of 20 items passed, 55 s
+   PASS  placement    3 of 3 items passed, 62 s
+   PASS  structure    7 of 7 items passed, 90 s
+   PASS  grid         7 of 7 items passed, 124 s
+   PASS  antenna      1 of 1 items passed, 131 s
+   PASS  equiv        6 of 6 items passed, 252 s
+   PASS  macros       15 of 15 items passed, 256 s
+   PASS  parasitics   3 of 3 items passed, 271 s
+   PASS  electrical   28 of 28 items passed, 273 s
+   PASS  crossings    12 of 12 items passed, 280 s
+   PASS  slack        81 of 81 items passed, 282 s
+   PASS  corners      15 of 15 items passed, 286 s
+   PASS  coverage     3 of 3 items passed, 287 s
+   PASS  frozen       4 of 4 items passed, 393 s
+   PASS  constrained  26 of 26 items passed, 581 s
+   PASS  clocks       27 of 27 items passed, 581 s
+   PASS  exceptions   3 of 3 items passed, 584 s
+   PASS  sdc          34 of 34 items passed, 584 s
+   PASS  routing      6 of 6 items passed, 970 s
+   PASS  mutants      2 of 2 items passed, 1047 s
+   PASS  power        8 of 8 items passed, 1048 s
+   PASS  ir           2 of 2 items passed, 1341 s
+   PASS  lvs          12 of 12 items passed, 1461 s
+   PASS  drc          3 of 3 items passed, 1476 s
+   PASS  gatesim      24 of 24 items passed, 1518 s
+   PASS  rtl          7 of 7 items passed, 1519 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS cssrx: 32 passed; not applicable: levels, faults
 
 Open
 ----
 
-* Sign-off: output setup -0.040 ns and one capacitance pin (pending rows);
-  functional hold +0.0645 ns under the 0.08 ns aim; no release run.
 * Data mode: 0.528 (core) and 0.507 (front end), above one half.
-* clk_core phase 3.7821 ns at the shortest, under 3.81 and 3.8 ns.
-* SRAM read paths +0.221 ns, under the 0.30 ns aimed at; setup is judged by
-  the sign-off.
-* Ranging power with the SRAM access estimate 125.75 mW, over 125 mW.
-* The flow set reads hold 14 ps above the modes on the routed layout.
+* clk_core phase 3.7821 ns at the shortest with the flow's extraction and
+  3.7859 ns with the sign-off's, under 3.81 and 3.8 ns; the routed
+  switchover run sees 3.780 ns at the leaves at the slow corner. Cause: the
+  non-inverting stages' growth of the falling edge; next step: a tree whose
+  lower half inverts.
+* One sink's clock slew 126.1 ps with the sign-off's extraction, over the
+  110 ps kept.
+* SRAM read paths +0.216 ns, under the 0.30 ns aimed at; they set the
+  block's setup slack (+0.2296 ns).
+* Ranging power with the SRAM access estimate 125.77 mW, over 125 mW.
+* The flow set reads hold up to 73 ps above the modes at the clock tree
+  stage; within 10 ps on the final layout.
 * No layout of the folded RTL alone through the 1.4 flow, so no saving of
   each change alone.
-* Not run on the 1.4 layout: the whole DRC, ``make
-  switchover-clock-path``, ``make feed-offsets``.
+* ``make feed-offsets`` and the kit's whole DRC were not run to their end on
+  this layout.
 * The ``read_used`` mutant of the result output gate is not settled.

@@ -177,14 +177,16 @@ record of each run is the file named in the first column.
    * - ``018-release-1.4``
      - release 1.4: the 1.3 patches folded in, the per-pass cuts of the
        matched filter, the flow's repairs on the mode constraints, split
-       clock-gate leaves, SRAM pins 0.2 ns ahead, spare cells
-     - +0.221 (flow)
+       clock-gate leaves, SRAM pins 0.2 ns ahead, spare cells, the repair at
+       the sign-off's corners; whole sign-off from a fresh clone (SIGNOFF
+       PASS) and release run
+     - +0.2296
      - 0
-     - +0.111 (flow)
+     - +0.0826
      - 0
-     - 0 (router)
-     - 1.949
-     - 246f122
+     - 0 (router), DRC and LVS clean
+     - 1.950
+     - 7f9e976
 
 RTL freeze
 ----------
