@@ -54,7 +54,7 @@ PLACE_INPUTS     := flow/scan_stitch.tcl flow/place_repair.tcl flow/region_membe
   flow/clock_mux_sizing.tcl flow/spare_cells.tcl $(MODE_INPUTS)
 CTS_INPUTS       := flow/cts_prepare.tcl flow/cts_repair.tcl flow/clock_leaves.tcl flow/clock_balance.tcl \
   flow/port_buffers.tcl flow/region_members.tcl flow/clock_mux_sizing.tcl $(MODE_INPUTS)
-ROUTE_INPUTS     := flow/route_capacity.tcl flow/global_route_prepare.tcl flow/global_route_end.tcl flow/route_repair.tcl flow/signoff_eco.tcl flow/clock_mux_sizing.tcl \
+ROUTE_INPUTS     := flow/route_capacity.tcl flow/global_route_prepare.tcl flow/global_route_end.tcl flow/route_repair.tcl flow/signoff_eco.tcl flow/reroute_changed.tcl flow/spef_corners.tcl flow/clock_mux_sizing.tcl \
   flow/clock_balance.tcl $(MODE_INPUTS)
 
 # Database to DEF, for the open tools that cannot read the flow's database

@@ -68,7 +68,7 @@ $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN)
 	$(call drop_stamp,$(HANDOFF_DIR)/$(DESIGN).lef)
 
 $(foreach corner,$(RC_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).spef) &: \
-    $(HANDOFF_DEF) flow/handoff/parasitics.tcl
+    $(HANDOFF_DEF) flow/handoff/parasitics.tcl flow/spef_corners.tcl
 	mkdir -p $(HANDOFF_WORK)
 	DEF_FILE=$(HANDOFF_DEF) $(HANDOFF_WRITE) $(HANDOFF_SCRIPTS)/parasitics.tcl \
 	  > $(HANDOFF_WORK)/parasitics.log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/parasitics.log; exit 1; }

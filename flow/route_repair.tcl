@@ -90,39 +90,8 @@ foreach pin $balance_held {
 utl::info FLW 968 [format "route_repair.tcl: latest clk_core sink at %.3f ns, %d SRAM clock drivers made smaller" \
   $latest $sram_resized]
 set changed [concat $::clock_mux_resized $::balance_resized]
-if {[llength $changed]} {
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  foreach inst $changed {
-    foreach term [$inst getITerms] {
-      set net [$term getNet]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-}
-global_route -end_incremental
-if {[llength $changed]} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_clock_drc.rpt \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-  set round 0
-  while {[check_antennas] && $round < 3} {
-    incr round
-    repair_antennas
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_clock_drc.rpt \
-      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-  }
-}
+source [file join [file dirname [info script]] reroute_changed.tcl]
+reroute_changed $changed $::env(REPORTS_DIR)/5_route_clock_drc.rpt
 
 # Timing repair on extracted parasitics
 # Repair before routing works on estimates. Extracted, the routed block kept its setup slack, but

@@ -11,6 +11,8 @@
 # Every cell that it adds or resizes is listed in REPORTS_DIR/5_route_signoff_eco.rpt.
 # Needs mode_timing.tcl sourced and the tree held.
 
+source [file join [file dirname [info script]] spef_corners.tcl]
+source [file join [file dirname [info script]] reroute_changed.tcl]
 set eco_dir [file join $::env(RESULTS_DIR) signoff_eco]
 file mkdir $eco_dir
 set eco_setup_margin 0.05
@@ -18,23 +20,8 @@ set eco_setup_margin 0.05
 proc eco_corner_parasitics {dir} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $dir/typ.spef
-  foreach {corner scale} {slow 1.12 fast 0.88} {
-    set nominal [open $dir/typ.spef]
-    set scaled [open $dir/$corner.spef w]
-    set found 0
-    while {!$found && [gets $nominal line] >= 0} {
-      if {[regexp {^\*C_UNIT\s+1\s+PF\s*$} $line]} {
-        set line "*C_UNIT $scale PF"
-        set found 1
-      }
-      puts $scaled $line
-    }
-    if {!$found} {
-      utl::error FLW 990 "signoff_eco.tcl: no *C_UNIT 1 PF line in the header of $dir/typ.spef"
-    }
-    fcopy $nominal $scaled
-    close $nominal
-    close $scaled
+  if {![spef_corners $dir/typ.spef $dir ""]} {
+    utl::error FLW 990 "signoff_eco.tcl: no *C_UNIT 1 PF line in the header of $dir/typ.spef"
   }
   foreach mode $::mode_names {
     foreach corner {slow fast} {
@@ -94,39 +81,7 @@ foreach line $eco_lines {
 close $eco_report
 utl::info FLW 993 "signoff_eco.tcl: [llength $eco_changed] cells added or resized, listed in 5_route_signoff_eco.rpt"
 
-if {[llength $eco_changed]} {
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $eco_changed $inst] < 0} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  foreach inst $eco_changed {
-    foreach term [$inst getITerms] {
-      set net [$term getNet]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-}
-global_route -end_incremental
-if {[llength $eco_changed]} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-  set round 0
-  while {[check_antennas] && $round < 3} {
-    incr round
-    repair_antennas
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt \
-      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-  }
-}
+reroute_changed $eco_changed $::env(REPORTS_DIR)/5_route_eco_drc.rpt
 
 eco_corner_parasitics $eco_dir
 mode_slack_table "slack at the sign-off's corners after the ECO"
