@@ -496,6 +496,12 @@ ran with the machine to itself in 25.5 minutes and printed:
    PASS  record       20 of 20 items passed, 0 s
    SIGNOFF PASS cssrx: 32 passed; not applicable: levels, faults
 
+``signoff run signoff/cssrx_data.toml --only power`` on the same build
+printed ``PASS  power  8 of 8 items passed, 549 s`` (``power_mw=64.813``).
+Commit a77c2ea puts the re-route after changed cells and the SPEF corner
+scaling into one proc each; its build gave the same final DEF (md5
+92629c21) and the same hand-off SPEFs.
+
 Open
 ----
 
