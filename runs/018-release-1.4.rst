@@ -502,6 +502,23 @@ Commit a77c2ea puts the re-route after changed cells and the SPEF corner
 scaling into one proc each; its build gave the same final DEF (md5
 92629c21) and the same hand-off SPEFs.
 
+``signoff run signoff/cssrx_fulldrc.toml --only drc`` (the kit's extra and
+density rules) on the GDS of the release run printed ``PASS  drc  3 of 3
+items passed, 3271 s``; ``strmcmp`` finds that GDS equal to the clean
+clone's. ``make feed-offsets`` (stream window) on the final layout:
+
+.. code-block:: text
+
+   offset um     VDD %     VSS %
+           0    0.0653    0.1173
+          25    0.0648    0.1179
+          50    0.0650    0.1168
+          75    0.0666    0.1157
+         100    0.0676    0.1134
+         125    0.0679    0.1108
+         150    0.0681    0.1136
+         175    0.0665    0.1156
+
 Open
 ----
 
@@ -520,6 +537,6 @@ Open
   stage; within 10 ps on the final layout.
 * No layout of the folded RTL alone through the 1.4 flow, so no saving of
   each change alone.
-* ``make feed-offsets`` and the kit's whole DRC were not run to their end on
-  this layout.
+* ``make feed-offsets`` reads the largest drop at the 25 um offset (VSS
+  0.1179%), not at the sign-off's 150 um (0.1136%); both far under 3%.
 * The ``read_used`` mutant of the result output gate is not settled.
