@@ -5,11 +5,12 @@ Integration notes
 clocks, a scan clock, four resets and one supply. This page lists what the chip
 around it must provide and what the hand-off views contain. Ports and
 registers are described in the interface specification (Curlew-CSSRX
-interface). Figures come from the release 1.2 run,
-``runs/016-release-1.2.rst``, unless another run is named. Release 1.2 keeps
-the outline, SRAM places, pins and pin order of release 1.1, and its LEF
-abstract differs from that of 1.1 only in the per-pin antenna figures, so the
-chip takes it without a change to its floorplan or its supply connections.
+interface). Figures come from the release 1.4 layout (run ``018``) unless
+another run is named. The block keeps the outline, pins and pin order of
+release 1.1, which the sign-off's frozen check holds, and its LEF abstract
+differs from those of releases 1.1 to 1.3 only in the per-pin antenna figures
+(runs ``016`` to ``018``), so the chip takes it without a change to its
+floorplan or its supply connections.
 
 Clocks
 ------
@@ -156,89 +157,50 @@ sign-off's static drop check takes those crossings as its feed points
 (``signoff/cssrx.feeds.toml``, written by ``make feed-points``). Where the
 straps fall on the block is not known, so ``make feed-offsets`` moves the grid
 through eight offsets of 25 um within one 200 um pitch, at the ranging
-workload's power over the frame (119.4 mW).
+workload's power over the frame's stream.
 
 The offset is that of the first ``VDD`` strap above the die's lower edge:
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 14 14 14 14 14
+   :widths: 34 33 33
 
    * - offset (um)
      - ``VDD`` (%)
-     - ``VDD`` (mV)
      - ``VSS`` (%)
-     - ``VSS`` (mV)
-     - ``VDD`` points
-     - ``VSS`` points
    * - 0
-     - 0.0613
-     - 0.736
-     - 0.0808
-     - 0.969
-     - 350
-     - 360
+     - 0.0653
+     - 0.1173
    * - 25
-     - 0.0600
-     - 0.720
-     - 0.0795
-     - 0.954
-     - 385
-     - 360
+     - 0.0648
+     - 0.1179
    * - 50
-     - 0.0582
-     - 0.698
-     - 0.0765
-     - 0.918
-     - 385
-     - 360
+     - 0.0650
+     - 0.1168
    * - 75
-     - 0.0563
-     - 0.676
-     - 0.0769
-     - 0.923
-     - 350
-     - 360
+     - 0.0666
+     - 0.1157
    * - 100
-     - 0.0577
-     - 0.692
-     - 0.0792
-     - 0.950
-     - 350
-     - 360
+     - 0.0676
+     - 0.1134
    * - 125
-     - 0.0592
-     - 0.711
-     - 0.0805
-     - 0.966
-     - 350
-     - 396
+     - 0.0679
+     - 0.1108
    * - 150
-     - 0.0607
-     - 0.728
-     - 0.0819
-     - 0.983
-     - 350
-     - 396
+     - 0.0681
+     - 0.1136
    * - 175
-     - 0.0617
-     - 0.741
-     - 0.0817
-     - 0.980
-     - 350
-     - 360
+     - 0.0665
+     - 0.1156
 
-The worst rail is ``VSS`` at offset 150 um, which the sign-off uses; the
-worst ``VDD`` figure comes at 175 um. The worst ``VSS`` point is the clock
-buffer ``clkbuf_leaf_2__000789_``. Most of the drop is in the Metal1 rails
-near large clock buffers. Release 1.1 took 0.067% and 0.112% at 150.6 mW
-(run ``015``); the lower power of release 1.2 brings the drop down with it.
+The worst rail is ``VSS`` at offset 25 um, and the worst ``VDD`` figure comes
+at 150 um. The sign-off feeds the rails at 150 um, the worst offset of release
+1.2, where its own check reads 0.114% on ``VSS``.
 
 Drops of the levels add. Of the chip's budget of 3% per rail the block takes
-at most 0.062% (0.74 mV) on ``VDD`` and 0.082% (0.98 mV) on ``VSS``, and the
-chip's grid down to the crossings may take the rest. A grid with a wider pitch
-feeds each stripe over longer spans and must be checked again with its own
-points.
+at most 0.0681% on ``VDD`` and 0.1179% on ``VSS``, and the chip's grid down
+to the crossings may take the rest. A grid with a wider pitch feeds each
+stripe over longer spans and must be checked again with its own points.
 
 The abstract obstructs Metal1 to TopMetal1 over the whole block, so the chip
 may route over it on TopMetal2 only. The GDS carries fill on every layer
@@ -256,38 +218,31 @@ corner with the mode's derates:
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 14 14 42
+   :widths: 16 14 14 56
 
    * - clock
-     - sinks
-     - earliest (ns)
-     - latest (ns)
+     - insertion (ns)
+     - skew (ns)
      - notes
    * - ``clk_core`` (ranging)
-     - 12,354
-     - 1.696
-     - 2.292
-     - the SRAM clock pins are the earliest, 0.3 to 0.4 ns ahead of their
-       flops by design
+     - 2.766
+     - 0.467
+     - the SRAM clock pins are built 0.2 ns ahead of their flops
    * - ``clk_core`` (data)
-     - 12,354
-     - 1.711
-     - 2.307
+     - 2.791
+     - 0.467
      - through the data-mode test mux
    * - ``clk_adc``
-     - 461
-     - 1.070
-     - 1.105
-     - the front end's hold must cover the latest
+     - 1.284
+     - 0.051
+     - the front end's hold must cover the insertion
    * - ``hclk``
-     - 687
-     - 1.630
-     - 2.058
+     - not measured
+     - not measured
      - port budgets are taken from the mean arrival
    * - ``clk_tx``
-     - 195
-     - 1.020
-     - 1.127
+     - not measured
+     - not measured
      -
 
 Port budgets
@@ -399,9 +354,11 @@ Switchover
 ----------
 
 The core clock mux hands over between ``clk_core_rng`` and ``clk_core_dat``
-without shortening a phase at its output, and the tree keeps every phase at
-its sinks above 3.8 ns. Two simulations of the routed netlist and a static
-report of every sink show it (run ``013``).
+without shortening a phase at its output. The tree below it does not keep
+every phase at its sinks above 3.8 ns at the slow and typical corners, because
+each of its non-inverting stages delays the falling edge more than the rising
+one. Two simulations of the routed netlist and a static report of every sink
+show both.
 
 .. list-table::
    :header-rows: 1
@@ -425,40 +382,41 @@ report of every sink show it (run ``013``).
      -
    * - shortest phase at the mux output
      - 3.846 ns
-     - 3.837 ns
-     - 3.843 ns
-   * - shortest phase at the 62 observed leaves
-     - 3.846 ns
-     - 3.813 ns
-     - 3.830 ns
+     - 3.846 ns or more
+     - 3.846 ns or more
+   * - shortest phase at the 106 observed leaves
+     -
+     - **3.780 ns**, under 3.8 ns
+     - 3.816 ns
 
 The whole run follows the rate-change order above, streams samples
 throughout and checks the capture count, CRC, records and payload words
 against the model. The clock-path run takes the test muxes, the glitch-free
-mux with its select logic, the clk_core tree and 62 of its leaves (19 SRAM
-clock pins, 10 clock gates and 33 flops from the shallowest to the deepest
-branch) out of the routed netlist, with an SDF written from the extracted
-parasitics, slow corner at its max and fast corner at its min values. The
-whole netlist with delays would take over four hours a corner.
+mux with its select logic, the clk_core tree and 106 of its leaves out of the
+routed netlist, with an SDF written from the sign-off's extraction, slow
+corner at its max and fast corner at its min values. The whole netlist with
+delays would take over four hours a corner (estimate of run ``009``).
 
-``make sink-phase`` times all 12,409 sinks of the tree (register and SRAM
-clock pins and the inputs of the 60 clk_core clock gates) from their rise and
-fall arrivals. With the flow's extraction the shortest phase is 3.8137 ns at
-the slow corner, 3.8222 ns at the typical and 3.8329 ns at the fast one, and
-the largest clock slew at a sink is 105.6 ps at the slow corner. The static
-duty-cycle report gives at most 9.3 ps of error from the clock ports to the
-mux output at any corner, on the data-mode side. The flow sizes the tree for
-these phases itself (``flow/clock_balance.tcl``); release 1.1 reached 3.809 ns
-by a clock-tree ECO on the 1.0 layout.
+``make sink-phase`` times every sink of the tree (register and SRAM clock
+pins and the inputs of the clk_core clock gates) from their rise and fall
+arrivals. With the flow's extraction the shortest phase is 3.7821 ns at the
+slow corner, 3.7881 ns at the typical and 3.8164 ns at the fast one, and with
+the sign-off's extraction 3.7859, 3.7851 and 3.8125 ns, with 7,852 sinks under
+3.81 ns at the slow corner. The largest clock slew at a sink at the slow corner
+is 94.0 ps with the flow's extraction and 126.1 ps with the sign-off's, at one
+sink. The static duty-cycle report gives at most 15.5 ps of error from the
+clock ports to the mux output, on the data-mode side. The
+flow sizes the tree for these phases itself (``flow/clock_balance.tcl``);
+release 1.1 reached 3.809 ns by a clock-tree ECO on the 1.0 layout.
 
 Test
 ----
 
-Eight scan chains of 1,698 and 1,699 flops run from ``scan_in[i]`` to
-``scan_out[i]`` on ``tck`` with ``test_mode`` and ``scan_en`` high, at up to
-25 MHz. A chain passes from one clock tree to another only through a lockup
-latch, and ``tck`` reaches the registers between 1.97 and 2.57 ns after its
-port. In functional operation hold ``test_mode`` and ``scan_en`` low.
+Eight scan chains of 1,704 flops run from ``scan_in[i]`` to ``scan_out[i]``
+on ``tck`` with ``test_mode`` and ``scan_en`` high, at up to 25 MHz. A chain
+passes from one clock tree to another only through a lockup latch. The
+``tck`` insertion has not been measured on this layout. In functional
+operation hold ``test_mode`` and ``scan_en`` low.
 
 With ``test_mode`` high every clock root is driven by ``tck``, and the core
 clock mux is held on its ranging input, which then carries ``tck`` as well.
@@ -551,11 +509,11 @@ Not checked
 -----------
 
 * The whole routed netlist was simulated with routed delays only for short
-  runs. The 200 mode changes with delays ran on the clock path alone (see
-  Switchover).
+  runs. The 1,000 mode changes a corner with delays ran on the clock path
+  alone (see Switchover).
 * The release run leaves out the kit's extra DRC rules at this size and checks
   no density. Both ran on the final GDS in a separate configuration
-  (``signoff/cssrx_fulldrc.toml``, run ``013``).
+  (``signoff/cssrx_fulldrc.toml``, run ``018``).
 * No chip-level IR drop, electromigration or signal-integrity analysis was
   run; the block's own static drop is given above.
 * The abstract and models were read back by the open tools only, not by a

@@ -203,7 +203,8 @@ Register map
        [1] RECORD, a record was written. [2] ERROR, any of OVERRUN,
        FIFO_OVERFLOWS, RX_FAILS, REC_DROPS or PAY_DROPS changed, including
        when CLEAR zeroes a count. [3] PAY_CUT, the stream delivered a word
-       that closed a frame early (see Payload stream)
+       that closed a frame early (see Payload stream). A write of one in the
+       cycle in which an event sets a bit leaves the bit set
    * - 0x020
      - IRQ_ENABLE
      - RW
@@ -323,7 +324,8 @@ REC_DROPS counts it.
      - demodulated byte
    * - 1
      - [31:0]
-     - symbol position counter at the symbol's first sample, in 1/64 MHz units
+     - symbol position counter before the symbol's first sample advances it,
+       in 1/64 MHz units, so the first symbol after RX_EN rises starts at 0
    * - 2
      - [15:0]
      - arrival time within the symbol, in 1/128 of a sample of its mode,
@@ -429,21 +431,22 @@ both pointers are zero. No entry is ever delivered twice.
        where they were
    * - rst_core_n
      - All core state returns to reset: the FIFO, the record ring and the
-       payload buffer are emptied, the counters clear, clk_core keeps
-       running. The word on offer on the stream stays, and a frame open on
-       the stream is closed as described under Payload stream. The
+       payload buffer are emptied, the counters clear without setting
+       IRQ_STATUS.ERROR, the reference table keeps its content and clk_core
+       keeps running. The word on offer on the stream stays, and a frame open
+       on the stream is closed as described under Payload stream. The
        configuration on the fabric side is unchanged and is copied into the
        core again, so with RX_EN set the receiver restarts acquisition by
        itself
    * - hresetn
-     - Registers return to their reset values, so RX_EN clears and the core
-       stops receiving within 16 ``hclk`` cycles after the reset ends. The
-       record ring and the payload buffer are emptied. ``pay_valid`` is low
-       from the reset until the first new word. If the core is inside a
-       frame's payload when its side of the buffer is cleared, it discards
-       the rest of that frame. Those words are neither written nor counted in
-       PAY_DROPS, and the next frame is written whole. FRAME_DONE and the
-       records of the frame are not affected
+     - Registers return to their reset values, so RX_EN clears. The record
+       ring and the payload buffer are emptied. ``pay_valid`` is low from the
+       reset until the first new word. The core sees the fabric reset
+       through the reset handshake and stops receiving as when RX_EN is
+       cleared, also when software sets RX_EN again in the first cycles after
+       the release. The frame in progress ends with no further record,
+       payload word, closing word or FRAME_DONE, and the next frame is
+       written whole
    * - rst_tx_n
      - ``tx_dout`` is zero as stated under Transmit bus; nothing else changes
 
@@ -474,7 +477,9 @@ Requests on one resource
      - outcome
    * - reference write while the bank reads the table
      - The write waits for a cycle in which the coefficient feed does not
-       read, at most one subchirp slot. Passes that start after it use the
+       read, at most one subchirp slot. During a core reset and its
+       handshake it waits with ``hreadyout`` low until they end, and no
+       accepted write is lost. Passes that start after it use the
        new tap. The symbol in progress may mix old and new taps, so change
        the table only while RX_EN is clear
    * - record read against record write
@@ -499,7 +504,9 @@ Requests on one resource
        acquisition. Clearing RX_EN stops at once and returns to idle
    * - mode change in mid-symbol
      - the symbol in flight keeps its start mode for processing and is
-       marked in word 0 bit 17 of its record; symbol timing continues from
-       the rate bits of the samples, so later symbols are unaffected
+       marked in word 0 bit 17 of its record. Symbol timing continues from
+       the rate bits of the samples, so later symbols keep their timing. The
+       byte of the symbol after a marked one is unreliable as well, because
+       its dibits are decided against the marked symbol's phases
    * - CLEAR while samples stream
      - the counters restart from the next sample that the core takes

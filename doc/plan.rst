@@ -100,8 +100,11 @@ When acquisition asks for a skip of ``D`` positions after symbol *i*,
 capture finishes symbol *i*, then takes samples for ``D`` positions without
 storing them, and starts symbol *i+1* after that, marking it aligned. A
 request that arrives after symbol *i* has ended applies at the end of the
-symbol in progress; the timing below never lets that happen. Every sample
-taken is still counted and enters the CRC.
+symbol in progress; the timing below never lets that happen. The skip counts
+on the same grid as the symbols, so the excess of symbol *i*'s last sample
+counts towards the ``D`` positions and the excess of the skip's last sample
+carries into symbol *i+1*. Every sample taken is still counted and enters the
+CRC.
 
 Matched-filter bank
 -------------------
@@ -357,29 +360,29 @@ phase (``runs/013-release-1.1-eco.rst``).
 The clk_core tree of releases 1.2 and 1.3 spread its sinks over 0.596 ns in
 both modes, of the 0.6 ns allowed. The earliest sinks were the clock pins of
 ``acc_ref0`` (A and B) and ``acc_ref1``, each on a buf_4 leaf, since every
-SRAM clock pin is built 0.3 ns ahead of the flops around it for the read path
+SRAM clock pin was built 0.3 ns ahead of the flops around it for the read path
 (see Timing budgets). The latest were the lane groups. Each group's clock gate
 hangs on a buf_16 leaf shared by four to seven gates across a lane band, with
 200 to 230 fF of wire and pins. Those leaves had 100 to 130 ps of slew in the
 tree stage's estimate and 135.6 ps at the slow corner with the sign-off's
 extraction, and the gate and its own tree follow them.
 
-Release 1.4 keeps the SRAM lead, because the read paths had 0.379 ns of
-slack in release 1.3 and must keep 0.30 ns. It brings the lane groups
-forward instead. After the tree is built, each leaf that drives clock gates
-and has more than 85 ps of slew gets a twin of the same buffer on the same
-input net. The loads are split at the median along the longer side of their
-box, and each buffer moves to the centre of its own half. The shorter leaf
-nets reach the gates earlier and with less slew. A twin is the same master
-as the buffer it copies, so the branch keeps its falling-edge shift, and the
-duty balance step runs after the split. The one tree serves both modes, so
-the split moves the sinks of both in the same way; the two modes differ only
-in the mux input, which the mux cells' sizing keeps within a few ps. After
-routing, any tree buffer with more than 85 ps of slew on the flow's
-extraction is made one size larger, since the sign-off's extraction reads
-clock slew about 1.3 times higher, and the SRAM leaves that run more than
-0.57 ns ahead of the latest sink are made one size smaller. Every sink's phase
-is then checked at three corners with the sign-off's extraction
+The SRAM clock pins are built 0.2 ns ahead of their flops, which keeps the
+tree under 3.0 ns of insertion (see Timing budgets for the read paths), and
+the lane groups are brought forward. After the tree is built, each leaf that
+drives clock gates and has more than 85 ps of slew gets a twin of the same
+buffer on the same input net. The loads are split at the median along the
+longer side of their box, and each buffer moves to the centre of its own half.
+The shorter leaf nets reach the gates earlier and with less slew. A twin is
+the same master as the buffer it copies, so the branch keeps its falling-edge
+shift, and the duty balance step runs after the split. The one tree serves
+both modes, so the split moves the sinks of both in the same way; the two
+modes differ only in the mux input, which the mux cells' sizing keeps within a
+few ps. After routing, any tree buffer with more than 85 ps of slew on the
+flow's extraction is made one size larger, since the sign-off's extraction
+reads clock slew about 1.3 times higher, and the SRAM leaves that run more
+than 0.57 ns ahead of the latest sink are made one size smaller. Every sink's
+phase is then checked at three corners with the sign-off's extraction
 (``make sink-phase``).
 
 Each domain has a reset synchronizer with asynchronous assertion and
@@ -395,10 +398,11 @@ The hardest path is an SRAM read at 130 MHz. The period is 7.692 ns; setup
 uncertainty takes 0.231 ns, the 512x32 macro's clock-to-output is about 6.6 ns at
 the slow corner (6.96 ns with 5% derate), and a scan capture flop needs
 0.31 to 0.37 ns of setup. That leaves 0.14 to 0.17 ns for wire and clock
-skew, so the macros' clock pins are clocked about 0.3 ns ahead of the flops
-around them, and each wrapper's capture register is placed at the macro's
-pins. The macros' address and data inputs have several nanoseconds to spare,
-so the early clock costs nothing there.
+skew, so the macros' clock pins are clocked 0.2 ns ahead of the flops around
+them, and each wrapper's capture register is placed at the macro's pins. The
+read paths keep +0.216 ns at the worst on the layout (run 018), under the
+0.30 ns aimed at. The macros' address and data inputs have several
+nanoseconds to spare, so the early clock costs nothing there.
 
 A lane stage has 7.461 ns after uncertainty, less 0.43 ns of derated
 clock-to-output and 0.31 ns of setup, so 6.4 ns of logic at the slow corner.
