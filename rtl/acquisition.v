@@ -16,6 +16,9 @@ module acquisition #(
     input              cap_clear,
     input      [3:0]   acq_rounds,
     input      [31:0]  acq_threshold,
+    input      [7:0]   sfd_pattern,
+    input      [7:0]   payload_words,
+    input      [7:0]   sfd_wait,
 
     input              sym_start_pulse,
     input      [7:0]   start_index,
@@ -59,7 +62,11 @@ module acquisition #(
     output     [17:0]  acq_peak,
     output             acq_peak_valid,
     output     [31:0]  acq_peak_value,
-    output     [15:0]  acq_fails
+    output     [15:0]  acq_fails,
+
+    output reg [7:0]   frame_pattern,
+    output reg [7:0]   frame_wait,
+    output reg [7:0]   frame_last_word
 );
 
     localparam integer NH = NUM_LANES / 2;
@@ -524,6 +531,8 @@ module acquisition #(
     end
 
     // Round registers, loaded as an acquisition symbol starts
+    // The frame settings are taken here with the threshold and the rounds, so that the frame
+    // that this acquisition detects keeps them however FRAME_CFG changes before its session.
     wire round_clk;
 
     clk_gate u_round_cg (
@@ -542,11 +551,17 @@ module acquisition #(
             first_round <= 1'b0;
             last_index  <= 8'd0;
             threshold   <= 32'd0;
+            frame_pattern   <= 8'd0;
+            frame_wait      <= 8'd0;
+            frame_last_word <= 8'd0;
         end else begin
             if (tag_restart) begin
                 acq_mode    <= start_mode;
                 total       <= start_total;
                 threshold   <= acq_threshold;
+                frame_pattern   <= sfd_pattern;
+                frame_wait      <= sfd_wait;
+                frame_last_word <= (payload_words == 8'd0) ? 8'd0 : (payload_words - 8'd1);
                 next_offset <= 8'd1;
                 if (start_last_window == 7'd0) begin
                     window_next <= 7'd0;

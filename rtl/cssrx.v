@@ -427,6 +427,9 @@ module cssrx #(
     wire         acq_peak_valid;
     wire [31:0]  acq_peak_value;
     wire [15:0]  acq_fails;
+    wire [7:0]   frame_pattern;
+    wire [7:0]   frame_wait;
+    wire [7:0]   frame_last_word;
 
     acquisition #(
         .NUM_LANES(NUM_LANES)
@@ -439,6 +442,9 @@ module cssrx #(
         .cap_clear      (cap_clear),
         .acq_rounds     (acq_rounds),
         .acq_threshold  (acq_threshold),
+        .sfd_pattern    (sfd_pattern),
+        .payload_words  (payload_words),
+        .sfd_wait       (sfd_wait),
         .sym_start_pulse(sym_start_pulse),
         .start_index    (start_index),
         .start_mode     (start_mode),
@@ -473,7 +479,10 @@ module cssrx #(
         .acq_peak       (acq_peak),
         .acq_peak_valid (acq_peak_valid),
         .acq_peak_value (acq_peak_value),
-        .acq_fails      (acq_fails)
+        .acq_fails      (acq_fails),
+        .frame_pattern  (frame_pattern),
+        .frame_wait     (frame_wait),
+        .frame_last_word(frame_last_word)
     );
 
     sram_2p_512x32 acc_ref0 (
@@ -548,9 +557,9 @@ module cssrx #(
         .scan_en      (scan_en),
         .flush        (flush),
         .cap_clear    (cap_clear),
-        .sfd_pattern  (sfd_pattern),
-        .payload_words(payload_words),
-        .sfd_wait     (sfd_wait),
+        .frame_pattern  (frame_pattern),
+        .frame_wait     (frame_wait),
+        .frame_last_word(frame_last_word),
         .res_valid    (res_valid),
         .res_last     (res_last),
         .res_slot     (res_slot),

@@ -15,9 +15,9 @@ module symbol_stage #(
     input              scan_en,
     input              flush,
     input              cap_clear,
-    input      [7:0]   sfd_pattern,
-    input      [7:0]   payload_words,
-    input      [7:0]   sfd_wait,
+    input      [7:0]   frame_pattern,
+    input      [7:0]   frame_wait,
+    input      [7:0]   frame_last_word,
 
     input              res_valid,
     input              res_last,
@@ -568,9 +568,9 @@ module symbol_stage #(
                 in_payload       <= 1'b0;
                 byte_slot        <= 2'd0;
                 word_count       <= 8'd0;
-                config_pattern   <= sfd_pattern;
-                config_wait      <= sfd_wait;
-                config_last_word <= (payload_words == 8'd0) ? 8'd0 : (payload_words - 8'd1);
+                config_pattern   <= frame_pattern;
+                config_wait      <= frame_wait;
+                config_last_word <= frame_last_word;
             end else if (symbol_ready) begin
                 symbol_number <= symbol_number + 16'd1;
                 if (sfd_hit) begin
