@@ -102,11 +102,25 @@ module cfg_bridge (
         .q    (answer_h)
     );
 
+    // Answer one flop later
+    // A core reset drops the answer and raises the reset handshake's request at once. The
+    // answer passes one flop more than that request, so clear_h is always up before the
+    // dropped answer could open a turn and take the held snapshot a second time.
+    reg  answer_late;
+
+    always @(posedge hclk or negedge rst_n) begin
+        if (!rst_n) begin
+            answer_late <= 1'b0;
+        end else begin
+            answer_late <= answer_h;
+        end
+    end
+
     // Fabric side turn
     // A turn comes each time the core has answered the current request level. The first
     // turn after a clear only sends the shadow, because no snapshot of this handshake exists.
     reg  shadow_sent;
-    wire turn = ~clear_h & (request_h == answer_h);
+    wire turn = ~clear_h & (request_h == answer_late);
     wire take = turn & shadow_sent;
 
     always @(posedge hclk or negedge rst_n) begin
@@ -124,15 +138,12 @@ module cfg_bridge (
 
     // CLEAR waiting for the next shadow
     reg clear_pending;
-    reg shadow_clear;
 
     always @(posedge hclk or negedge rst_n) begin
         if (!rst_n) begin
             clear_pending <= 1'b0;
-            shadow_clear <= 1'b0;
         end else if (turn) begin
             clear_pending <= 1'b0;
-            shadow_clear <= clear_pending | cfg_clear;
         end else begin
             clear_pending <= clear_pending | cfg_clear;
         end
@@ -142,6 +153,7 @@ module cfg_bridge (
     // The shadow has no reset. A reset of the fabric side must not change it while the core
     // may be copying it, and the core copies it only after a turn has loaded it.
     reg        shadow_rx_en;
+    reg        shadow_clear;
     reg [23:0] shadow_freq_step;
     reg [3:0]  shadow_acq_rounds;
     reg [31:0] shadow_acq_threshold;
@@ -159,6 +171,7 @@ module cfg_bridge (
 
     always @(posedge shadow_clk) begin
         shadow_rx_en <= cfg_rx_en;
+        shadow_clear <= clear_pending | cfg_clear;
         shadow_freq_step <= cfg_freq_step;
         shadow_acq_rounds <= cfg_acq_rounds;
         shadow_acq_threshold <= cfg_acq_threshold;
@@ -254,6 +267,10 @@ module cfg_bridge (
     end
 
     // Status snapshot
+    // The snapshot has no reset, for the same reason as the shadow: the fabric side may be
+    // copying it when the core reset falls. Until the first snapshot after a core reset, the
+    // error counts are compared with their reset values.
+    reg        snap_valid;
     reg [2:0]  snap_rx_state;
     reg        snap_overrun;
     reg [31:0] snap_cap_count;
@@ -271,12 +288,26 @@ module cfg_bridge (
     reg        snap_frame;
     reg        snap_error;
 
-    wire error_change = (overrun != snap_overrun)
-                      | (fifo_overflows != snap_fifo_overflows)
-                      | (acq_fails != snap_acq_fails)
-                      | (sfd_fails != snap_sfd_fails)
-                      | (rec_drops != snap_rec_drops)
-                      | (pay_drops != snap_pay_drops);
+    wire error_change = snap_valid ? ((overrun != snap_overrun)
+                                    | (fifo_overflows != snap_fifo_overflows)
+                                    | (acq_fails != snap_acq_fails)
+                                    | (sfd_fails != snap_sfd_fails)
+                                    | (rec_drops != snap_rec_drops)
+                                    | (pay_drops != snap_pay_drops))
+                                   : (overrun
+                                    | (fifo_overflows != 16'd0)
+                                    | (acq_fails != 16'd0)
+                                    | (sfd_fails != 16'd0)
+                                    | (rec_drops != 16'd0)
+                                    | (pay_drops != 16'd0));
+
+    always @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            snap_valid <= 1'b0;
+        end else if (load_c) begin
+            snap_valid <= 1'b1;
+        end
+    end
 
     wire snap_clk;
 
@@ -287,42 +318,23 @@ module cfg_bridge (
         .gclk       (snap_clk)
     );
 
-    always @(posedge snap_clk or negedge rst_core_n) begin
-        if (!rst_core_n) begin
-            snap_rx_state <= 3'd0;
-            snap_overrun <= 1'b0;
-            snap_cap_count <= 32'd0;
-            snap_cap_crc <= 32'hFFFF_FFFF;
-            snap_fifo_overflows <= 16'd0;
-            snap_slot_cycles <= 16'd0;
-            snap_peak_offset <= 9'd0;
-            snap_peak_ref <= 2'd0;
-            snap_peak_valid <= 1'b0;
-            snap_peak_value <= 32'd0;
-            snap_acq_fails <= 16'd0;
-            snap_sfd_fails <= 16'd0;
-            snap_rec_drops <= 16'd0;
-            snap_pay_drops <= 16'd0;
-            snap_frame <= 1'b0;
-            snap_error <= 1'b0;
-        end else begin
-            snap_rx_state <= rx_state;
-            snap_overrun <= overrun;
-            snap_cap_count <= cap_count;
-            snap_cap_crc <= cap_crc;
-            snap_fifo_overflows <= fifo_overflows;
-            snap_slot_cycles <= slot_cycles_max;
-            snap_peak_offset <= peak_offset;
-            snap_peak_ref <= peak_ref;
-            snap_peak_valid <= peak_valid;
-            snap_peak_value <= peak_value;
-            snap_acq_fails <= acq_fails;
-            snap_sfd_fails <= sfd_fails;
-            snap_rec_drops <= rec_drops;
-            snap_pay_drops <= pay_drops;
-            snap_frame <= frame_seen | frame_done;
-            snap_error <= error_change;
-        end
+    always @(posedge snap_clk) begin
+        snap_rx_state <= rx_state;
+        snap_overrun <= overrun;
+        snap_cap_count <= cap_count;
+        snap_cap_crc <= cap_crc;
+        snap_fifo_overflows <= fifo_overflows;
+        snap_slot_cycles <= slot_cycles_max;
+        snap_peak_offset <= peak_offset;
+        snap_peak_ref <= peak_ref;
+        snap_peak_valid <= peak_valid;
+        snap_peak_value <= peak_value;
+        snap_acq_fails <= acq_fails;
+        snap_sfd_fails <= sfd_fails;
+        snap_rec_drops <= rec_drops;
+        snap_pay_drops <= pay_drops;
+        snap_frame <= frame_seen | frame_done;
+        snap_error <= error_change;
     end
 
     // Status copy on hclk

@@ -82,12 +82,12 @@ reason = "last-word and cut flags of the payload buffer, read only after the syn
 [[crossing]]
 scheme = "qualified"
 from = ["u_hclk_side.u_bridge.snap_slot_cycles", "u_hclk_side.u_bridge.snap_sfd_fails", "u_hclk_side.u_bridge.snap_rx_state", "u_hclk_side.u_bridge.snap_rec_drops", "u_hclk_side.u_bridge.snap_peak_value", "u_hclk_side.u_bridge.snap_peak_valid", "u_hclk_side.u_bridge.snap_peak_ref", "u_hclk_side.u_bridge.snap_peak_offset", "u_hclk_side.u_bridge.snap_pay_drops", "u_hclk_side.u_bridge.snap_overrun", "u_hclk_side.u_bridge.snap_fifo_overflows", "u_hclk_side.u_bridge.snap_cap_crc", "u_hclk_side.u_bridge.snap_cap_count", "u_hclk_side.u_bridge.snap_acq_fails", "u_hclk_side.u_bridge.snap_frame", "u_hclk_side.u_bridge.snap_error"]
-reason = "status snapshot held by the core until the synchronized answer of the exchange has been taken on hclk"
+reason = "status snapshot, without reset and loaded only with the core's answer, so held until the synchronized answer has been taken on hclk; a core reset changes none of it, the answer reaches the turn one flop after the reset handshake's request, and after a clear the first turn only sends the shadow, so a snapshot is taken once and only after the core has written it"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_hclk_side.u_bridge.shadow_sfd_wait", "u_hclk_side.u_bridge.shadow_sfd_pattern", "u_hclk_side.u_bridge.shadow_rx_en", "u_hclk_side.u_bridge.shadow_payload_words", "u_hclk_side.u_bridge.shadow_freq_step", "u_hclk_side.u_bridge.shadow_clear", "u_hclk_side.u_bridge.shadow_acq_threshold", "u_hclk_side.u_bridge.shadow_acq_rounds"]
-reason = "configuration shadow held on hclk for the whole exchange, copied in the core after the synchronized request"
+reason = "configuration shadow and the CLEAR request, without reset and loaded only at a turn, so held on hclk for the whole exchange and copied in the core after the synchronized request; a fabric reset changes none of it, and the core copies a cycle after it sees the request, by when the reset handshake, synchronized alongside, stops the copy"
 
 [[crossing]]
 scheme = "qualified"
