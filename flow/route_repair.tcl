@@ -45,10 +45,10 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 set ::balance_resized [concat $slew_changed $::balance_resized]
 
 # SRAM clock pins
-# The tree builds the SRAM clock pins 0.3 ns ahead of their flops, and the balance step's sizing
-# can take them further. A leaf buffer of an SRAM pin that arrives more than 0.57 ns before the
-# latest clk_core sink is made one size smaller, so that the skew stays under its 0.6 ns limit.
-# The SRAM read paths have 0.4 ns to spare.
+# The tree builds the SRAM clock pins 0.2 ns ahead of their flops (cts_prepare.tcl), and the
+# balance step's sizing can take them further. A leaf buffer of an SRAM pin that arrives more
+# than 0.57 ns before the latest clk_core sink is made one size smaller, so that the skew stays
+# under its 0.6 ns limit. The delay that this adds comes off the read path from that SRAM.
 proc route_rise_arrival {pin} {
   with_output_to_variable text [list report_arrival -scene slow -digits 5 $pin]
   foreach line [split $text \n] {

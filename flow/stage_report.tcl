@@ -43,7 +43,7 @@ puts $out ""
 
 # Clock arrival at the register and SRAM clock pins, slow corner
 # Insertion counts from the clock port. The SRAM pins are listed apart, since they are meant to
-# be about 0.3 ns ahead of the flops.
+# be about 0.2 ns ahead of the flops.
 set arrivals [dict create]
 set slews [dict create]
 # The falling-edge enable chains of the glitch-free mux are left out, as their arrival counts from
