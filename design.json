@@ -26,7 +26,8 @@
     "plusargs": ["+test=workload", "+test=data_mode", "+test=late_offset",
                  "+test=rate_switch +then=tight_order", "+test=wrong_order", "+test=reset_adc",
                  "+test=reset_core +then=core_reset_stream", "+test=reset_hclk +then=fabric_reset_record",
-                 "+test=backpressure +then=payload_fill", "+test=fifo_overflow", "+test=ahb", "+test=tx_bus"]
+                 "+test=backpressure +then=payload_fill", "+test=fifo_overflow", "+test=ahb +then=config_write",
+                 "+test=tx_bus"]
   },
   "spec": "doc/plan.rst",
   "model": "model/cssrx_model.py",

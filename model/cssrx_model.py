@@ -1,7 +1,7 @@
 """Bit-accurate reference model of the cssrx receiver, symbol by symbol."""
 
 import math
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 
 import numpy as np
 
@@ -63,6 +63,10 @@ class Config:
     @property
     def num_hyp(self):
         return self.num_lanes // 2
+
+
+# Configuration fields that software may write while receiving
+WRITABLE = {"freq_step": MASK24, "acq_rounds": 0xF, "acq_threshold": MASK32, "frame_cfg": MASK24}
 
 
 # Sine and cosine tables
@@ -311,8 +315,8 @@ def correlate(symbol, window, ref_re, ref_im, num_hyp):
 
 class Acquisition:
     def __init__(self, config):
-        self.rounds = config.rounds
-        self.threshold = config.acq_threshold & MASK32
+        self.config = config
+        self.taken = replace(config)
         self.num_hyp = config.num_hyp
         self.first = 0
         self.mode = None
@@ -324,6 +328,21 @@ class Acquisition:
         self.peak_value = 0
         self.fails = 0
         self.searches = []
+
+    # ACQ_ROUNDS, ACQ_THRESHOLD and FRAME_CFG are taken from the live configuration as each
+    # acquisition starts, and the frame it detects is tracked with them.
+    def begin(self, index, mode):
+        self.first = index
+        self.mode = mode
+        self.taken = replace(self.config)
+
+    @property
+    def rounds(self):
+        return self.taken.rounds
+
+    @property
+    def threshold(self):
+        return self.taken.acq_threshold & MASK32
 
     def windows(self, mode):
         return -(-SLOT_LENGTH[mode] // self.num_hyp)
@@ -338,12 +357,11 @@ class Acquisition:
             return 0, ROLE_TRACK
         j = (index - self.first) % 256
         if j == 0:
-            self.mode = mode
+            self.begin(index, mode)
         elif self.mode is None:
             return 0, ROLE_IGNORE
         elif j < self.rounds * self.windows(self.mode) and mode != self.mode:
-            self.first = index
-            self.mode = mode
+            self.begin(index, mode)
             j = 0
         count = self.windows(self.mode)
         if j >= self.rounds * count:
@@ -416,13 +434,13 @@ class Acquisition:
 
 class Tracking:
     def __init__(self, config):
-        self.pattern = config.sfd_pattern
-        self.payload_bytes = 4 * config.payload_words
-        self.payload_words = config.payload_words
-        self.wait = config.sfd_wait
         self.num_hyp = config.num_hyp
+        self.settings = config
         self.active = False
         self.fails = 0
+
+    def arm(self, settings):
+        self.settings = settings
 
     def _slot(self, results, s):
         if not results.known[s].all():
@@ -455,6 +473,9 @@ class Tracking:
             self.previous = None
             self.found = False
             self.bytes = []
+            self.pattern = self.settings.sfd_pattern
+            self.payload_bytes = 4 * self.settings.payload_words
+            self.wait = self.settings.sfd_wait
 
         slots = [self._slot(results, s) for s in range(4)]
         times = [slot["time"] for slot in slots]
@@ -545,16 +566,26 @@ class Receiver:
             raise ModelError("reference table must be 4 x 80")
         if min(self.ref_re.min(), self.ref_im.min()) < -32 or max(self.ref_re.max(), self.ref_im.max()) > 31:
             raise ModelError("reference taps must be 6-bit signed")
-        self.config = config
+        self.config = replace(config)
         self.derotator = Derotator(config.freq_step)
         self.capture = Capture()
-        self.acquisition = Acquisition(config)
-        self.tracking = Tracking(config)
+        self.acquisition = Acquisition(self.config)
+        self.tracking = Tracking(self.config)
         self.count = 0
         self.crc = MASK32
         self.slot_cycles = 0
         self.stopped = False
         self.outcome = Outcome()
+
+    # A write between two samples: FREQ_STEP steps the phase from the next sample on, the
+    # other fields wait for the next acquisition.
+    def write(self, name, value):
+        if name not in WRITABLE:
+            raise ModelError(f"{name} is not a configuration field")
+        value &= WRITABLE[name]
+        setattr(self.config, name, value)
+        if name == "freq_step":
+            self.derotator.step = value
 
     def take(self, rate, xi, xq):
         if self.stopped:
@@ -583,6 +614,7 @@ class Receiver:
                 found = self.acquisition.search(symbol.index)
                 if found is not None:
                     self.capture.request_skip(found["skip_after"], found["skip"])
+                    self.tracking.arm(self.acquisition.taken)
         elif role == ROLE_TRACK:
             step = self.tracking.take(symbol, results)
             if step is None:
@@ -703,8 +735,16 @@ class PayloadBuffer:
         self.frame_written = False
 
 
-def run(samples, ref_re, ref_im, config):
+def run(samples, ref_re, ref_im, config, writes=()):
+    """Writes are (sample, field, value), each applied before that sample is taken."""
+    pending = sorted(writes, key=lambda write: write[0])
+    if pending and not (0 <= pending[0][0] and pending[-1][0] <= len(samples)):
+        raise ModelError("a write lies outside the samples")
     receiver = Receiver(ref_re, ref_im, config)
-    for rate, xi, xq in samples:
+    for k, (rate, xi, xq) in enumerate(samples):
+        while pending and pending[0][0] == k:
+            receiver.write(*pending.pop(0)[1:])
         receiver.take(rate, xi, xq)
+    for _, name, value in pending:
+        receiver.write(name, value)
     return receiver.finish()

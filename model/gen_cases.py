@@ -49,6 +49,20 @@ DATA_STRETCH = (1200, 2600)
 RANGING_STRETCH = (300, 1400)
 FIRST_RANGING_STRETCH = (1600, 2000)
 
+# Configuration write cases: two frames in one stream, with FRAME_CFG written while the
+# receiver aligns to the first and while it acquires the second
+WRITE_NAMES = ("config_write_rng", "config_write_data")
+WRITE_SEEDS = (31, 32)
+WRITE_FIRST_CFG = 0x000A01E4
+# (RX_STATE at the pause, frame whose acquisition the pause falls in, FRAME_CFG written)
+WRITE_PLAN = ((3, 0, 0x000403E4), (1, 1, 0x0002021B))
+STATE_ACQUIRE = 1
+STATE_ALIGN = 3
+WRITE_FIRST_SFD = 6
+# The second acquisition starts two symbols after the first frame's last one, which costs the
+# second frame the first symbol of its preamble
+WRITE_SECOND_EXTRA = 1
+
 # Directed cases, each in a folder of its own with its own README
 DIRECTED_NAMES = ("tight_order", "payload_fill", "payload_last")
 TIGHT_SWITCH_SYMBOL = 5
@@ -342,6 +356,117 @@ payload words, the rate of its first sample and the number of rate changes
 in it. ``status.hex`` holds the six status values of each frame. ``counts.hex``
 ends with the number of frames and the number of lanes that the model assumed.
 """
+
+
+# Configuration write cases
+
+@dataclass
+class WriteCase:
+    name: str
+    purpose: str
+    mode: int
+    config: model.Config
+    # (sample, RX_STATE, register, value)
+    writes: list
+    # (payload words, samples taken when the frame is done)
+    frames: list
+    samples: list
+    outcome: model.Outcome
+
+
+def symbol_handover(outcome, index):
+    return next(trace["handover"] for trace in outcome.symbols if trace["index"] == index)
+
+
+def session_layout(outcome):
+    # SFD symbol and payload words of each tracking session
+    sessions = []
+    for detail in outcome.tracked:
+        if detail["number"] == 0:
+            sessions.append([None, 0])
+        if detail["sfd"]:
+            sessions[-1][0] = detail["number"]
+        if detail["payload"]:
+            sessions[-1][1] += 1
+    return [(sfd, payload // 4) for sfd, payload in sessions]
+
+
+def build_write_case(name, num_lanes=40):
+    mode = model.DATA if name.endswith("_data") else model.RANGING
+    seed = WRITE_SEEDS[WRITE_NAMES.index(name)]
+    rng = np.random.default_rng(seed)
+    config = model.Config(freq_step=air.frequency_step(CARRIER_OFFSET), acq_rounds=1,
+                          acq_threshold=THRESHOLD[mode], frame_cfg=WRITE_FIRST_CFG,
+                          num_lanes=num_lanes)
+    second = model.Config(frame_cfg=WRITE_PLAN[0][2])
+    # The preamble of the other cases puts the SFD at tracked symbol 3
+    preamble = preamble_length(mode, config)
+    frames = [air.Frame(preamble=preamble + WRITE_FIRST_SFD - 3, sfd=SFD_PATTERN, seed=seed,
+                        payload=[int(value) for value in rng.integers(0, 256, 4 * config.payload_words)]),
+              air.Frame(preamble=preamble + WRITE_SECOND_EXTRA, sfd=SFD_PATTERN, seed=seed + 1,
+                        payload=[int(value) for value in rng.integers(0, 256, 4 * second.payload_words)])]
+    samples = []
+    for number, frame in enumerate(frames):
+        channel = air.Channel(delay=float(rng.uniform(0, 384)), seed=seed + number)
+        tail = 3 * air.SYMBOL_SAMPLES if number == len(frames) - 1 else 0
+        part, _ = air.receive(frame, channel, air.frame_length(frame, channel) + tail, initial_rate=mode)
+        samples += part
+
+    # Pauses from a run without writes, which acquires both frames alike
+    ref_re, ref_im = air.reference_table()
+    plain = model.run(samples, ref_re, ref_im, config)
+    if len(plain.symbols) > 256:
+        raise model.ModelError(f"{name}: symbol indices wrap")
+    detected = [search for search in plain.searches if search["detected"]]
+    length = model.SYMBOL_LENGTH[mode]
+    windows = -(-model.SLOT_LENGTH[mode] // config.num_hyp) * config.rounds
+    writes = []
+    for state, frame, value in WRITE_PLAN:
+        last = symbol_handover(plain, detected[frame]["index"])
+        if state == STATE_ALIGN:
+            sample = last + length // 3
+        else:
+            sample = symbol_handover(plain, detected[frame]["index"] - windows + 1) + 3 * length // 2
+            if sample >= last:
+                raise model.ModelError(f"{name}: the pause in acquisition comes after its last symbol")
+        writes.append((sample, state, FRAME_CFG, value))
+
+    model_writes = [(sample, "frame_cfg", value) for sample, _, _, value in writes]
+    whole = model.run(samples, ref_re, ref_im, config, model_writes)
+    if len(whole.frames_done) < len(frames):
+        raise model.ModelError(f"{name}: {len(whole.frames_done)} frames done")
+    samples = samples[:whole.frames_done[len(frames) - 1] + TAIL_SAMPLES]
+    outcome = model.run(samples, ref_re, ref_im, config, model_writes)
+    if (outcome.records != whole.records[:len(outcome.records)]
+            or outcome.searches != plain.searches[:len(frames)]):
+        raise model.ModelError(f"{name}: cutting the stream or the writes changed the frames")
+
+    # Each frame keeps the FRAME_CFG of its acquisition, and the value written while the second
+    # frame is acquired would end it early
+    layout = session_layout(outcome)
+    expected = [(WRITE_FIRST_SFD, config.payload_words), (layout[1][0], second.payload_words)]
+    written = model.Config(frame_cfg=WRITE_PLAN[1][2])
+    if layout != expected or not written.sfd_wait < layout[1][0] <= second.sfd_wait:
+        raise model.ModelError(f"{name}: sessions {layout}, expected {expected}")
+    for sample, _, _, _ in writes:
+        if any(sample - 2 * length < done <= sample for done in outcome.frames_done):
+            raise model.ModelError(f"{name}: a frame ends just before the pause at sample {sample}")
+
+    purpose = (f"Two {'data' if mode else 'ranging'}-mode frames, with FRAME_CFG written while the "
+               "receiver aligns to the first and while it acquires the second.")
+    return WriteCase(name, purpose, mode, config, writes,
+                     [(layout[n][1], outcome.frames_done[n]) for n in range(len(frames))],
+                     samples, outcome)
+
+
+def render_write_case(case):
+    files = render(case)
+    counts = [len(case.samples), len(case.outcome.records), len(case.outcome.payload),
+              case.config.payload_words, len(case.writes), len(case.frames)]
+    files["counts.hex"] = hex_lines(counts, 8)
+    files["writes.hex"] = hex_lines([value for write in case.writes for value in write], 8)
+    files["frames.hex"] = hex_lines([value for frame in case.frames for value in frame], 8)
+    return {f"{case.name}/{name}": text for name, text in files.items()}
 
 
 # Directed cases
@@ -697,11 +822,12 @@ when these folders differ from what the generator writes.
 Cases
 -----
 
-Every case sends one frame: a preamble of identical symbols, the
-start-of-frame symbol (SFD_PATTERN 0xE4) and {payload_words} payload words. It
-runs with ACQ_ROUNDS 1, a carrier offset of 49 kHz with the matching
-FREQ_STEP, and a little noise. The stream ends {tail} samples after the last
-payload symbol has been captured with its overlap.
+Every case but the configuration write cases sends one frame: a preamble of
+identical symbols, the start-of-frame symbol (SFD_PATTERN 0xE4) and
+{payload_words} payload words. Every case runs with ACQ_ROUNDS 1, a carrier
+offset of 49 kHz with the matching FREQ_STEP, and a little noise. The stream
+ends {tail} samples after the last payload symbol has been captured with its
+overlap.
 
 .. list-table::
    :header-rows: 1
@@ -745,6 +871,36 @@ payload symbol in the ping buffer, among the last chirp samples of slot 3. That
 symbol then has an odd number of samples, and the first sample of the next
 symbol, which is also written behind it at index 377, enters its slot 3 sums.
 
+Configuration writes
+--------------------
+
+``config_write_rng`` and ``config_write_data`` each send two frames one after
+the other, in ranging and in data mode, and FRAME_CFG is written twice while
+they stream. The setup gives FRAME_CFG 0x{first:08X}, under which the first
+frame, whose SFD is tracked symbol {sfd}, carries one payload word. The
+testbench stops the stream after the number of samples that ``writes.hex``
+gives, polls STATUS until RX_STATE shows the state given there, writes
+FRAME_CFG and resumes the stream no sooner than 16 ``hclk`` cycles later, once
+the write has reached the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - samples before the pause
+     - RX_STATE
+     - FRAME_CFG written
+{pauses}
+
+The first write comes after the search that detected the first frame, and
+the second during the acquisition that detects the second frame. Each frame is
+tracked with the FRAME_CFG that was in force when its acquisition began, so the
+first frame ends after one word and the second, under the first value written,
+after {second_words} words. The second value would end the second frame before
+its SFD, and takes effect only at the next acquisition. The first frame sets
+IRQ_STATUS.FRAME_DONE before the second pause, and the second frame before the
+stream ends.
+
 File format
 -----------
 
@@ -771,7 +927,9 @@ Every file holds one hexadecimal value per line and is read with
        ``mode_data`` follows as described above.
    * - ``counts.hex``
      - number of samples, expected records, expected payload words, and
-       PAYLOAD_WORDS per frame.
+       PAYLOAD_WORDS per frame. The configuration write cases give the
+       PAYLOAD_WORDS of the setup and go on with the number of writes and the
+       number of frames.
    * - ``records.hex``
      - the expected records in order, four words each.
    * - ``payload.hex``
@@ -780,6 +938,14 @@ Every file holds one hexadecimal value per line and is read with
    * - ``status.hex``
      - CAP_COUNT, CAP_CRC, ACQ_PEAK, ACQ_PEAK_VALUE, SLOT_CYCLES and
        RX_FAILS after the last sample has been processed.
+   * - ``writes.hex``
+     - configuration write cases only, four lines for each write: the number
+       of samples sent before the pause, the RX_STATE that STATUS shows in the
+       pause, the register offset and the value written.
+   * - ``frames.hex``
+     - configuration write cases only, two lines for each frame: its number of
+       payload words, the last of which carries ``pay_last``, and the number of
+       samples sent when its last symbol has been captured with its overlap.
 
 Only symbols whose samples and overlap were delivered in full produce a
 record, so the testbench must wait at least four symbol periods after the
@@ -839,9 +1005,9 @@ job turns every gated register into one with the gate's latch as its enable.
 """
 
 
-def render_readme(cases):
+def render_readme(cases, write_cases):
     rows = []
-    for case in cases:
+    for case in cases + write_cases:
         peak = case.outcome.status[2]
         rows.append(f"   * - ``{case.name}``\n"
                     f"     - {case.purpose}\n"
@@ -853,16 +1019,26 @@ def render_readme(cases):
     rates = [rate for rate, _, _ in switch.samples]
     drop = rates.index(1)
     back = rates.index(0, drop)
+    pauses = [f"   * - ``{case.name}``\n"
+              f"     - {sample}\n"
+              f"     - {state}\n"
+              f"     - 0x{value:08X}"
+              for case in write_cases for sample, state, _, value in case.writes]
+    second = model.Config(frame_cfg=WRITE_PLAN[0][2])
     return README.format(payload_words=PAYLOAD_WORDS, tail=TAIL_SAMPLES, rows="\n".join(rows),
-                         drop=drop, back=back, settle=MODE_SETTLE_SAMPLES)
+                         drop=drop, back=back, settle=MODE_SETTLE_SAMPLES, first=WRITE_FIRST_CFG,
+                         sfd=WRITE_FIRST_SFD, pauses="\n".join(pauses),
+                         second_words=second.payload_words)
 
 
-def render_all(cases):
+def render_all(cases, write_cases):
     files = {}
     for case in cases:
         for name, text in render(case).items():
             files[f"{case.name}/{name}"] = text
-    files["README.rst"] = render_readme(cases)
+    for case in write_cases:
+        files.update(render_write_case(case))
+    files["README.rst"] = render_readme(cases, write_cases)
     return files
 
 
@@ -941,7 +1117,7 @@ def main():
         return 0
 
     cases = [build(name) for name in CASE_NAMES]
-    files = render_all(cases)
+    files = render_all(cases, [build_write_case(name) for name in WRITE_NAMES])
     if args.figures:
         for case in cases:
             print(figures(case))
@@ -955,7 +1131,7 @@ def main():
         path = args.out / name
         path.parent.mkdir(parents=True, exist_ok=True)
         path.write_text(text)
-    print(f"wrote {len(cases)} cases to {args.out}")
+    print(f"wrote {len(cases) + len(WRITE_NAMES)} cases to {args.out}")
     return 0
 
 

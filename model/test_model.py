@@ -23,6 +23,11 @@ def case(name, num_lanes=40):
     return gen_cases.build(name, num_lanes)
 
 
+@functools.lru_cache(maxsize=None)
+def write_case(name):
+    return gen_cases.build_write_case(name)
+
+
 def circular_distance(a, b, period):
     d = (a - b) % period
     return min(d, period - d)
@@ -374,9 +379,96 @@ def test_other_lane_counts():
         assert unpack(words) == item.frame.payload, lanes
 
 
+# Configuration writes while receiving
+
+def pause_points(item):
+    # During the acquisition that detects the frame, and a third of a symbol after its search
+    search = next(search for search in item.outcome.searches if search["detected"])
+    windows = -(-model.SLOT_LENGTH[search["mode"]] // item.config.num_hyp) * item.config.rounds
+    first = gen_cases.symbol_handover(item.outcome, search["index"] - windows + 1)
+    last = gen_cases.symbol_handover(item.outcome, search["index"])
+    return first + model.SYMBOL_LENGTH[search["mode"]], last + model.SYMBOL_LENGTH[search["mode"]] // 3
+
+
+def rerun(item, writes):
+    ref_re, ref_im = air.reference_table()
+    return model.run(item.samples, ref_re, ref_im, item.config, writes)
+
+
+def test_frame_cfg_write_waits_for_next_acquisition():
+    # SFD_WAIT 1 would end the frame before its SFD at tracked symbol 3
+    item = case("frame_rng")
+    short_wait = (item.config.frame_cfg & 0xFFFF) | 1 << 16
+    for sample in pause_points(item):
+        outcome = rerun(item, [(sample, "frame_cfg", short_wait)])
+        assert outcome.records == item.outcome.records, sample
+        assert outcome.payload == item.outcome.payload, sample
+    outcome = rerun(item, [(0, "frame_cfg", short_wait)])
+    flags = [(word0 >> 18) & 7 for word0, _, _, _ in outcome.records]
+    assert outcome.payload == [] and flags[:3] == [4, 0, 4] and set(flags) == {0, 4}
+    assert outcome.status[5] == flags.count(4) << 16
+
+
+def test_acquisition_write_waits_for_next_acquisition():
+    item = case("frame_data")
+    during, _ = pause_points(item)
+    writes = [(during, "acq_threshold", model.MASK32), (during, "acq_rounds", 3)]
+    outcome = rerun(item, writes)
+    assert outcome.searches == item.outcome.searches
+    assert outcome.records == item.outcome.records
+    outcome = rerun(item, [(0, "acq_threshold", model.MASK32)])
+    assert outcome.records == [] and not any(search["detected"] for search in outcome.searches)
+
+
+def test_freq_step_write_from_next_sample():
+    ref_re, ref_im = air.reference_table()
+    receiver = model.Receiver(ref_re, ref_im, model.Config(freq_step=100))
+    for _ in range(5):
+        receiver.take(0, 0, 0)
+    receiver.write("freq_step", 1000)
+    assert receiver.derotator.phase == 500
+    for _ in range(3):
+        receiver.take(1, 0, 0)
+    assert receiver.derotator.phase == 500 + 3 * 2000
+    assert receiver.acquisition.config.freq_step == 1000
+
+
+def test_write_leaves_caller_config():
+    item = case("frame_rng")
+    frame_cfg = item.config.frame_cfg
+    rerun(item, [(0, "frame_cfg", 0x00010101)])
+    assert item.config.frame_cfg == frame_cfg
+    try:
+        rerun(item, [(len(item.samples) + 1, "frame_cfg", 0)])
+    except model.ModelError:
+        pass
+    else:
+        raise AssertionError("a write after the last sample was taken")
+
+
+def test_write_cases():
+    for name in gen_cases.WRITE_NAMES:
+        item = write_case(name)
+        outcome = item.outcome
+        layout = gen_cases.session_layout(outcome)
+        assert layout == [(gen_cases.WRITE_FIRST_SFD, 1), (3, 3)], name
+        assert [count for count, _ in item.frames] == [1, 3], name
+        assert [last for _, last, _ in outcome.payload] == [True, False, False, True], name
+        assert len(outcome.frames_done) == 2 and outcome.status[5] == 0, name
+        assert [state for _, state, _, _ in item.writes] == [gen_cases.STATE_ALIGN, gen_cases.STATE_ACQUIRE]
+        assert item.frames[0][1] < item.writes[1][0] < item.frames[1][1], name
+
+        # Each write, had it come before the acquisition that it falls in, would change that frame
+        for n, start in enumerate((0, item.frames[0][1])):
+            writes = [(start if k == n else sample, "frame_cfg", value)
+                      for k, (sample, _, _, value) in enumerate(item.writes)]
+            early = rerun(item, writes)
+            assert gen_cases.session_layout(early)[n] != layout[n], (name, n)
+
+
 def test_case_files_up_to_date():
     cases = [case(name) for name in gen_cases.CASE_NAMES]
-    files = gen_cases.render_all(cases)
+    files = gen_cases.render_all(cases, [write_case(name) for name in gen_cases.WRITE_NAMES])
     assert gen_cases.stale_files(files, gen_cases.CASE_FOLDER) == []
 
 

@@ -291,6 +291,9 @@ module cssrx_tb;
     bit      quiet_clocks = 1'b0;
     bit      clocks_follow_tck = 1'b0;
 
+    // clk_tx and tck alone stand still, also in data mode
+    bit      side_quiet = 1'b0;
+
     // The core clock input that mode_data does not select idles once the mux has settled, unless
     // the run changes modes. Long streams without software also stop hclk and run clk_adc at half
     // the ranging clock, on its edges, so that the simulator has fewer time steps to take.
@@ -396,8 +399,8 @@ module cssrx_tb;
                 @(tck);
                 clk_tx = tck;
             end else begin
-                if (quiet_clocks) begin
-                    wait (!quiet_clocks);
+                if (quiet_clocks || side_quiet) begin
+                    wait (!quiet_clocks && !side_quiet);
                     @(posedge clk_adc);
                 end
                 clk_tx = 1'b1;
@@ -414,8 +417,8 @@ module cssrx_tb;
         wait (configured);
         @(posedge hclk);
         forever begin
-            if (quiet_clocks) begin
-                wait (!quiet_clocks);
+            if (quiet_clocks || side_quiet) begin
+                wait (!quiet_clocks && !side_quiet);
                 @(posedge hclk);
             end
             tck = 1'b1;
@@ -2811,6 +2814,7 @@ module cssrx_tb;
         tx_reset_pulses = 0;
         core_clocks_run = 1'b1;
         quiet_clocks = 1'b0;
+        side_quiet = 1'b0;
         offered_count = 0;
         start_bench(data_mode);
     endtask
@@ -3450,6 +3454,150 @@ module cssrx_tb;
     endtask
 
     // ------------------------------------------------------------------
+    // Configuration writes while frames stream
+    // ------------------------------------------------------------------
+
+    // The stream stops at the sample of each write in writes.hex, and the write follows once
+    // RX_STATE shows the state given with it. Each frame keeps the FRAME_CFG of its own
+    // acquisition, so frames.hex gives every frame its own length.
+    localparam int WRITE_DEPTH = 8;
+
+    logic [31:0] write_mem [0:4*WRITE_DEPTH-1];
+    logic [31:0] frame_mem [0:2*WRITE_DEPTH-1];
+    int          write_count = 0;
+    int          frame_count = 0;
+
+    task automatic load_writes(input string name);
+        string folder;
+        int    first;
+        folder = {case_root, "/", name};
+        write_count = int'(count_mem[4]);
+        frame_count = int'(count_mem[5]);
+        if (write_count < 1 || write_count > WRITE_DEPTH || frame_count < 1 || frame_count > WRITE_DEPTH) begin
+            fail($sformatf("case %s: counts.hex gives %0d writes and %0d frames", name, write_count, frame_count));
+            finish_run();
+        end
+        if (!file_exists({folder, "/writes.hex"}) || !file_exists({folder, "/frames.hex"})) begin
+            fail($sformatf("case %s has no writes.hex or frames.hex", name));
+            finish_run();
+        end
+        $readmemh({folder, "/writes.hex"}, write_mem, 0, 4 * write_count - 1);
+        $readmemh({folder, "/frames.hex"}, frame_mem, 0, 2 * frame_count - 1);
+
+        first = 0;
+        for (int frame = 0; frame < frame_count; frame++) begin
+            for (int k = 0; k < int'(frame_mem[2 * frame]) && first + k < PAYLOAD_DEPTH; k++) begin
+                frame_of[first + k] = frame;
+                frame_last[first + k] = k == int'(frame_mem[2 * frame]) - 1;
+            end
+            first += int'(frame_mem[2 * frame]);
+        end
+        if (first != expected_words)
+            fail($sformatf("case %s: frames.hex holds %0d payload words, the case %0d", name, first, expected_words));
+        for (int n = 1; n < write_count; n++)
+            if (write_mem[4 * n] <= write_mem[4 * (n - 1)])
+                fail($sformatf("case %s: write %0d does not come after write %0d", name, n, n - 1));
+        if (write_mem[4 * (write_count - 1)] >= sample_count)
+            fail($sformatf("case %s: the last write comes after the last sample", name));
+    endtask
+
+    // A frame whose last symbol came after sample first and by sample stop
+    function automatic bit frame_done_within(input int first, input int stop);
+        for (int frame = 0; frame < frame_count; frame++)
+            if (int'(frame_mem[2 * frame + 1]) > first && int'(frame_mem[2 * frame + 1]) <= stop)
+                return 1'b1;
+        return 1'b0;
+    endfunction
+
+    task automatic stream_with_writes(input string name, input bit data_mode, input bit table_loaded);
+        logic [31:0] value;
+        logic [15:0] address;
+        int          first;
+        int          stop;
+        int          state;
+        int          wrong;
+        bit          seen;
+        string       context_text;
+        load_case(name);
+        load_writes(name);
+        mode_changes = 1'b0;
+
+        // The data clock runs through the reset, so that the clock mux can leave the ranging clock
+        if (data_mode)
+            dat_idle = 1'b0;
+        fresh_start(data_mode);
+        side_quiet = 1'b1;
+
+        // The reference table keeps its taps through the resets, and every case has the same taps
+        if (table_loaded) begin
+            apply_registers();
+            bus_write(REG_CTRL, setup_mem[setup_count - 1][31:0]);
+        end else begin
+            apply_setup();
+        end
+        wait_ns(1000.0);
+
+        records_exact = 1'b1;
+        record_base = got_records;
+        payload_base = got_words;
+        payload_checked = got_words;
+        first = 0;
+        for (int n = 0; n <= write_count; n++) begin
+            stop = n < write_count ? int'(write_mem[4 * n]) : sample_count;
+            stream_start(first, stop);
+            stream_quietly(stop);
+            stream_wait();
+
+            // Pause: the state, FRAME_DONE since the last pause, then the write
+            if (n < write_count) begin
+                state = int'(write_mem[4 * n + 1]);
+                context_text = $sformatf("%s, stream stopped after %0d samples", name, stop);
+                poll_register(REG_STATUS, 32'hE, 32'(state) << 1, 20000.0, context_text, seen);
+            end else begin
+                context_text = $sformatf("%s, after the last sample", name);
+                wait_ns(4.0 * SYMBOL_NS);
+            end
+            service_records();
+            expect_register(REG_IRQ_STATUS, frame_done_within(first, stop) ? IRQ_FRAME_DONE : 32'h0,
+                            IRQ_FRAME_DONE, context_text);
+            if (n == write_count)
+                break;
+            bus_write(REG_IRQ_STATUS, IRQ_FRAME_DONE);
+            address = write_mem[4 * n + 2][15:0];
+            bus_write(address, write_mem[4 * n + 3]);
+            expect_register(address, write_mem[4 * n + 3], readable_mask(address), context_text);
+            note($sformatf("%s: %s written to %08h with RX_STATE at %0d", context_text, register_name(address),
+                           write_mem[4 * n + 3], state));
+            wait_ns(1000.0);
+            first = stop;
+        end
+
+        // Payload words with pay_last where their own frame ends
+        wrong = 0;
+        for (int k = 0; k < expected_words && payload_base + k < got_words; k++) begin
+            if (got_payload[payload_base + k] !== payload_mem[k]
+                    || got_payload_last[payload_base + k] !== frame_last[k]) begin
+                fail($sformatf("%s: payload word %0d is %08h/%b, expected %08h/%b", name, k,
+                               got_payload[payload_base + k], got_payload_last[payload_base + k], payload_mem[k],
+                               frame_last[k]));
+                wrong++;
+            end
+        end
+        if (wrong == 0 && got_words - payload_base == expected_words)
+            note($sformatf("%s: %0d payload words in %0d frames as the case gives", name, expected_words,
+                           frame_count));
+        check_case_status(data_mode, 1'b1, 0);
+        records_exact = 1'b0;
+        side_quiet = 1'b0;
+    endtask
+
+    task automatic run_config_write();
+        deadline = $realtime + 1.5e6;
+        stream_with_writes("config_write_rng", 1'b0, 1'b0);
+        stream_with_writes("config_write_data", 1'b1, 1'b1);
+    endtask
+
+    // ------------------------------------------------------------------
     // Run selection
     // ------------------------------------------------------------------
 
@@ -3467,6 +3615,7 @@ module cssrx_tb;
     localparam int RUN_CORE_STREAM   = 10;
     localparam int RUN_FABRIC_RECORD = 11;
     localparam int RUN_PAYLOAD_FILL  = 12;
+    localparam int RUN_CONFIG_WRITE  = 13;
 
     int    selected_run = RUN_NONE;
     bit    run_finished = 1'b0;
@@ -3567,6 +3716,12 @@ module cssrx_tb;
         run_finished = 1'b1;
     end
 
+    initial begin
+        wait (selected_run == RUN_CONFIG_WRITE);
+        run_config_write();
+        run_finished = 1'b1;
+    end
+
     // Runs that start from their own reset, so that they can also follow another with +then=
     function automatic int follow_on_run(input string name);
         case (name)
@@ -3574,6 +3729,7 @@ module cssrx_tb;
             "core_reset_stream":   return RUN_CORE_STREAM;
             "fabric_reset_record": return RUN_FABRIC_RECORD;
             "payload_fill":        return RUN_PAYLOAD_FILL;
+            "config_write":        return RUN_CONFIG_WRITE;
             default:               return RUN_NONE;
         endcase
     endfunction
