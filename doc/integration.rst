@@ -5,11 +5,11 @@ Integration notes
 clocks, a scan clock, four resets and one supply. This page lists what the chip
 around it must provide and what the hand-off views contain. Ports and
 registers are described in the interface specification (Curlew-CSSRX
-interface). Figures come from the release 1.4 layout (run ``018``) unless
+interface). Figures come from the release 1.5 layout (run ``019``) unless
 another run is named. The block keeps the outline, pins and pin order of
 release 1.1, which the sign-off's frozen check holds, and its LEF abstract
-differs from those of releases 1.1 to 1.3 only in the per-pin antenna figures
-(runs ``016`` to ``018``), so the chip takes it without a change to its
+differs from those of releases 1.1 to 1.4 only in the per-pin antenna figures
+(runs ``016`` to ``019``), so the chip takes it without a change to its
 floorplan or its supply connections.
 
 Clocks
@@ -94,6 +94,13 @@ next one without ``pay_last``. Release 1.3 closes it with a word of zero with
 frame that ended early, so the chip's software must treat PAY_CUT and the zero
 word the same way in both cases. PAY_DROPS counts as before.
 
+Release 1.5 changes when a FRAME_CFG write takes effect. Earlier releases
+applied SFD_PATTERN, SFD_WAIT and PAYLOAD_WORDS when a frame's tracking
+began, so a write while the frame was being acquired could cut it short.
+Release 1.5 takes them with ACQ_THRESHOLD and ACQ_ROUNDS when an acquisition
+starts, so software may rewrite FRAME_CFG at any time and the new values
+apply from the next acquisition.
+
 Outline and pins
 ----------------
 
@@ -157,7 +164,10 @@ sign-off's static drop check takes those crossings as its feed points
 (``signoff/cssrx.feeds.toml``, written by ``make feed-points``). Where the
 straps fall on the block is not known, so ``make feed-offsets`` moves the grid
 through eight offsets of 25 um within one 200 um pitch, at the ranging
-workload's power over the frame's stream.
+workload's power over the frame's stream. The table below was measured on the
+release 1.4 layout (run ``018``) and has not been repeated on release 1.5,
+whose sign-off at the 150 um offset reads 0.057% on ``VDD`` and 0.068% on
+``VSS`` (0.114% on ``VSS`` for release 1.4).
 
 The offset is that of the first ``VDD`` strap above the die's lower edge:
 
@@ -193,12 +203,12 @@ The offset is that of the first ``VDD`` strap above the die's lower edge:
      - 0.0665
      - 0.1156
 
-The worst rail is ``VSS`` at offset 25 um, and the worst ``VDD`` figure comes
-at 150 um. The sign-off feeds the rails at 150 um, the worst offset of release
-1.2, where its own check reads 0.114% on ``VSS``.
+On release 1.4 the worst rail is ``VSS`` at offset 25 um, and the worst
+``VDD`` figure comes at 150 um. The sign-off feeds the rails at 150 um, the
+worst offset of release 1.2.
 
-Drops of the levels add. Of the chip's budget of 3% per rail the block takes
-at most 0.0681% on ``VDD`` and 0.1179% on ``VSS``, and the chip's grid down
+Drops of the levels add. Of the chip's budget of 3% per rail the block took
+at most 0.0681% on ``VDD`` and 0.1179% on ``VSS`` on release 1.4, and the chip's grid down
 to the crossings may take the rest. A grid with a wider pitch feeds each
 stripe over longer spans and must be checked again with its own points.
 
@@ -225,25 +235,31 @@ corner with the mode's derates:
      - skew (ns)
      - notes
    * - ``clk_core`` (ranging)
-     - 2.766
-     - 0.467
-     - the SRAM clock pins are built 0.2 ns ahead of their flops
+     - 2.833
+     - 0.644
+     - the SRAM clock pins are built 0.2 ns ahead of their flops; four of
+       them run 0.605 to 0.644 ns ahead of the latest sink, over the
+       specification's 0.6 ns
    * - ``clk_core`` (data)
-     - 2.791
-     - 0.467
+     - 2.690
+     - 0.644
      - through the data-mode test mux
    * - ``clk_adc``
-     - 1.284
-     - 0.051
+     - 1.242
+     - 0.065
      - the front end's hold must cover the insertion
    * - ``hclk``
-     - not measured
-     - not measured
+     - 2.284
+     - 0.348
      - port budgets are taken from the mean arrival
    * - ``clk_tx``
-     - not measured
-     - not measured
+     - 1.292
+     - 0.081
      -
+   * - ``tck`` (shift)
+     - 4.758
+     - 2.342
+     - every root in test mode; port budgets from the mean arrival
 
 Port budgets
 ------------
@@ -354,11 +370,9 @@ Switchover
 ----------
 
 The core clock mux hands over between ``clk_core_rng`` and ``clk_core_dat``
-without shortening a phase at its output. The tree below it does not keep
-every phase at its sinks above 3.8 ns at the slow and typical corners, because
-each of its non-inverting stages delays the falling edge more than the rising
-one. Two simulations of the routed netlist and a static report of every sink
-show both.
+without shortening a phase below 3.8 ns, at its output or at the sinks of the
+tree below it. Two simulations of the routed netlist and a static report of
+every sink show it.
 
 .. list-table::
    :header-rows: 1
@@ -382,12 +396,12 @@ show both.
      -
    * - shortest phase at the mux output
      - 3.846 ns
-     - 3.846 ns or more
-     - 3.846 ns or more
+     - 3.839 ns
+     - 3.845 ns
    * - shortest phase at the 106 observed leaves
      -
-     - **3.780 ns**, under 3.8 ns
-     - 3.816 ns
+     - 3.812 ns (``records`` A_CLK)
+     - 3.830 ns (``sb_pong_even`` A_CLK)
 
 The whole run follows the rate-change order above, streams samples
 throughout and checks the capture count, CRC, records and payload words
@@ -399,23 +413,25 @@ delays would take over four hours a corner (estimate of run ``009``).
 
 ``make sink-phase`` times every sink of the tree (register and SRAM clock
 pins and the inputs of the clk_core clock gates) from their rise and fall
-arrivals. With the flow's extraction the shortest phase is 3.7821 ns at the
-slow corner, 3.7881 ns at the typical and 3.8164 ns at the fast one, and with
-the sign-off's extraction 3.7859, 3.7851 and 3.8125 ns, with 7,852 sinks under
-3.81 ns at the slow corner. The largest clock slew at a sink at the slow corner
-is 94.0 ps with the flow's extraction and 126.1 ps with the sign-off's, at one
-sink. The static duty-cycle report gives at most 15.5 ps of error from the
-clock ports to the mux output, on the data-mode side. The
+arrivals. With the flow's extraction the shortest phase is 3.8161 ns at the
+slow corner, 3.8179 ns at the typical and 3.8319 ns at the fast one, and with
+the sign-off's extraction 3.8134, 3.8241 and 3.8390 ns, so no sink falls under
+the 3.81 ns kept. Each non-inverting stage still delays the falling edge more
+than the rising one, so a later layout can miss again (run ``018``). The
+largest clock slew at a sink at the slow corner is 100.5 ps with the flow's
+extraction and 127.2 ps with the sign-off's, at one sink. The static
+duty-cycle report gives at most 13.7 ps of error from the clock ports to the
+mux output. The
 flow sizes the tree for these phases itself (``flow/clock_balance.tcl``);
 release 1.1 reached 3.809 ns by a clock-tree ECO on the 1.0 layout.
 
 Test
 ----
 
-Eight scan chains of 1,704 flops run from ``scan_in[i]`` to ``scan_out[i]``
+Eight scan chains of 1,707 or 1,708 flops (13,659 in all) run from ``scan_in[i]`` to ``scan_out[i]``
 on ``tck`` with ``test_mode`` and ``scan_en`` high, at up to 25 MHz. A chain
 passes from one clock tree to another only through a lockup latch. The
-``tck`` insertion has not been measured on this layout. In functional
+``tck`` insertion is 4.758 ns at the latest register (clock table above). In functional
 operation hold ``test_mode`` and ``scan_en`` low.
 
 With ``test_mode`` high every clock root is driven by ``tck``, and the core
@@ -513,7 +529,8 @@ Not checked
   alone (see Switchover).
 * The release run leaves out the kit's extra DRC rules at this size and checks
   no density. Both ran on the final GDS in a separate configuration
-  (``signoff/cssrx_fulldrc.toml``, run ``018``).
+  (``signoff/cssrx_fulldrc.toml``), on the release 1.4 GDS (run ``018``);
+  the run on the release 1.5 GDS had not finished.
 * No chip-level IR drop, electromigration or signal-integrity analysis was
   run; the block's own static drop is given above.
 * The abstract and models were read back by the open tools only, not by a

@@ -400,7 +400,7 @@ the slow corner (6.96 ns with 5% derate), and a scan capture flop needs
 0.31 to 0.37 ns of setup. That leaves 0.14 to 0.17 ns for wire and clock
 skew, so the macros' clock pins are clocked 0.2 ns ahead of the flops around
 them, and each wrapper's capture register is placed at the macro's pins. The
-read paths keep +0.216 ns at the worst on the layout (run 018), under the
+read paths keep +0.222 ns at the worst on the layout (run 019), under the
 0.30 ns aimed at. The macros' address and data inputs have several
 nanoseconds to spare, so the early clock costs nothing there.
 

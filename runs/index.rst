@@ -187,6 +187,18 @@ record of each run is the file named in the first column.
      - 0 (router), DRC and LVS clean
      - 1.950
      - 7f9e976
+   * - ``019-release-1.5``
+     - release 1.5: FRAME_CFG taken when an acquisition starts, a status
+       snapshot without reset, with its test and crossing entries; a new
+       layout with the 1.4 flow, whole sign-off from a fresh clone (SIGNOFF
+       PASS) and release run; clk_core skew 0.644 ns missed
+     - +0.191
+     - 0
+     - +0.0712 (shift)
+     - 0
+     - 0 (router), DRC and LVS clean
+     - 1.949
+     - 4977c31
 
 RTL freeze
 ----------
