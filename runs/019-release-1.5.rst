@@ -211,8 +211,8 @@ Netlist runs
 ------------
 
 ``make equivalence`` proves the routed netlist equal to the RTL with
-``scan_en`` held at 0 (EQUIVALENT). On that netlist ``make netlist-tests
-TEST_NETLIST=build/cssrx/eqcheck/final/cssrx.v`` passed: ``make switchover`` made 200 mode changes and 7
+``scan_en`` held at 0 (EQUIVALENT). ``make netlist-tests`` with
+``TEST_NETLIST`` set to the routed netlist that this step writes passed: ``make switchover`` made 200 mode changes and 7
 core resets over 322,250 samples, with 1,056 of 1,056 records and 256 of 256
 payload words equal to the model and no clk_core phase under 3.8 ns at the
 mux (3.846 ns at the shortest, zero delay; 10,063 s on a loaded machine);
