@@ -92,8 +92,18 @@ global-route: $(RESULTS)/5_1_grt.odb
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(call content,$(ROUTE_INPUTS))
 	$(FLOW) do-5_1_grt
 
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(call content,$(ROUTE_INPUTS))
+# The routed database goes through the ECO stage (flow/route_eco.tcl), which writes 5_route.odb
+$(RESULTS)/5_route_base.odb: $(RESULTS)/4_cts.odb $(call content,$(ROUTE_INPUTS))
 	$(FLOW) do-route
+	mv $(RESULTS)/5_route.odb $@
+
+ECO_INPUTS := flow/route_eco.tcl flow/spef_corners.tcl flow/reroute_changed.tcl flow/fastroute.tcl \
+  flow/route_capacity.tcl flow/reports/clock_arrival.tcl $(FLOW_SDC) $(MODE_INPUTS)
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_route_base.odb $(call content,$(ECO_INPUTS))
+	rm -f $@
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco
+	[ -f $@ ]
 	$(call write_def,5_route)
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb

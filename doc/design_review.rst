@@ -388,6 +388,7 @@ flow report that covers the finding; ``tb`` runs are those of
        the skew where it was.
      - low
      - The SRAM leaves that run more than 0.57 ns ahead of the latest sink
-       after routing are made one size smaller, as in release 1.2, and the
-       read paths are held at 0.30 ns.
-     - ``make sram-paths`` and ``make clock-report`` (run ``018``)
+       after routing are made one size smaller, and the ECO stage on the
+       routed layout delays each SRAM clock net still over 0.575 ns ahead by
+       a buffer beside its pins, as long as its read paths keep 0.23 ns.
+     - ``make sram-paths`` and ``make clock-report`` (run ``020``)

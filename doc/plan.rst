@@ -381,7 +381,14 @@ modes differ only in the mux input, which the mux cells' sizing keeps within a
 few ps. After routing, any tree buffer with more than 85 ps of slew on the
 flow's extraction is made one size larger, since the sign-off's extraction
 reads clock slew about 1.3 times higher, and the SRAM leaves that run more
-than 0.57 ns ahead of the latest sink are made one size smaller. Every sink's
+than 0.57 ns ahead of the latest sink are made one size smaller. The last
+repairs still move the latest sink, so an ECO stage on the routed layout
+sets the skew on the final wires. It takes the latest sink's branch forward
+where one tree cell there drives only late sinks through a slow edge (on
+release 1.6 the inverter below the preload gate of lanes 4 to 7, whose 46
+sinks came 34 ps earlier), and gives each SRAM clock net that still leads
+the latest sink by more than 0.575 ns a buffer beside its pins, sized to
+bring the lead near 0.55 ns while its read paths keep 0.23 ns. Every sink's
 phase is then checked at three corners with the sign-off's extraction
 (``make sink-phase``).
 

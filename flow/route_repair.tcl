@@ -47,8 +47,9 @@ set ::balance_resized [concat $slew_changed $::balance_resized]
 # SRAM clock pins
 # The tree builds the SRAM clock pins 0.2 ns ahead of their flops (cts_prepare.tcl), and the
 # balance step's sizing can take them further. A leaf buffer of an SRAM pin that arrives more
-# than 0.57 ns before the latest clk_core sink is made one size smaller, so that the skew stays
-# under its 0.6 ns limit. The delay that this adds comes off the read path from that SRAM.
+# than 0.57 ns before the latest clk_core sink is made one size smaller here. The repair below
+# still moves the latest sink, so the ECO stage (route_eco.tcl) sets each pin's final lead on
+# the routed wires. The delay that this adds comes off the read path from that SRAM.
 proc route_rise_arrival {pin} {
   with_output_to_variable text [list report_arrival -scene slow -digits 5 $pin]
   foreach line [split $text \n] {
