@@ -63,6 +63,13 @@ WRITE_FIRST_SFD = 6
 # second frame the first symbol of its preamble
 WRITE_SECOND_EXTRA = 1
 
+# Acquisition write cases: one frame, with FRAME_CFG written once while the receiver acquires it.
+# The value is the second one of the plan above, whose SFD_WAIT ends a frame before its SFD.
+ACQUIRE_NAMES = ("config_acquire_rng", "config_acquire_data")
+ACQUIRE_SEEDS = (41, 42)
+ACQUIRE_CFG = WRITE_PLAN[1][2]
+ACQUIRE_SFD = 3
+
 # Directed cases, each in a folder of its own with its own README
 DIRECTED_NAMES = ("tight_order", "payload_fill", "payload_last")
 TIGHT_SWITCH_SYMBOL = 5
@@ -459,6 +466,60 @@ def build_write_case(name, num_lanes=40):
                      samples, outcome)
 
 
+def build_acquire_case(name, num_lanes=40):
+    mode = model.DATA if name.endswith("_data") else model.RANGING
+    seed = ACQUIRE_SEEDS[ACQUIRE_NAMES.index(name)]
+    rng = np.random.default_rng(seed)
+    config = model.Config(freq_step=air.frequency_step(CARRIER_OFFSET), acq_rounds=1,
+                          acq_threshold=THRESHOLD[mode], frame_cfg=WRITE_FIRST_CFG,
+                          num_lanes=num_lanes)
+    frame = air.Frame(preamble=preamble_length(mode, config), sfd=SFD_PATTERN, seed=seed,
+                      payload=[int(value) for value in rng.integers(0, 256, 4 * config.payload_words)])
+    channel = air.Channel(delay=float(rng.uniform(0, 384)), seed=seed)
+    samples, _ = air.receive(frame, channel, air.frame_length(frame, channel) + 3 * air.SYMBOL_SAMPLES,
+                             initial_rate=mode)
+
+    # Pause in the first acquisition, which must be the one that detects the frame
+    ref_re, ref_im = air.reference_table()
+    plain = model.run(samples, ref_re, ref_im, config)
+    search = plain.searches[0]
+    if not search["detected"]:
+        raise model.ModelError(f"{name}: the first acquisition misses the frame")
+    windows = -(-model.SLOT_LENGTH[mode] // config.num_hyp) * config.rounds
+    length = model.SYMBOL_LENGTH[mode]
+    sample = symbol_handover(plain, search["index"] - windows + 1) + 3 * length // 2
+    if sample >= symbol_handover(plain, search["index"]):
+        raise model.ModelError(f"{name}: the pause in acquisition comes after its last symbol")
+    writes = [(sample, STATE_ACQUIRE, FRAME_CFG, ACQUIRE_CFG)]
+
+    model_writes = [(sample, "frame_cfg", ACQUIRE_CFG)]
+    whole = model.run(samples, ref_re, ref_im, config, model_writes)
+    if len(whole.frames_done) != 1:
+        raise model.ModelError(f"{name}: {len(whole.frames_done)} frames done")
+    samples = samples[:whole.frames_done[0] + TAIL_SAMPLES]
+    outcome = model.run(samples, ref_re, ref_im, config, model_writes)
+    if (outcome.records != plain.records[:len(outcome.records)]
+            or outcome.payload != plain.payload[:len(outcome.payload)]
+            or outcome.searches != plain.searches[:1]):
+        raise model.ModelError(f"{name}: cutting the stream or the write changed the frame")
+
+    # The frame keeps the setup's FRAME_CFG, and the value written would end it before its SFD
+    layout = session_layout(outcome)
+    written = model.Config(frame_cfg=ACQUIRE_CFG)
+    if layout != [(ACQUIRE_SFD, config.payload_words)] or not written.sfd_wait < ACQUIRE_SFD:
+        raise model.ModelError(f"{name}: sessions {layout}")
+
+    purpose = (f"One {'data' if mode else 'ranging'}-mode frame of one payload word, with FRAME_CFG "
+               "written once while the receiver acquires it.")
+    return WriteCase(name, purpose, mode, config, writes, [(layout[0][1], outcome.frames_done[0])],
+                     samples, outcome)
+
+
+def build_write_cases():
+    return ([build_write_case(name) for name in WRITE_NAMES]
+            + [build_acquire_case(name) for name in ACQUIRE_NAMES])
+
+
 def render_write_case(case):
     files = render(case)
     counts = [len(case.samples), len(case.outcome.records), len(case.outcome.payload),
@@ -822,12 +883,12 @@ when these folders differ from what the generator writes.
 Cases
 -----
 
-Every case but the configuration write cases sends one frame: a preamble of
-identical symbols, the start-of-frame symbol (SFD_PATTERN 0xE4) and
-{payload_words} payload words. Every case runs with ACQ_ROUNDS 1, a carrier
-offset of 49 kHz with the matching FREQ_STEP, and a little noise. The stream
-ends {tail} samples after the last payload symbol has been captured with its
-overlap.
+Every case up to ``ping_switch`` sends one frame: a preamble of identical
+symbols, the start-of-frame symbol (SFD_PATTERN 0xE4) and {payload_words}
+payload words. The configuration write cases are described below. Every
+case runs with ACQ_ROUNDS 1, a carrier offset of 49 kHz with the matching
+FREQ_STEP, and a little noise. The stream ends {tail} samples after the last
+payload symbol has been captured with its overlap.
 
 .. list-table::
    :header-rows: 1
@@ -892,14 +953,27 @@ the write has reached the core.
      - FRAME_CFG written
 {pauses}
 
-The first write comes after the search that detected the first frame, and
-the second during the acquisition that detects the second frame. Each frame is
-tracked with the FRAME_CFG that was in force when its acquisition began, so the
-first frame ends after one word and the second, under the first value written,
-after {second_words} words. The second value would end the second frame before
-its SFD, and takes effect only at the next acquisition. The first frame sets
-IRQ_STATUS.FRAME_DONE before the second pause, and the second frame before the
-stream ends.
+In the two-frame cases the first write comes after the search that detected
+the first frame, and the second during the acquisition that detects the
+second frame. Each frame is tracked with the FRAME_CFG that was in force when
+its acquisition began, so the first frame ends after one word and the second,
+under the first value written, after {second_words} words. The second value
+would end the second frame before its SFD, and takes effect only at the next
+acquisition. The first frame sets IRQ_STATUS.FRAME_DONE before the second
+pause, and the second frame before the stream ends.
+
+``config_acquire_rng`` and ``config_acquire_data`` send a single frame under
+the same setup, so it carries one payload word and its SFD is tracked symbol
+{acquire_sfd}. FRAME_CFG is written once, 0x{acquire:08X}, while RX_STATE reads 1
+in the first acquisition, the one that detects the frame. The frame must still
+end after one word with ``pay_last`` and set FRAME_DONE before the stream ends.
+Each field of the value written would change the frame on its own. SFD_WAIT
+{acquire_wait} ends tracking before the SFD, SFD_PATTERN 0x{acquire_pattern:02X} does not match
+the SFD, and PAYLOAD_WORDS {acquire_words} waits for a second word. These cases have no
+write in state 3, so a receiver that takes FRAME_CFG when tracking begins
+fails them on the write in state 1 alone. The testbench's ``config_write`` run
+streams them after the two-frame cases, and ``+write_cases=config_acquire``
+streams them alone.
 
 File format
 -----------
@@ -1025,10 +1099,13 @@ def render_readme(cases, write_cases):
               f"     - 0x{value:08X}"
               for case in write_cases for sample, state, _, value in case.writes]
     second = model.Config(frame_cfg=WRITE_PLAN[0][2])
+    acquire = model.Config(frame_cfg=ACQUIRE_CFG)
     return README.format(payload_words=PAYLOAD_WORDS, tail=TAIL_SAMPLES, rows="\n".join(rows),
                          drop=drop, back=back, settle=MODE_SETTLE_SAMPLES, first=WRITE_FIRST_CFG,
                          sfd=WRITE_FIRST_SFD, pauses="\n".join(pauses),
-                         second_words=second.payload_words)
+                         second_words=second.payload_words, acquire_sfd=ACQUIRE_SFD,
+                         acquire=ACQUIRE_CFG, acquire_wait=acquire.sfd_wait,
+                         acquire_pattern=acquire.sfd_pattern, acquire_words=acquire.payload_words)
 
 
 def render_all(cases, write_cases):
@@ -1117,7 +1194,8 @@ def main():
         return 0
 
     cases = [build(name) for name in CASE_NAMES]
-    files = render_all(cases, [build_write_case(name) for name in WRITE_NAMES])
+    write_cases = build_write_cases()
+    files = render_all(cases, write_cases)
     if args.figures:
         for case in cases:
             print(figures(case))
@@ -1131,7 +1209,7 @@ def main():
         path = args.out / name
         path.parent.mkdir(parents=True, exist_ok=True)
         path.write_text(text)
-    print(f"wrote {len(cases) + len(WRITE_NAMES)} cases to {args.out}")
+    print(f"wrote {len(cases) + len(write_cases)} cases to {args.out}")
     return 0
 
 

@@ -28,6 +28,11 @@ def write_case(name):
     return gen_cases.build_write_case(name)
 
 
+@functools.lru_cache(maxsize=None)
+def acquire_case(name):
+    return gen_cases.build_acquire_case(name)
+
+
 def circular_distance(a, b, period):
     d = (a - b) % period
     return min(d, period - d)
@@ -466,9 +471,38 @@ def test_write_cases():
             assert gen_cases.session_layout(early)[n] != layout[n], (name, n)
 
 
+def test_acquire_cases():
+    for name in gen_cases.ACQUIRE_NAMES:
+        item = acquire_case(name)
+        outcome = item.outcome
+        assert gen_cases.session_layout(outcome) == [(gen_cases.ACQUIRE_SFD, 1)], name
+        assert [last for _, last, _ in outcome.payload] == [True], name
+        assert len(outcome.frames_done) == 1 and outcome.status[5] == 0, name
+        assert [state for _, state, _, _ in item.writes] == [gen_cases.STATE_ACQUIRE], name
+
+        # The write falls between the start of the detecting acquisition and its search
+        search = outcome.searches[0]
+        windows = -(-model.SLOT_LENGTH[item.mode] // item.config.num_hyp) * item.config.rounds
+        sample = item.writes[0][0]
+        assert search["detected"] and search["index"] == windows - 1, name
+        assert gen_cases.symbol_handover(outcome, 0) < sample < gen_cases.symbol_handover(outcome, search["index"])
+
+        # Without the write the frame is the same
+        plain = rerun(item, [])
+        assert plain.records == outcome.records and plain.payload == outcome.payload, name
+
+        # Each field of the value written, in force from the first sample, changes the frame
+        for mask in (0xFF, 0xFF00, 0xFF0000):
+            value = item.config.frame_cfg & ~mask | gen_cases.ACQUIRE_CFG & mask
+            early = rerun(item, [(0, "frame_cfg", value)])
+            assert (early.records, early.payload) != (outcome.records, outcome.payload), (name, hex(mask))
+
+
 def test_case_files_up_to_date():
     cases = [case(name) for name in gen_cases.CASE_NAMES]
-    files = gen_cases.render_all(cases, [write_case(name) for name in gen_cases.WRITE_NAMES])
+    write_cases = ([write_case(name) for name in gen_cases.WRITE_NAMES]
+                   + [acquire_case(name) for name in gen_cases.ACQUIRE_NAMES])
+    files = gen_cases.render_all(cases, write_cases)
     assert gen_cases.stale_files(files, gen_cases.CASE_FOLDER) == []
 
 
