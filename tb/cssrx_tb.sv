@@ -3591,10 +3591,32 @@ module cssrx_tb;
         side_quiet = 1'b0;
     endtask
 
+    // The two-frame cases, then the cases with a single write during acquisition.
+    // +write_cases= names one pair to stream it alone.
     task automatic run_config_write();
-        deadline = $realtime + 1.5e6;
-        stream_with_writes("config_write_rng", 1'b0, 1'b0);
-        stream_with_writes("config_write_data", 1'b1, 1'b1);
+        string pair;
+        bit    loaded;
+        pair = "";
+        void'($value$plusargs("write_cases=%s", pair));
+        if (pair != "" && pair != "config_write" && pair != "config_acquire") begin
+            configured = 1'b1;
+            fail($sformatf("no configuration write cases named '%s'", pair));
+            finish_run();
+            return;
+        end
+
+        loaded = 1'b0;
+        if (pair != "config_acquire") begin
+            deadline = $realtime + 1.5e6;
+            stream_with_writes("config_write_rng", 1'b0, loaded);
+            stream_with_writes("config_write_data", 1'b1, 1'b1);
+            loaded = 1'b1;
+        end
+        if (pair != "config_write") begin
+            deadline = $realtime + 0.8e6;
+            stream_with_writes("config_acquire_rng", 1'b0, loaded);
+            stream_with_writes("config_acquire_data", 1'b1, 1'b1);
+        end
     endtask
 
     // ------------------------------------------------------------------
