@@ -5,11 +5,11 @@ Integration notes
 clocks, a scan clock, four resets and one supply. This page lists what the chip
 around it must provide and what the hand-off views contain. Ports and
 registers are described in the interface specification (Curlew-CSSRX
-interface). Figures come from the release 1.5 layout (run ``019``) unless
+interface). Figures come from the release 1.6 layout (run ``020``) unless
 another run is named. The block keeps the outline, pins and pin order of
 release 1.1, which the sign-off's frozen check holds, and its LEF abstract
-differs from those of releases 1.1 to 1.4 only in the per-pin antenna figures
-(runs ``016`` to ``019``), so the chip takes it without a change to its
+differs from those of releases 1.1 to 1.5 only in the per-pin antenna figures
+(runs ``016`` to ``020``), so the chip takes it without a change to its
 floorplan or its supply connections.
 
 Clocks
@@ -235,30 +235,30 @@ corner with the mode's derates:
      - skew (ns)
      - notes
    * - ``clk_core`` (ranging)
-     - 2.833
-     - 0.644
-     - the SRAM clock pins are built 0.2 ns ahead of their flops; four of
-       them run 0.605 to 0.644 ns ahead of the latest sink, over the
-       specification's 0.6 ns
+     - 2.797
+     - 0.581
+     - the SRAM clock pins are built 0.2 ns ahead of their flops; on the
+       sign-off's slow extraction the tree reads 3.081 ns and 0.675 ns
    * - ``clk_core`` (data)
-     - 2.690
-     - 0.644
-     - through the data-mode test mux
+     - 2.654
+     - 0.581
+     - through the data-mode test mux; 2.916 ns on the sign-off's slow
+       extraction
    * - ``clk_adc``
-     - 1.242
+     - 1.243
      - 0.065
      - the front end's hold must cover the insertion
    * - ``hclk``
-     - 2.284
-     - 0.348
+     - 2.283
+     - 0.347
      - port budgets are taken from the mean arrival
    * - ``clk_tx``
      - 1.292
      - 0.081
      -
    * - ``tck`` (shift)
-     - 4.758
-     - 2.342
+     - 4.722
+     - 2.305
      - every root in test mode; port budgets from the mean arrival
 
 Port budgets
@@ -396,12 +396,12 @@ every sink show it.
      -
    * - shortest phase at the mux output
      - 3.846 ns
-     - 3.839 ns
+     - 3.838 ns
      - 3.845 ns
    * - shortest phase at the 106 observed leaves
      -
-     - 3.812 ns (``records`` A_CLK)
-     - 3.830 ns (``sb_pong_even`` A_CLK)
+     - 3.809 ns (``records`` A_CLK)
+     - 3.831 ns (``sb_pong_even`` A_CLK)
 
 The whole run follows the rate-change order above, streams samples
 throughout and checks the capture count, CRC, records and payload words
@@ -414,13 +414,13 @@ delays would take over four hours a corner (estimate of run ``009``).
 ``make sink-phase`` times every sink of the tree (register and SRAM clock
 pins and the inputs of the clk_core clock gates) from their rise and fall
 arrivals. With the flow's extraction the shortest phase is 3.8161 ns at the
-slow corner, 3.8179 ns at the typical and 3.8319 ns at the fast one, and with
-the sign-off's extraction 3.8134, 3.8241 and 3.8390 ns, so no sink falls under
-the 3.81 ns kept. Each non-inverting stage still delays the falling edge more
+slow corner, 3.8180 ns at the typical and 3.8319 ns at the fast one, and with
+the sign-off's extraction 3.8106, 3.8241 and 3.8390 ns, so no sink falls under
+the 3.81 ns kept, though ``records`` A_CLK keeps less than 1 ps of it. Each non-inverting stage still delays the falling edge more
 than the rising one, so a later layout can miss again (run ``018``). The
-largest clock slew at a sink at the slow corner is 100.5 ps with the flow's
+largest clock slew at a sink at the slow corner is 101.4 ps with the flow's
 extraction and 127.2 ps with the sign-off's, at one sink. The static
-duty-cycle report gives at most 13.7 ps of error from the clock ports to the
+duty-cycle report gives at most 13.8 ps of error from the clock ports to the
 mux output. The
 flow sizes the tree for these phases itself (``flow/clock_balance.tcl``);
 release 1.1 reached 3.809 ns by a clock-tree ECO on the 1.0 layout.
@@ -431,7 +431,7 @@ Test
 Eight scan chains of 1,707 or 1,708 flops (13,659 in all) run from ``scan_in[i]`` to ``scan_out[i]``
 on ``tck`` with ``test_mode`` and ``scan_en`` high, at up to 25 MHz. A chain
 passes from one clock tree to another only through a lockup latch. The
-``tck`` insertion is 4.758 ns at the latest register (clock table above). In functional
+``tck`` insertion is 4.722 ns at the latest register (clock table above). In functional
 operation hold ``test_mode`` and ``scan_en`` low.
 
 With ``test_mode`` high every clock root is driven by ``tck``, and the core

@@ -199,6 +199,19 @@ record of each run is the file named in the first column.
      - 0 (router), DRC and LVS clean
      - 1.949
      - 4977c31
+   * - ``020-release-1.6``
+     - release 1.6: an ECO stage on the routed layout sets the clk_core
+       skew on the final wires (0.581 ns) and repairs at the sign-off's
+       corners with the kit's via resistance; config_acquire cases for the
+       write in RX_STATE 1; whole sign-off from a fresh clone (SIGNOFF PASS);
+       the tree misses 3.0 and 0.6 ns on the sign-off's slow extraction
+     - +0.2333
+     - 0
+     - +0.1276 (shift)
+     - 0
+     - 0 (router), DRC and LVS clean
+     - 1.992
+     - c1eab36
 
 RTL freeze
 ----------
