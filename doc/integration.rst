@@ -165,9 +165,8 @@ sign-off's static drop check takes those crossings as its feed points
 straps fall on the block is not known, so ``make feed-offsets`` moves the grid
 through eight offsets of 25 um within one 200 um pitch, at the ranging
 workload's power over the frame's stream. The table below was measured on the
-release 1.4 layout (run ``018``) and has not been repeated on release 1.5,
-whose sign-off at the 150 um offset reads 0.057% on ``VDD`` and 0.068% on
-``VSS`` (0.114% on ``VSS`` for release 1.4).
+release 1.6 layout (run ``020``), whose sign-off at the 150 um offset reads
+0.057% on ``VDD`` and 0.068% on ``VSS``.
 
 The offset is that of the first ``VDD`` strap above the die's lower edge:
 
@@ -179,36 +178,36 @@ The offset is that of the first ``VDD`` strap above the die's lower edge:
      - ``VDD`` (%)
      - ``VSS`` (%)
    * - 0
-     - 0.0653
-     - 0.1173
+     - 0.0543
+     - 0.0663
    * - 25
-     - 0.0648
-     - 0.1179
+     - 0.0540
+     - 0.0691
    * - 50
-     - 0.0650
-     - 0.1168
+     - 0.0539
+     - 0.0703
    * - 75
-     - 0.0666
-     - 0.1157
+     - 0.0564
+     - 0.0707
    * - 100
-     - 0.0676
-     - 0.1134
+     - 0.0570
+     - 0.0706
    * - 125
-     - 0.0679
-     - 0.1108
+     - 0.0572
+     - 0.0698
    * - 150
-     - 0.0681
-     - 0.1136
+     - 0.0567
+     - 0.0677
    * - 175
-     - 0.0665
-     - 0.1156
+     - 0.0552
+     - 0.0683
 
-On release 1.4 the worst rail is ``VSS`` at offset 25 um, and the worst
-``VDD`` figure comes at 150 um. The sign-off feeds the rails at 150 um, the
-worst offset of release 1.2.
+The worst ``VSS`` figure comes at offset 75 um and the worst ``VDD`` figure
+at 125 um. The sign-off feeds the rails at 150 um, the worst offset of
+release 1.2.
 
 Drops of the levels add. Of the chip's budget of 3% per rail the block took
-at most 0.0681% on ``VDD`` and 0.1179% on ``VSS`` on release 1.4, and the chip's grid down
+at most 0.0572% on ``VDD`` and 0.0707% on ``VSS``, and the chip's grid down
 to the crossings may take the rest. A grid with a wider pitch feeds each
 stripe over longer spans and must be checked again with its own points.
 

@@ -261,3 +261,73 @@ signoff/cssrx.toml --only lock,design,bench,coverage`` printed ``PASS  bench
 20 of 20 items passed`` (the runs took 69 s) and ``PASS  coverage  3 of 3
 items passed`` (lines 99.0%, branches 98.2%). No ``--release`` run was made
 on release 1.6.
+
+Power and supply drop
+---------------------
+
+``make power-runs`` and ``make power-report`` over the frame's stream:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - ranging (mW)
+     - data (mW)
+     - ratio
+   * - block (1.5)
+     - 118.08 (117.24)
+     - 64.45 (63.99)
+     - 0.546
+   * - clk_core
+     - 112.71
+     - 59.60
+     - 0.529 (0.529)
+   * - clk_adc
+     - 0.951
+     - 0.483
+     - 0.508 (0.508)
+   * - block with the SRAM access estimate (1.5)
+     - 124.87 (124.03)
+     - 68.08 (67.62)
+     -
+
+The ECO's hold cells cost 0.84 mW in ranging mode and leave the ratios where
+they were. ``make feed-offsets`` on the final layout (runs of offsets 100 to
+175 were started by hand beside the first four, with the same targets, and
+the table was written by ``flow/feed_table.py`` as the make target does):
+
+.. code-block:: text
+
+   offset um     VDD %   VDD mV     VSS %   VSS mV  VDD points  VSS points  ir
+           0    0.0543    0.652    0.0663    0.795         350         360  pass
+          25    0.0540    0.648    0.0691    0.829         385         360  pass
+          50    0.0539    0.647    0.0703    0.844         385         360  pass
+          75    0.0564    0.677    0.0707    0.849         350         360  pass
+         100    0.0570    0.684    0.0706    0.847         350         360  pass
+         125    0.0572    0.686    0.0698    0.837         350         396  pass
+         150    0.0567    0.680    0.0677    0.812         350         396  pass
+         175    0.0552    0.662    0.0683    0.819         350         360  pass
+   worst VDD: offset 125 um, 0.0572 %, 0.686 mV at _088726_ (868.535, 1217.49)
+   worst VSS: offset 75 um, 0.0707 %, 0.849 mV at _135749_ (718.08, 1682.39)
+
+The largest drops come at 125 um on ``VDD`` and 75 um on ``VSS``, not at
+the sign-off's 150 um, and all are far under 3%.
+
+Open
+----
+
+* On the sign-off's slow extraction the clk_core tree reads 3.081 ns of
+  insertion in ranging mode and a skew of 0.675 ns, over 3.0 and 0.6 ns; the
+  clock report on the flow's extraction passes. The flow builds and balances
+  the tree on the platform's via resistance, and a tree judged on the LEF's
+  values is the next step.
+* The skew aim of 0.55 ns is missed (0.581 ns), and ``records`` A_CLK keeps
+  under 1 ps of the 10 ps kept over 3.8 ns with the sign-off's extraction.
+* Data mode: 0.529 (core) and 0.508 (front end), above one half.
+* One sink's clock slew 127.2 ps with the sign-off's extraction, over the
+  110 ps kept.
+* SRAM read paths +0.222 ns, under the 0.30 ns aimed at.
+* The ECO's 0.13 ns hold margin cost 2,949 cells and 0.84 mW.
+* The ``read_used`` mutant is not settled, mutant 91 survives, and the bench
+  is over its 40 s. No ``--release`` run was made.
