@@ -529,7 +529,7 @@ Not checked
 * The release run leaves out the kit's extra DRC rules at this size and checks
   no density. Both ran on the final GDS in a separate configuration
   (``signoff/cssrx_fulldrc.toml``), on the release 1.4 GDS (run ``018``);
-  the run on the release 1.5 GDS had not finished.
+  the run on the release 1.6 GDS had not finished.
 * No chip-level IR drop, electromigration or signal-integrity analysis was
   run; the block's own static drop is given above.
 * The abstract and models were read back by the open tools only, not by a

@@ -131,6 +131,9 @@ the same tree reads 3.081 ns of insertion in ranging mode and a skew of
 0.675 ns. That is better than release 1.5 on the same basis (3.118 and
 0.746 ns) but over both limits, and it is listed as open.
 
+``make picture`` on the final DEF drew ``doc/cssrx_placed.png`` byte for
+byte as on release 1.5, since the ECO's cells do not show at its scale.
+
 Netlist runs
 ------------
 
@@ -329,5 +332,9 @@ Open
   110 ps kept.
 * SRAM read paths +0.222 ns, under the 0.30 ns aimed at.
 * The ECO's 0.13 ns hold margin cost 2,949 cells and 0.84 mW.
+* The kit's whole DRC (``signoff/cssrx_fulldrc.toml --only drc``) had not
+  finished on the 1.6 GDS: a first run was stopped when the machine ran
+  short of memory beside the fresh clone's sign-off, and the second was
+  still in its extra rule sets at this landing.
 * The ``read_used`` mutant is not settled, mutant 91 survives, and the bench
   is over its 40 s. No ``--release`` run was made.
