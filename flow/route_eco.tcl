@@ -37,12 +37,7 @@ source $flow_dir/fastroute.tcl
 source $flow_dir/route_capacity.tcl
 global_route -start_incremental
 
-# Clock tree on the flow's extraction
-# The clock report measures insertion and skew in ranging mode at the slow corner, on the nominal
-# extraction that the flow's final report writes, so the tree is judged here on the same one.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $eco_dir/flow.spef
 
 # Via resistance
 # The platform's RC script gives Via1 to TopVia2 a tenth of the resistance that the technology LEF
@@ -92,8 +87,12 @@ eco_extract
 eco_read_corners $::mode_names
 mode_slack_table "slack at the sign-off's corners before the repair"
 
+# Clock tree on the sign-off's basis
+# The specification's tree targets hold at the slow corner, and the sign-off extracts that corner
+# with the technology LEF's via resistance and 12% more capacitance. On release 1.6 the flow's
+# nominal extraction read the clk_core tree at 2.797 ns and 0.581 ns of skew where the sign-off's
+# read 3.081 ns and 0.675 ns, so the tree is judged here on the slow corner read above.
 set_mode ranging
-read_spef -corner slow $eco_dir/flow.spef
 set eco_half [expr {[get_property [get_clocks clk_core] period] / 2.0}]
 
 # {rise fall}: late clk_core arrival of the pin's rising edge and of its falling edge, each after
@@ -138,7 +137,15 @@ proc eco_tree_cell {cell} {
   return [regexp {^sg13g2_(buf|inv)_[0-9]+$} [get_property $cell ref_name]]
 }
 
-# Tree buffers and inverters from a clock pin up to the gate or mux above them, leaf first
+proc eco_gate_cell {cell} {
+  return [regexp {^sg13g2_s?lgcp_[0-9]+$} [get_property $cell ref_name]]
+}
+
+proc eco_output {cell} {
+  return [get_pins -of_objects $cell -filter "direction == output"]
+}
+
+# Tree buffers, inverters and clock gates from a clock pin up to the root, leaf first
 proc eco_branch {pin_name} {
   set cells {}
   set pin [get_pins $pin_name]
@@ -148,16 +155,19 @@ proc eco_branch {pin_name} {
       break
     }
     set cell [get_cells -of_objects $driver]
-    if {![eco_tree_cell $cell]} {
+    if {[eco_tree_cell $cell]} {
+      set pin [get_pins -of_objects $cell -filter "direction == input"]
+    } elseif {[eco_gate_cell $cell]} {
+      set pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+    } else {
       break
     }
     lappend cells [get_full_name $cell]
-    set pin [get_pins -of_objects $cell -filter "direction == input"]
   }
   return $cells
 }
 
-# Clock pins of the sinks under a tree cell
+# Clock pins of the sinks under a tree cell or clock gate
 proc eco_below {cell_name sinks} {
   set found {}
   set queue [list $cell_name]
@@ -167,10 +177,11 @@ proc eco_below {cell_name sinks} {
     set output [get_pins -of_objects $cell -filter "direction == output"]
     foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
       set load_cell [get_cells -of_objects $load]
-      if {[dict exists $sinks [get_full_name $load]]} {
-        lappend found [get_full_name $load]
-      } elseif {[eco_tree_cell $load_cell]} {
+      if {[eco_tree_cell $load_cell] || ([eco_gate_cell $load_cell]
+          && [get_property $load lib_pin_name] eq "CLK")} {
         lappend queue [get_full_name $load_cell]
+      } elseif {[dict exists $sinks [get_full_name $load]]} {
+        lappend found [get_full_name $load]
       }
     }
   }
@@ -186,70 +197,360 @@ proc eco_edge_gap {pins} {
   return $gap
 }
 
+proc eco_earliest {sinks} {
+  set earliest ""
+  dict for {pin rise} $sinks {
+    if {$earliest eq "" || $rise < [lindex $earliest 1]} {
+      set earliest [list $pin $rise]
+    }
+  }
+  return $earliest
+}
+
+proc eco_wire_cap {net} {
+  with_output_to_variable net_text [list report_net -digits 5 $net]
+  if {![regexp {Wire capacitance:\s*([0-9.eE+-]+)} $net_text -> wire_cap]} {
+    utl::error FLW 973 "route_eco.tcl: no wire capacitance in report_net of [get_full_name $net]"
+  }
+  return $wire_cap
+}
+
+# A buffer that only delays one clock gate: it drives the gate's clock pin and nothing else
+proc eco_gate_pad {cell} {
+  if {![string match sg13g2_buf_* [get_property $cell ref_name]]} {
+    return 0
+  }
+  set loads [get_pins -quiet -of_objects [get_nets -of_objects [eco_output $cell]] -filter "direction == input"]
+  return [expr {[llength $loads] == 1 && [eco_gate_cell [get_cells -of_objects $loads]]
+    && [get_property $loads lib_pin_name] eq "CLK"}]
+}
+
+# Takes out a gate's pad buffer: the gate's clock pin joins the net that fed the buffer. Returns
+# what puts it back: {master x y gate-clock-pin upstream-net}.
+proc eco_remove_pad {cell_name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $cell_name]
+  set input [get_pins -of_objects [get_cells $cell_name] -filter "direction == input"]
+  set output [eco_output [get_cells $cell_name]]
+  set up_net [get_nets -of_objects $input]
+  set up_name [get_full_name $up_net]
+  set gate_pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+  set gate_name [get_full_name $gate_pin]
+  set wire_cap [expr {[eco_wire_cap $up_net] + [eco_wire_cap [get_nets -of_objects $output]]}]
+  set pad_net [[$inst findITerm [get_property $output lib_pin_name]] getNet]
+  lassign [$inst getLocation] x y
+  set master [[$inst getMaster] getName]
+  set gate_term [[$block findInst [get_full_name [get_cells -of_objects $gate_pin]]] findITerm CLK]
+  $gate_term disconnect
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $pad_net
+  $gate_term connect [$block findNet $up_name]
+  set_load $wire_cap [get_nets $up_name]
+  return [list $master $x $y $gate_name $up_name]
+}
+
+proc eco_restore_pad {undo cell_name} {
+  lassign $undo master x y gate_name up_name
+  set_load 0 [get_nets $up_name]
+  set buffer [insert_buffer -buffer_cell $master -load_pins [get_pins $gate_name] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name eco_pad -net_name eco_pad_net]
+  foreach term [[[ord::get_db_block] findInst [get_full_name $buffer]] getITerms] {
+    if {[$term getNet] ne "NULL" && ([$term isInputSignal] || [$term isOutputSignal])} {
+      [$term getNet] setSigType CLOCK
+    }
+  }
+}
+
+# Changes to try on a tree cell, each a list of cells and masters: the next size up and the one
+# after. An inverter that a clock gate drives also gets the next size up with every other inverter
+# under it at inv_16: on release 1.6 the next size alone moved the rise of the bank's gated
+# registers 35 to 40 ps ahead of their fall, and the larger inverters below it bring that back
+# to 26 ps or less.
+proc eco_size_trials {cell_name} {
+  set cell [get_cells $cell_name]
+  set master [get_property $cell ref_name]
+  if {![regexp {^(.*_)([0-9]+)$} $master -> stem size]} {
+    return {}
+  }
+  set trials {}
+  foreach factor {2 4} {
+    if {$size * $factor <= 16} {
+      lappend trials [list $cell_name $stem[expr {$size * $factor}]]
+    }
+  }
+  set input [get_pins -of_objects $cell -filter "direction == input"]
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+  if {$size < 16 && [string match *_inv_* $master] && [llength $driver] == 1
+      && [eco_gate_cell [get_cells -of_objects $driver]]} {
+    set trial [list $cell_name $stem[expr {$size * 2}]]
+    set queue [list $cell_name]
+    while {[llength $queue]} {
+      set output [eco_output [get_cells [lindex $queue 0]]]
+      set queue [lrange $queue 1 end]
+      foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+        set load_cell [get_cells -of_objects $load]
+        if {[eco_tree_cell $load_cell]} {
+          lappend queue [get_full_name $load_cell]
+          if {[regexp {^sg13g2_inv_(1|2|4|8)$} [get_property $load_cell ref_name]]} {
+            lappend trial [get_full_name $load_cell] sg13g2_inv_16
+          }
+        }
+      }
+    }
+    if {[llength $trial] > 2} {
+      set trials [linsert $trials 1 $trial]
+    }
+  }
+  return $trials
+}
+
 set sinks [eco_sinks]
 lassign [eco_latest $sinks] latest_pin latest
-eco_note [format "latest clk_core sink %s at %.3f ns" $latest_pin $latest]
+lassign [eco_earliest $sinks] earliest_pin earliest
+eco_note [format "clk_core before the ECO: latest sink %s at %.3f ns, earliest %s at %.3f ns, skew %.3f ns" \
+  $latest_pin $latest $earliest_pin $earliest [expr {$latest - $earliest}]]
+
+# Rise and fall
+# The phase at a sink is the half period less the gap between the late arrivals of its rise and
+# its fall without the 5% derate, so a gap of 35 ps keeps it over 3.81 ns. No change below lets a
+# sink's gap exceed that, or grow where it already does.
+set tree_edge_gap 0.035
+
+# Trunk
+# Every clk_core sink lies behind the tree cells between the clk_core_rng port and the test clock
+# mux and behind those between the glitch-free mux and the tree's first fork. Each of them, the
+# one with the largest output slew first, takes the next size up or the one after where that
+# brings the latest sink at least 5 ps earlier within the rule on rise and fall. These come first,
+# since they move every sink alike. The data-mode path from clk_core_dat is left as it is.
+proc eco_all_edges {} {
+  set edges {}
+  foreach pin [all_registers -clock_pins] {
+    lassign [eco_edges $pin] rise fall
+    if {$rise ne "" && $fall ne ""} {
+      dict set edges [get_full_name $pin] [list $rise $fall]
+    }
+  }
+  return $edges
+}
+
+proc eco_edges_fit {before after limit} {
+  dict for {pin edges} $after {
+    lassign $edges rise fall
+    set gap [expr {abs($rise - $fall)}]
+    if {$gap <= $limit} {
+      continue
+    }
+    if {![dict exists $before $pin]} {
+      return 0
+    }
+    lassign [dict get $before $pin] rise_before fall_before
+    if {$gap > abs($rise_before - $fall_before)} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set trunk {}
+set net [get_nets -of_objects [get_ports clk_core_rng]]
+while {1} {
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  if {[llength $loads] != 1 || ![eco_tree_cell [get_cells -of_objects $loads]]} {
+    break
+  }
+  set cell [get_cells -of_objects $loads]
+  lappend trunk [get_full_name $cell]
+  set net [get_nets -of_objects [eco_output $cell]]
+}
+foreach cell_name [lreverse [eco_branch $latest_pin]] {
+  set cell [get_cells $cell_name]
+  if {![eco_tree_cell $cell]} {
+    break
+  }
+  lappend trunk $cell_name
+  if {[llength [get_pins -of_objects [get_nets -of_objects [eco_output $cell]] -filter "direction == input"]] > 1} {
+    break
+  }
+}
+set trunk [lsort -decreasing -real -index 1 [lmap cell_name $trunk {
+  set output [eco_output [get_cells $cell_name]]
+  list $cell_name [expr {max([get_property $output slew_max_rise], [get_property $output slew_max_fall])}]
+}]]
+set edges [eco_all_edges]
+foreach entry $trunk {
+  lassign $entry cell_name slew
+  set old_master [get_property [get_cells $cell_name] ref_name]
+  if {![regexp {^(.*_)([0-9]+)$} $old_master -> stem size] || $size >= 16} {
+    continue
+  }
+  lassign [eco_latest $sinks] latest_pin latest
+  set kept 0
+  foreach factor {2 4} {
+    if {$size * $factor > 16} {
+      break
+    }
+    set new_master $stem[expr {$size * $factor}]
+    replace_cell [get_cells $cell_name] $new_master
+    set trial_edges [eco_all_edges]
+    set trial [dict map {pin pair} $trial_edges {lindex $pair 0}]
+    set trial_latest [lindex [eco_latest $trial] 1]
+    set kept [expr {$trial_latest <= $latest - 0.005 && [eco_edges_fit $edges $trial_edges $tree_edge_gap]}]
+    eco_note [format "trunk: %s %s to %s (slew %.3f ns), latest %.3f to %.3f ns%s" $cell_name $old_master \
+      $new_master $slew $latest $trial_latest [expr {$kept ? "" : ", undone"}]]
+    if {$kept} {
+      break
+    }
+  }
+  if {$kept} {
+    set edges $trial_edges
+    dict for {pin rise} $trial {
+      if {[dict exists $sinks $pin]} {
+        dict set sinks $pin $rise
+      }
+    }
+  } else {
+    replace_cell [get_cells $cell_name] $old_master
+  }
+}
+lassign [eco_latest $sinks] latest_pin latest
+lassign [eco_earliest $sinks] earliest_pin earliest
+eco_note [format "clk_core after the trunk: latest sink %s at %.3f ns, skew %.3f ns" \
+  $latest_pin $latest [expr {$latest - $earliest}]]
 
 # Late branches
-# A gated branch can end well after the rest of the tree. On release 1.5 the preload registers of
-# lanes 4 to 7 (46 sinks) arrived 60 ps after every other clk_core sink, behind an inv_2 with
-# 0.27 ns of slew under their clock gate. On the latest sink's branch, the tree cell with the
-# largest output slew among those that drive only sinks within 0.1 ns of the latest takes the
-# next size up. The change stays if the latest sink comes at least 5 ps earlier and no sink of
-# the branch gets its rise and fall more than 30 ps apart, which keeps its phases over 3.81 ns.
-for {set round 0} {$round < 6} {incr round} {
+# The latest clk_core sinks on release 1.6 were the bank's gated registers: behind each group's
+# clock gate an inv_2 with 0.2 to 0.33 ns of slew, and ahead of three preload gates a buffer that
+# the tree builder had added to delay them on the flow's extraction. Until the latest sink is at
+# 2.80 ns, its branch gets one change a round: the first pad buffer ahead of a clock gate on it is
+# taken out, or else the tree cell with the largest output slew among those that drive only sinks
+# within 0.1 ns of the latest is resized (eco_size_trials). A change stays if the sinks under it
+# come at least 5 ps earlier, neither the latest sink nor the skew grows, and the rule on rise
+# and fall above holds for the sinks under it.
+set tree_latest_aim 2.80
+set tree_window 0.1
+set tried {}
+set removed {}
+for {set round 0} {$round < 200} {incr round} {
   lassign [eco_latest $sinks] latest_pin latest
+  lassign [eco_earliest $sinks] earliest_pin earliest
+  if {$latest <= $tree_latest_aim} {
+    break
+  }
+  set pad ""
   set chosen ""
   set chosen_slew 0.0
   foreach cell_name [eco_branch $latest_pin] {
+    if {[dict exists $tried $cell_name]} {
+      continue
+    }
     set below [eco_below $cell_name $sinks]
-    set earliest [tcl::mathfunc::min {*}[lmap pin $below {dict get $sinks $pin}]]
-    if {$earliest < $latest - 0.1} {
+    if {![llength $below]} {
+      continue
+    }
+    set below_earliest [tcl::mathfunc::min {*}[lmap pin $below {dict get $sinks $pin}]]
+    if {$below_earliest < $latest - $tree_window} {
       break
     }
-    set output [get_pins -of_objects [get_cells $cell_name] -filter "direction == output"]
+    set cell [get_cells $cell_name]
+    if {[eco_gate_cell $cell]} {
+      continue
+    }
+    if {[eco_gate_pad $cell]} {
+      set pad $cell_name
+      set pad_below $below
+      break
+    }
+    set output [eco_output $cell]
     set slew [expr {max([get_property $output slew_max_rise], [get_property $output slew_max_fall])}]
-    if {[regexp {_(1|2|4|8)$} [get_property [get_cells $cell_name] ref_name]] && $slew > $chosen_slew} {
+    if {[regexp {_(1|2|4|8)$} [get_property $cell ref_name]] && $slew > $chosen_slew} {
       set chosen $cell_name
       set chosen_slew $slew
       set chosen_below $below
     }
   }
-  if {$chosen eq ""} {
+  if {$pad ne ""} {
+    set below $pad_below
+    set trials [list pad]
+  } elseif {$chosen ne ""} {
+    set below $chosen_below
+    set trials [eco_size_trials $chosen]
+  } else {
     break
   }
-  set old_master [get_property [get_cells $chosen] ref_name]
-  regexp {^(.*_)([0-9]+)$} $old_master -> stem size
-  set new_master $stem[expr {$size * 2}]
-  set gap_before [eco_edge_gap $chosen_below]
-  replace_cell [get_cells $chosen] $new_master
-  set trial $sinks
-  foreach pin $chosen_below {
-    dict set trial $pin [lindex [eco_edges [get_pins $pin]] 0]
+  set gap_before [eco_edge_gap $below]
+  set branch_before [tcl::mathfunc::max {*}[lmap pin $below {dict get $sinks $pin}]]
+  set kept 0
+  foreach change $trials {
+    if {$change eq "pad"} {
+      set undo [eco_remove_pad $pad]
+      set what "$pad ([lindex $undo 0]) taken out ahead of [lindex $undo 3]"
+    } else {
+      set undo {}
+      set what {}
+      foreach {cell_name master} $change {
+        set old [get_property [get_cells $cell_name] ref_name]
+        lappend undo $cell_name $old
+        replace_cell [get_cells $cell_name] $master
+        lappend what "$cell_name $old to $master"
+      }
+      set what [format "%s (slew %.3f ns)" [join $what ", "] $chosen_slew]
+    }
+    set trial $sinks
+    foreach pin $below {
+      dict set trial $pin [lindex [eco_edges [get_pins $pin]] 0]
+    }
+    set branch_after [tcl::mathfunc::max {*}[lmap pin $below {dict get $trial $pin}]]
+    set trial_latest [lindex [eco_latest $trial] 1]
+    set trial_earliest [lindex [eco_earliest $trial] 1]
+    set gap [eco_edge_gap $below]
+    set kept [expr {$branch_after <= $branch_before - 0.005 && $trial_latest <= $latest
+      && $trial_latest - $trial_earliest <= $latest - $earliest
+      && $gap <= max($tree_edge_gap, $gap_before)}]
+    eco_note [format "late branch: %s, %d sinks from %.3f to %.3f ns, latest %.3f to %.3f ns, skew %.3f to %.3f ns, rise-fall %.3f ns%s" \
+      $what [llength $below] $branch_before $branch_after $latest $trial_latest \
+      [expr {$latest - $earliest}] [expr {$trial_latest - $trial_earliest}] $gap \
+      [expr {$kept ? "" : ", undone"}]]
+    if {$kept} {
+      break
+    }
+    if {$change eq "pad"} {
+      eco_restore_pad $undo $pad
+    } else {
+      foreach {cell_name master} $undo {
+        replace_cell [get_cells $cell_name] $master
+      }
+    }
   }
-  set trial_latest [lindex [eco_latest $trial] 1]
-  set gap [eco_edge_gap $chosen_below]
-  set kept [expr {$trial_latest <= $latest - 0.005 && $gap <= max(0.030, $gap_before)}]
-  eco_note [format "late branch: %s %s to %s (slew %.3f ns, %d sinks), latest %.3f to %.3f ns, rise-fall %.3f ns%s" \
-    $chosen $old_master $new_master $chosen_slew [llength $chosen_below] $latest $trial_latest $gap \
-    [expr {$kept ? "" : ", undone"}]]
-  if {!$kept} {
-    replace_cell [get_cells $chosen] $old_master
-    break
+  if {$kept} {
+    set sinks $trial
+    if {$pad ne ""} {
+      lappend removed [lindex $undo 3] [lindex $undo 4]
+    }
+  } elseif {$pad ne ""} {
+    dict set tried $pad 1
+  } else {
+    dict set tried $chosen 1
   }
-  set sinks $trial
+}
+# The nets that a pad left are timed without their wires until they are routed again
+foreach {gate_name up_name} $removed {
+  set_load 0 [get_nets $up_name]
 }
 lassign [eco_latest $sinks] latest_pin latest
-eco_note [format "latest clk_core sink %s at %.3f ns" $latest_pin $latest]
+lassign [eco_earliest $sinks] earliest_pin earliest
+eco_note [format "clk_core after the late branches: latest sink %s at %.3f ns, skew %.3f ns" \
+  $latest_pin $latest [expr {$latest - $earliest}]]
 
 # SRAM clock pins
-# Each SRAM clock net whose pins still lead the latest clk_core sink by more than 0.575 ns gets a
-# buffer beside its pins, of the size that brings the lead nearest 0.55 ns. A size qualifies only
-# while the pins' rise and fall stay within 30 ps of each other and the read paths from the
-# delayed pins keep 0.23 ns of setup, over the +0.216 ns of release 1.4.
-set sram_lead_limit 0.575
-set sram_lead_aim 0.55
-set sram_edge_gap 0.030
+# Each SRAM clock net whose pins still lead the latest clk_core sink by more than 0.50 ns gets a
+# buffer beside its pins, of the size that brings the lead nearest 0.48 ns. A size qualifies only
+# while the rule on rise and fall holds for the pins and the read paths from the delayed pins
+# keep 0.23 ns of setup, over the +0.216 ns of release 1.4. Write ports (payload and records A)
+# have no read path; the read ports hold the SRAM clock pins ahead of their capture registers.
+set sram_lead_limit 0.50
+set sram_lead_aim 0.48
+set sram_edge_gap $tree_edge_gap
 set sram_read_floor 0.23
 set sram_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
@@ -265,6 +566,38 @@ proc eco_read_slack {pins} {
     }
   }
   return $worst
+}
+
+# Takes out a buffer that this stage inserted: its loads go back to the net that feeds it, whose
+# wire is dropped so that the router joins them again
+proc eco_unbuffer {buffer_name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $buffer_name]
+  foreach term [$inst getITerms] {
+    if {[$term isInputSignal]} {
+      set input_net [$term getNet]
+    } elseif {[$term isOutputSignal]} {
+      set output_net [$term getNet]
+    }
+  }
+  set loads {}
+  foreach term [$output_net getITerms] {
+    if {[$term getInst] ne $inst} {
+      lappend loads $term
+    }
+  }
+  foreach term $loads {
+    $term disconnect
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+  foreach term $loads {
+    $term connect $input_net
+  }
+  if {[$input_net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$input_net getWire]
+  }
+  return [$input_net getName]
 }
 
 set sram_nets {}
@@ -326,13 +659,82 @@ dict for {net_name pins} $sram_nets {
   set_load 0 [get_nets $net_name]
   if {$best eq ""} {
     utl::warn FLW 974 "route_eco.tcl: no buffer size brings $net_name within its limits, buffer removed"
-    remove_buffers [get_cells $buffer_name]
+    set_load 0 [get_nets [eco_unbuffer $buffer_name]]
     continue
   }
   replace_cell [get_cells $buffer_name] $best
   eco_note [format "SRAM clock net %s buffered by %s (%s)" $net_name $buffer_name $best]
 }
 
+
+# Early leaves
+# The earliest clk_core registers on release 1.6 were the fabric-side pointer synchronizers and
+# configuration copies of the AHB side, on leaf buffers of their own. A leaf cell that drives
+# registers only (no SRAM pin), all of them leading the latest sink by more than 0.50 ns, takes the
+# next size down or the one after, the smaller of those that keeps its sinks leading by 0.42 ns or
+# more, holds the rule on rise and fall and leaves 0.30 ns of setup on the paths that start at its
+# registers.
+set early_lead 0.50
+set early_floor 0.42
+set early_setup 0.30
+lassign [eco_latest $sinks] latest_pin latest
+set early_leaves {}
+dict for {pin rise} $sinks {
+  if {$latest - $rise <= $early_lead} {
+    continue
+  }
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    continue
+  }
+  set cell [get_cells -of_objects $driver]
+  if {[eco_tree_cell $cell] && [string match sg13g2_buf_* [get_property $cell ref_name]]} {
+    dict set early_leaves [get_full_name $cell] 1
+  }
+}
+dict for {cell_name unused} $early_leaves {
+  set loads [get_pins -of_objects [get_nets -of_objects [eco_output [get_cells $cell_name]]] -filter "direction == input"]
+  set pins [lmap load $loads {get_full_name $load}]
+  if {[lsearch -not -exact [lmap pin $pins {dict exists $sinks $pin}] 1] >= 0
+      || [llength [get_cells -quiet -of_objects $loads -filter "ref_name =~ RM_IHPSG13_*"]]} {
+    continue
+  }
+  set leads [lmap pin $pins {expr {$latest - [dict get $sinks $pin]}}]
+  if {[tcl::mathfunc::min {*}$leads] <= $early_lead} {
+    continue
+  }
+  set old_master [get_property [get_cells $cell_name] ref_name]
+  regexp {^(.*_)([0-9]+)$} $old_master -> stem size
+  set best ""
+  foreach factor {2 4} {
+    if {$size / $factor < 1} {
+      break
+    }
+    set master $stem[expr {$size / $factor}]
+    replace_cell [get_cells $cell_name] $master
+    set rises [lmap pin $pins {lindex [eco_edges [get_pins $pin]] 0}]
+    set gap [eco_edge_gap $pins]
+    set setup [eco_read_slack $pins]
+    set lead [expr {$latest - [tcl::mathfunc::max {*}$rises]}]
+    set fits [expr {$lead >= $early_floor && $gap <= $tree_edge_gap
+      && ($setup eq "" || $setup >= $early_setup)}]
+    eco_note [format "early leaf: %s %s to %s, %d sinks, lead %.3f to %.3f ns, rise-fall %.3f ns, setup %s%s" \
+      $cell_name $old_master $master [llength $pins] [tcl::mathfunc::min {*}$leads] $lead $gap $setup \
+      [expr {$fits ? "" : ", rejected"}]]
+    if {$fits} {
+      set best $master
+      set best_rises $rises
+    }
+  }
+  if {$best eq ""} {
+    replace_cell [get_cells $cell_name] $old_master
+  } else {
+    replace_cell [get_cells $cell_name] $best
+    foreach pin $pins rise $best_rises {
+      dict set sinks $pin $rise
+    }
+  }
+}
 
 # Setup and hold at the sign-off's corners
 # The sign-off's timer reads the tck paths through the test clock muxes about 30 ps closer in hold
@@ -432,33 +834,59 @@ proc eco_changed_since {before} {
   return $changed
 }
 
+# A clock gate whose pad buffer was taken out is routed again with its nets
 set eco_changed [eco_changed_since $eco_before]
-eco_note "[llength $eco_changed] cells added or resized"
-reroute_changed $eco_changed $::env(REPORTS_DIR)/5_4_route_eco_drc.rpt
+eco_note "[llength $eco_changed] cells added or resized, [expr {[llength $removed] / 2}] taken out"
+set eco_rerouted $eco_changed
+foreach {gate_name up_name} $removed {
+  lappend eco_rerouted [$block findInst [get_full_name [get_cells -of_objects [get_pins $gate_name]]]]
+}
+reroute_changed $eco_rerouted $::env(REPORTS_DIR)/5_4_route_eco_drc.rpt
 
-# Hold on the routed wires
+# Setup and hold on the routed wires
 # The new nets were timed without wires, and the delayed SRAM clock pins read later once routed,
-# so on release 1.5 hold fell to 0.115 ns in data and shift mode after routing. The repair runs
-# again on the extracted layout until every mode keeps 0.125 ns, two rounds at most.
+# so on release 1.5 hold fell to 0.115 ns in data and shift mode after routing; a buffer that the
+# setup repair adds can likewise drive more wire than it was timed with. The repair runs again on
+# the extracted layout until every mode keeps 0.125 ns of hold and 0.235 ns of setup, over the
+# +0.2296 ns of release 1.4, two rounds at most.
 for {set round 1} {$round <= 2} {incr round} {
   eco_extract
   eco_read_corners $::mode_names
   set hold [tcl::mathfunc::min {*}[lmap mode $::mode_names {worst_slack -min -scene [mode_scene $mode fast]}]]
-  eco_note [format "hold on the routed wires, round %d: %.3f ns" $round $hold]
-  if {$hold >= 0.125} {
+  set setup [tcl::mathfunc::min {*}[lmap mode $::mode_names {worst_slack -max -scene [mode_scene $mode slow]}]]
+  eco_note [format "setup and hold on the routed wires, round %d: %.3f ns, %.3f ns" $round $setup $hold]
+  if {$hold >= 0.125 && $setup >= 0.235} {
     break
   }
   set round_before [eco_masters]
   global_route -start_incremental
   tree_hold
-  repair_timing -hold -hold_margin 0.13
+  set_mode [lindex $::mode_names 0]
+  if {$setup < 0.235} {
+    repair_timing -setup -setup_margin 0.24 -skip_buffer_removal
+  }
+  if {$hold < 0.125} {
+    repair_timing -hold -hold_margin 0.13
+  }
   tree_release
   set changed [eco_changed_since $round_before]
-  eco_note "round $round: [llength $changed] cells added or resized for hold"
+  eco_note "round $round: [llength $changed] cells added or resized"
   reroute_changed $changed $::env(REPORTS_DIR)/5_4_route_eco_drc.rpt
+  if {![llength $changed]} {
+    # The repair's trials can leave nets without their detailed wires
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_route_eco_drc.rpt \
+      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+    break
+  }
 }
 
 set change_lines {}
+set eco_after [eco_masters]
+dict for {name master} $eco_before {
+  if {![dict exists $eco_after $name]} {
+    lappend change_lines [format "removed  %-44s %s" $name $master]
+  }
+}
 foreach inst [eco_changed_since $eco_before] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
@@ -478,6 +906,13 @@ eco_extract
 eco_read_corners $::mode_names
 mode_slack_table "slack at the sign-off's corners after the ECO"
 
+set_mode ranging
+set sinks [eco_sinks]
+lassign [eco_latest $sinks] latest_pin latest
+lassign [eco_earliest $sinks] earliest_pin earliest
+eco_note [format "after the ECO, sign-off basis: latest clk_core sink %s at %.3f ns, earliest %s at %.3f ns, skew %.3f ns" \
+  $latest_pin $latest $earliest_pin $earliest [expr {$latest - $earliest}]]
+
 # Tree figures on the flow's extraction again, with the platform's via resistance
 dict for {layer ohms} $flow_via_ohms {
   [[ord::get_db_tech] findLayer $layer] setResistance $ohms
@@ -488,7 +923,9 @@ set_mode ranging
 read_spef -corner slow $eco_dir/flow.spef
 set sinks [eco_sinks]
 lassign [eco_latest $sinks] latest_pin latest
-eco_note [format "after the ECO: latest clk_core sink %s at %.3f ns" $latest_pin $latest]
+lassign [eco_earliest $sinks] earliest_pin earliest
+eco_note [format "after the ECO, flow's extraction: latest clk_core sink %s at %.3f ns, skew %.3f ns" \
+  $latest_pin $latest [expr {$latest - $earliest}]]
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "name =~ ?_CLK"] {
   lassign [eco_edges $pin] rise fall
   if {$rise ne ""} {
