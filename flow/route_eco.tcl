@@ -1,9 +1,12 @@
 # ECO stage on the routed layout
-# The route stage judges the SRAM clock leads before its last repair, and times on the platform's
-# via resistance. This stage starts from its database (5_route_base.odb), sets the SRAM clock
-# leads on the final wires, repairs setup and hold at the sign-off's corners, pads the few paths
-# that only the flow set times, routes the changed nets again and writes 5_route.odb. Every cell
-# that it adds or resizes is listed in REPORTS_DIR/5_4_route_eco.rpt.
+# The flow builds and balances the clock trees on the platform's via resistance, a tenth of the
+# technology LEF's, and the route stage judges the SRAM clock leads before its last repair. This
+# stage starts from the route stage's database (5_route_base.odb), mends the clk_core tree on an
+# extraction that reads as the sign-off's slow one (trunk, late branches, SRAM write clocks,
+# early leaves), repairs setup and hold at the sign-off's corners, pads the few paths that only
+# the flow set times, routes the changed nets again, repairs once more on the routed wires and
+# writes 5_route.odb. Every cell that it adds, resizes or takes out is listed in
+# REPORTS_DIR/5_4_route_eco.rpt.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route_base.odb 5_route.sdc
