@@ -389,6 +389,7 @@ flow report that covers the finding; ``tb`` runs are those of
      - low
      - The SRAM leaves that run more than 0.57 ns ahead of the latest sink
        after routing are made one size smaller, and the ECO stage on the
-       routed layout delays each SRAM clock net still over 0.575 ns ahead by
-       a buffer beside its pins, as long as its read paths keep 0.23 ns.
-     - ``make sram-paths`` and ``make clock-report`` (run ``020``)
+       routed layout delays each SRAM clock net still over 0.50 ns ahead (on
+       the sign-off's slow basis) by a buffer beside its pins, as long as its
+       read paths keep 0.23 ns; in practice only the write ports move.
+     - ``make sram-paths`` and ``make clock-report`` (run ``021``)

@@ -382,15 +382,22 @@ few ps. After routing, any tree buffer with more than 85 ps of slew on the
 flow's extraction is made one size larger, since the sign-off's extraction
 reads clock slew about 1.3 times higher, and the SRAM leaves that run more
 than 0.57 ns ahead of the latest sink are made one size smaller. The last
-repairs still move the latest sink, so an ECO stage on the routed layout
-sets the skew on the final wires. It takes the latest sink's branch forward
-where one tree cell there drives only late sinks through a slow edge (on
-release 1.6 the inverter below the preload gate of lanes 4 to 7, whose 46
-sinks came 34 ps earlier), and gives each SRAM clock net that still leads
-the latest sink by more than 0.575 ns a buffer beside its pins, sized to
-bring the lead near 0.55 ns while its read paths keep 0.23 ns. Every sink's
-phase is then checked at three corners with the sign-off's extraction
-(``make sink-phase``).
+repairs still move the latest sink, and the flow builds and balances the
+tree on the platform's via resistance, a tenth of the technology LEF's, so an
+ECO stage on the routed layout mends the tree on an extraction that reads as
+the sign-off's slow one (the LEF's via resistance, capacitance 12% up). It
+makes the inverter between ``clk_core_rng`` and the test mux one size larger,
+which brings every sink forward alike; takes out the pad buffers that the
+tree builder put ahead of some of the bank's clock gates, makes the inv_2
+below each late gate an inv_4 (with the other inverters of the group at
+inv_16 where the size alone would part rise and fall), and enlarges the
+sub-branches that still come last; delays the SRAM write clocks (``payload``
+and ``records`` A) that lead the latest sink by more than 0.50 ns; and makes
+the leaves of the AHB side's synchronizers smaller where their registers keep
+0.30 ns of setup. No change may part any sink's rise and fall by more than
+35 ps, which keeps every phase over 3.81 ns. Every sink's phase is then
+checked at three corners with the sign-off's extraction (``make
+sink-phase``).
 
 Each domain has a reset synchronizer with asynchronous assertion and
 synchronous release; in test mode the port reset passes directly. Shared

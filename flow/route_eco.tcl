@@ -218,14 +218,23 @@ proc eco_wire_cap {net} {
   return $wire_cap
 }
 
-# A buffer that only delays one clock gate: it drives the gate's clock pin and nothing else
+# A buffer that only delays one clock gate: it drives the gate's clock pin and nothing else. It
+# is taken out only where the slew at its own input, which the gate's clock pin gets in its
+# place, is within the sink slew kept.
 proc eco_gate_pad {cell} {
   if {![string match sg13g2_buf_* [get_property $cell ref_name]]} {
     return 0
   }
   set loads [get_pins -quiet -of_objects [get_nets -of_objects [eco_output $cell]] -filter "direction == input"]
-  return [expr {[llength $loads] == 1 && [eco_gate_cell [get_cells -of_objects $loads]]
-    && [get_property $loads lib_pin_name] eq "CLK"}]
+  if {!([llength $loads] == 1 && [eco_gate_cell [get_cells -of_objects $loads]]
+      && [get_property $loads lib_pin_name] eq "CLK")} {
+    return 0
+  }
+  return [expr {[eco_pin_slew [get_pins -of_objects $cell -filter "direction == input"]] <= $::tree_sink_slew}]
+}
+
+proc eco_pin_slew {pin} {
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
 }
 
 # Takes out a gate's pad buffer: the gate's clock pin joins the net that fed the buffer. Returns
@@ -319,6 +328,16 @@ eco_note [format "clk_core before the ECO: latest sink %s at %.3f ns, earliest %
 # its fall without the 5% derate, so a gap of 35 ps keeps it over 3.81 ns. No change below lets a
 # sink's gap exceed that, or grow where it already does.
 set tree_edge_gap 0.035
+
+# Clock slew at a sink
+# make sink-phase keeps 110 ps at the slow corner on the flow's extraction. Where the wire makes
+# the slew, as at the end of a leaf net, this extraction reads it about 1.25 times higher (101.4
+# against 127.2 ps at the worst sink of release 1.6); where the driver makes it, as for a small
+# leaf buffer, about the same. A clock gate that takes a pad's place sits where the pad's input
+# was, so the pad goes only while the slew there is 135 ps or less; a smaller leaf buffer must
+# keep its sinks at 110 ps.
+set tree_sink_slew 0.135
+set leaf_sink_slew 0.110
 
 # Trunk
 # Every clk_core sink lies behind the tree cells between the clk_core_rng port and the test clock
@@ -675,8 +694,8 @@ dict for {net_name pins} $sram_nets {
 # configuration copies of the AHB side, on leaf buffers of their own. A leaf cell that drives
 # registers only (no SRAM pin), all of them leading the latest sink by more than 0.50 ns, takes the
 # next size down or the one after, the smaller of those that keeps its sinks leading by 0.42 ns or
-# more, holds the rule on rise and fall and leaves 0.30 ns of setup on the paths that start at its
-# registers.
+# more, holds the rules on rise and fall and on sink slew and leaves 0.30 ns of setup on the paths
+# that start at its registers.
 set early_lead 0.50
 set early_floor 0.42
 set early_setup 0.30
@@ -719,10 +738,11 @@ dict for {cell_name unused} $early_leaves {
     set gap [eco_edge_gap $pins]
     set setup [eco_read_slack $pins]
     set lead [expr {$latest - [tcl::mathfunc::max {*}$rises]}]
-    set fits [expr {$lead >= $early_floor && $gap <= $tree_edge_gap
+    set slew [tcl::mathfunc::max {*}[lmap pin $pins {eco_pin_slew [get_pins $pin]}]]
+    set fits [expr {$lead >= $early_floor && $gap <= $tree_edge_gap && $slew <= $leaf_sink_slew
       && ($setup eq "" || $setup >= $early_setup)}]
-    eco_note [format "early leaf: %s %s to %s, %d sinks, lead %.3f to %.3f ns, rise-fall %.3f ns, setup %s%s" \
-      $cell_name $old_master $master [llength $pins] [tcl::mathfunc::min {*}$leads] $lead $gap $setup \
+    eco_note [format "early leaf: %s %s to %s, %d sinks, lead %.3f to %.3f ns, rise-fall %.3f ns, slew %.3f ns, setup %s%s" \
+      $cell_name $old_master $master [llength $pins] [tcl::mathfunc::min {*}$leads] $lead $gap $slew $setup \
       [expr {$fits ? "" : ", rejected"}]]
     if {$fits} {
       set best $master
