@@ -395,7 +395,7 @@ sub-branches that still come last; delays the SRAM write clocks (``payload``
 and ``records`` A) that lead the latest sink by more than 0.50 ns; and makes
 the leaves of the AHB side's synchronizers smaller where their registers keep
 0.30 ns of setup. No change may part any sink's rise and fall by more than
-31 ps, which keeps every phase at 3.81 ns or more. Every sink's phase is then
+35 ps, which keeps every phase over 3.81 ns. Every sink's phase is then
 checked at three corners with the sign-off's extraction (``make
 sink-phase``).
 

@@ -54,7 +54,7 @@ set_output_delay -clock clk_tx -min 0.0 [get_ports {tx_dout[*]}]
 set fabric_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready pay_ready}]
 set fabric_outputs [get_ports {hreadyout hresp hrdata[*] irq pay_data[*] pay_valid pay_last}]
 # The register clock pin nearest the mean hclk arrival of the routed block
-set hclk_outside [list -clock hclk -reference_pin [get_pins {u_hclk_side.u_bridge.stat_acq_fails[3]$_DFF_PN0_/CLK}]]
+set hclk_outside [list -clock hclk -reference_pin [get_pins {u_hclk_side.u_bridge.stat_sfd_fails[13]$_DFF_PN0_/CLK}]]
 set_input_delay {*}$hclk_outside -max 10.0 $fabric_inputs
 set_input_delay {*}$hclk_outside -min 0.0 $fabric_inputs
 set_output_delay {*}$hclk_outside -max 10.0 $fabric_outputs
