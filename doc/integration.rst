@@ -5,11 +5,11 @@ Integration notes
 clocks, a scan clock, four resets and one supply. This page lists what the chip
 around it must provide and what the hand-off views contain. Ports and
 registers are described in the interface specification (Curlew-CSSRX
-interface). Figures come from the release 1.6 layout (run ``020``) unless
+interface). Figures come from the release 1.7 layout (run ``021``) unless
 another run is named. The block keeps the outline, pins and pin order of
 release 1.1, which the sign-off's frozen check holds, and its LEF abstract
-differs from those of releases 1.1 to 1.5 only in the per-pin antenna figures
-(runs ``016`` to ``020``), so the chip takes it without a change to its
+differs from those of releases 1.1 to 1.6 only in the per-pin antenna figures
+(runs ``016`` to ``021``), so the chip takes it without a change to its
 floorplan or its supply connections.
 
 Clocks
@@ -234,30 +234,30 @@ corner with the mode's derates:
      - skew (ns)
      - notes
    * - ``clk_core`` (ranging)
-     - 2.797
-     - 0.581
+     - 2.655
+     - 0.485
      - the SRAM clock pins are built 0.2 ns ahead of their flops; on the
-       sign-off's slow extraction the tree reads 3.081 ns and 0.675 ns
+       sign-off's slow extraction the tree reads 2.918 ns and 0.565 ns
    * - ``clk_core`` (data)
-     - 2.654
-     - 0.581
-     - through the data-mode test mux; 2.916 ns on the sign-off's slow
+     - 2.571
+     - 0.485
+     - through the data-mode test mux; 2.819 ns on the sign-off's slow
        extraction
    * - ``clk_adc``
-     - 1.243
+     - 1.242
      - 0.065
      - the front end's hold must cover the insertion
    * - ``hclk``
-     - 2.283
+     - 2.281
      - 0.347
      - port budgets are taken from the mean arrival
    * - ``clk_tx``
      - 1.292
-     - 0.081
+     - 0.080
      -
    * - ``tck`` (shift)
-     - 4.722
-     - 2.305
+     - 4.638
+     - 2.223
      - every root in test mode; port budgets from the mean arrival
 
 Port budgets
@@ -395,12 +395,12 @@ every sink show it.
      -
    * - shortest phase at the mux output
      - 3.846 ns
-     - 3.838 ns
+     - 3.846 ns
      - 3.845 ns
    * - shortest phase at the 106 observed leaves
      -
-     - 3.809 ns (``records`` A_CLK)
-     - 3.831 ns (``sb_pong_even`` A_CLK)
+     - 3.811 ns (a result register of lane 35)
+     - 3.827 ns (``u_derotator`` phase register)
 
 The whole run follows the rate-change order above, streams samples
 throughout and checks the capture count, CRC, records and payload words
@@ -412,15 +412,19 @@ delays would take over four hours a corner (estimate of run ``009``).
 
 ``make sink-phase`` times every sink of the tree (register and SRAM clock
 pins and the inputs of the clk_core clock gates) from their rise and fall
-arrivals. With the flow's extraction the shortest phase is 3.8161 ns at the
-slow corner, 3.8180 ns at the typical and 3.8319 ns at the fast one, and with
-the sign-off's extraction 3.8106, 3.8241 and 3.8390 ns, so no sink falls under
-the 3.81 ns kept, though ``records`` A_CLK keeps less than 1 ps of it. Each non-inverting stage still delays the falling edge more
-than the rising one, so a later layout can miss again (run ``018``). The
-largest clock slew at a sink at the slow corner is 101.4 ps with the flow's
-extraction and 127.2 ps with the sign-off's, at one sink. The static
-duty-cycle report gives at most 13.8 ps of error from the clock ports to the
-mux output. The
+arrivals. With the flow's extraction the shortest phase is 3.8099 ns at the
+slow corner, 3.8171 ns at the typical and 3.8334 ns at the fast one, and with
+the sign-off's extraction 3.8145, 3.8219 and 3.8283 ns. No sink falls under
+the specification's 3.8 ns; on the flow's extraction 14 result registers of
+lane group 0 fall 0.1 ps under the 3.81 ns that the report keeps, so it
+fails there, while the sign-off's extraction keeps every sink over 3.81 ns.
+Each non-inverting stage still delays the falling edge more than the rising
+one, and an inverter resized for the tree's insertion shifts it too, so a
+later layout can miss again (runs ``018`` and ``021``). The largest clock
+slew at a sink at the slow corner is 105.1 ps with the flow's extraction and
+127.5 ps with the sign-off's, at one clock gate. The static duty-cycle report
+gives at most 12.1 ps of error from the clock ports to the mux output (4.9 ps
+on ``clk_core_rng``). The
 flow sizes the tree for these phases itself (``flow/clock_balance.tcl``);
 release 1.1 reached 3.809 ns by a clock-tree ECO on the 1.0 layout.
 
@@ -529,7 +533,7 @@ Not checked
 * The release run leaves out the kit's extra DRC rules at this size and checks
   no density. Both ran on the final GDS in a separate configuration
   (``signoff/cssrx_fulldrc.toml``), on the release 1.4 GDS (run ``018``);
-  the run on the release 1.6 GDS had not finished.
+  the runs on the release 1.6 and 1.7 GDS had not finished.
 * No chip-level IR drop, electromigration or signal-integrity analysis was
   run; the block's own static drop is given above.
 * The abstract and models were read back by the open tools only, not by a

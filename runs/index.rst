@@ -212,6 +212,18 @@ record of each run is the file named in the first column.
      - 0 (router), DRC and LVS clean
      - 1.992
      - c1eab36
+   * - ``021-release-1.7``
+     - release 1.7: the ECO stage judges and mends the clk_core tree on the
+       sign-off's slow basis (2.918 ns, 0.565 ns there, against 3.081 and
+       0.675 ns on 1.6); whole sign-off from a fresh clone (SIGNOFF PASS);
+       make sink-phase 0.1 ps under its own 3.81 ns guard at 14 sinks
+     - +0.2323
+     - 0
+     - +0.1251
+     - 0
+     - 0 (router), DRC and LVS clean
+     - 1.998
+     - dba65c1
 
 RTL freeze
 ----------
