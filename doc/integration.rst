@@ -165,8 +165,8 @@ sign-off's static drop check takes those crossings as its feed points
 straps fall on the block is not known, so ``make feed-offsets`` moves the grid
 through eight offsets of 25 um within one 200 um pitch, at the ranging
 workload's power over the frame's stream. The table below was measured on the
-release 1.6 layout (run ``020``), whose sign-off at the 150 um offset reads
-0.057% on ``VDD`` and 0.068% on ``VSS``.
+release 1.7 layout (run ``021``), whose sign-off at the 150 um offset reads
+0.0565% on ``VDD`` and 0.0679% on ``VSS``.
 
 The offset is that of the first ``VDD`` strap above the die's lower edge:
 
@@ -179,27 +179,27 @@ The offset is that of the first ``VDD`` strap above the die's lower edge:
      - ``VSS`` (%)
    * - 0
      - 0.0543
-     - 0.0663
+     - 0.0665
    * - 25
      - 0.0540
-     - 0.0691
+     - 0.0693
    * - 50
-     - 0.0539
-     - 0.0703
+     - 0.0537
+     - 0.0705
    * - 75
-     - 0.0564
-     - 0.0707
+     - 0.0563
+     - 0.0709
    * - 100
-     - 0.0570
-     - 0.0706
+     - 0.0568
+     - 0.0708
    * - 125
-     - 0.0572
-     - 0.0698
+     - 0.0569
+     - 0.0699
    * - 150
-     - 0.0567
-     - 0.0677
+     - 0.0565
+     - 0.0679
    * - 175
-     - 0.0552
+     - 0.0549
      - 0.0683
 
 The worst ``VSS`` figure comes at offset 75 um and the worst ``VDD`` figure
@@ -207,7 +207,7 @@ at 125 um. The sign-off feeds the rails at 150 um, the worst offset of
 release 1.2.
 
 Drops of the levels add. Of the chip's budget of 3% per rail the block took
-at most 0.0572% on ``VDD`` and 0.0707% on ``VSS``, and the chip's grid down
+at most 0.0569% on ``VDD`` and 0.0709% on ``VSS``, and the chip's grid down
 to the crossings may take the rest. A grid with a wider pitch feeds each
 stripe over longer spans and must be checked again with its own points.
 

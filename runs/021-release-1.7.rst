@@ -306,9 +306,28 @@ Power and supply drop
      - 68.12 (68.08)
      -
 
-``make feed-offsets`` on the final layout had not finished at this landing:
-its first runs beside the sign-off were stopped to keep memory for the
-sign-off, and the eight offsets were started again after it.
+The ECO's cells leave the ratios where they were. ``make feed-offsets`` on
+the final layout: its first runs beside the sign-off were stopped to keep
+memory for it, so the eight offsets ran again after it by their own targets
+(``make feed-run-<offset>``, one run each), and ``flow/feed_table.py``
+wrote the table as the make target does:
+
+.. code-block:: text
+
+   offset um     VDD %   VDD mV     VSS %   VSS mV  VDD points  VSS points  ir
+           0    0.0543    0.652    0.0665    0.798         350         360  pass
+          25    0.0540    0.648    0.0693    0.832         385         360  pass
+          50    0.0537    0.645    0.0705    0.846         385         360  pass
+          75    0.0563    0.675    0.0709    0.851         350         360  pass
+         100    0.0568    0.682    0.0708    0.850         350         360  pass
+         125    0.0569    0.683    0.0699    0.839         350         396  pass
+         150    0.0565    0.678    0.0679    0.815         350         396  pass
+         175    0.0549    0.659    0.0683    0.819         350         360  pass
+   worst VDD: offset 125 um, 0.0569 %, 0.683 mV at _088404_ (865.898, 1216.71)
+   worst VSS: offset 75 um, 0.0709 %, 0.851 mV at _135749_ (718.08, 1682.39)
+
+The largest drops come at 125 um on ``VDD`` and 75 um on ``VSS``, as on
+release 1.6, and all are far under 3%.
 
 Open
 ----
