@@ -4,9 +4,9 @@
 # stage starts from the route stage's database (5_route_base.odb), mends the clk_core tree on an
 # extraction that reads as the sign-off's slow one (trunk, late branches, SRAM write clocks,
 # early leaves), repairs setup and hold at the sign-off's corners, pads the few paths that only
-# the flow set times, routes the changed nets again, repairs once more on the routed wires and
-# writes 5_route.odb. Every cell that it adds, resizes or takes out is listed in
-# REPORTS_DIR/5_4_route_eco.rpt.
+# the flow set times, routes the changed nets again, repairs once more on the routed wires, mends
+# the clock phase where the flow's extraction reads it short and writes 5_route.odb. Every cell
+# that it adds, resizes or takes out is listed in REPORTS_DIR/5_4_route_eco.rpt.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route_base.odb 5_route.sdc
@@ -30,12 +30,13 @@ proc eco_note {line} {
 }
 
 
+# Cells before the stage, fillers left out, since the stage places them again at its end
+remove_fillers
 set eco_before {}
 foreach inst [$block getInsts] {
   dict set eco_before [$inst getName] [[$inst getMaster] getName]
 }
 
-remove_fillers
 source $flow_dir/fastroute.tcl
 source $flow_dir/route_capacity.tcl
 global_route -start_incremental
@@ -903,6 +904,205 @@ for {set round 1} {$round <= 2} {incr round} {
   }
 }
 
+
+# Phase at the sinks on the flow's extraction
+# make sink-phase keeps 3.81 ns of high phase at every clk_core sink on the flow's extraction (the
+# platform's via resistance, nominal capacitance), which reads the rise-fall gap behind the bank's
+# clock gates up to 6 ps wider than the slow basis above: on release 1.7 lane group 0's result
+# registers read 3.8099 ns in the report against 3.8161 ns on that basis. This stage reads them at
+# 3.8160 ns on the flow's extraction (with the ranging constraints' late derate taken out), 6 ps
+# over the report, because the clock nets that it changed above them (pads taken out, SRAM clock
+# buffers tried) keep the zero capacitance that set_load left on them in place of their extracted
+# wires, and no command takes a net's set_load back; a session that loads the routed database
+# alone reads 3.8117 ns. So it aims at 3.820 ns. Where sinks read under that, the tree inverters
+# and buffers between the clock gate above them and them try the next size down and the next size
+# up, one cell at a time from the gate down. A change stays where the shortest phase of the gate's
+# sinks rises by 1 ps or more, none of them moves, by what the flow's extraction reads, to within
+# 5 ps of the latest or the earliest sink on the sign-off's basis, their clock slew stays within
+# the 110 ps kept and the cell's own output slew within 135 ps or what it was. It comes after the
+# repair on the routed wires, whose hold cells and resized registers load the leaf nets, and setup
+# and hold are then repaired once more where the registers' move took them 2 ps or more under what
+# that repair left or under its targets. On release 1.7 an inv_8 in place of an inv_16 two stages
+# under group 0's result gate lifted those registers by 6 ps.
+set phase_guard 3.820
+set phase_gain 0.001
+set phase_derate 1.05
+
+proc eco_phase {pin} {
+  lassign [eco_edges $pin] rise fall
+  if {$rise eq "" || $fall eq ""} {
+    return ""
+  }
+  return [list [expr {$::eco_half + ($fall - $rise) / $::phase_derate}] $rise]
+}
+
+# {shortest-phase {pin rise ...} worst-slew} of the given sinks
+proc eco_phase_state {pins} {
+  set shortest ""
+  set rises {}
+  set slew 0.0
+  foreach pin $pins {
+    set edges [eco_phase [get_pins $pin]]
+    if {$edges eq ""} {
+      continue
+    }
+    lassign $edges phase rise
+    if {$shortest eq "" || $phase < $shortest} {
+      set shortest $phase
+    }
+    dict set rises $pin $rise
+    set slew [expr {max($slew, [eco_pin_slew [get_pins $pin]])}]
+  }
+  return [list $shortest $rises $slew]
+}
+
+# Sinks on the sign-off's basis, as the repair above left them: a sink that a change moves keeps
+# within their span with 5 ps to spare
+set phase_signoff [eco_sinks]
+set phase_latest [lindex [eco_latest $phase_signoff] 1]
+set phase_earliest [lindex [eco_earliest $phase_signoff] 1]
+
+set eco_via_ohms {}
+dict for {layer ohms} $flow_via_ohms {
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  dict set eco_via_ohms $layer [$tech_layer getResistance]
+  $tech_layer setResistance $ohms
+}
+filler_placement $::env(FILL_CELLS)
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $eco_dir/flow.spef
+set_mode ranging
+read_spef -corner slow $eco_dir/flow.spef
+remove_fillers
+
+set phase_before [eco_masters]
+global_route -start_incremental
+set phase_gates {}
+set phase_all {}
+set phase_shortest ""
+foreach pin [all_registers -clock_pins] {
+  set edges [eco_phase $pin]
+  if {$edges eq ""} {
+    continue
+  }
+  set name [get_full_name $pin]
+  dict set phase_all $name 1
+  lassign $edges phase rise
+  if {$phase_shortest eq "" || $phase < [lindex $phase_shortest 0]} {
+    set phase_shortest [list $phase $name]
+  }
+  if {$phase >= $phase_guard} {
+    continue
+  }
+  set gate ""
+  set cells {}
+  foreach cell_name [eco_branch $name] {
+    if {[eco_gate_cell [get_cells $cell_name]]} {
+      set gate $cell_name
+      break
+    }
+    lappend cells $cell_name
+  }
+  if {$gate eq ""} {
+    eco_note [format "phase: %s at %.4f ns has no clock gate above it" $name $phase]
+  } elseif {![dict exists $phase_gates $gate]} {
+    dict set phase_gates $gate [lreverse $cells]
+  }
+}
+if {$phase_shortest eq ""} {
+  utl::error FLW 976 "route_eco.tcl: no clk_core sink has both edges on the flow's extraction"
+}
+eco_note [format "phase on the flow's extraction: shortest %.4f ns at %s, %d sinks, clock gates above those under %.3f ns: %d" \
+  {*}$phase_shortest [dict size $phase_all] $phase_guard [dict size $phase_gates]]
+dict for {gate cells} $phase_gates {
+  set gate_sinks [eco_below $gate $phase_all]
+  lassign [eco_phase_state $gate_sinks] shortest rises
+  foreach cell_name $cells {
+    if {$shortest >= $phase_guard} {
+      break
+    }
+    set output [eco_output [get_cells $cell_name]]
+    set out_slew [eco_pin_slew $output]
+    set old_master [get_property [get_cells $cell_name] ref_name]
+    regexp {^(.*_)([0-9]+)$} $old_master -> stem size
+    set best ""
+    foreach new_size [list [expr {$size / 2}] [expr {$size * 2}]] {
+      if {$new_size < 1 || $new_size > 16} {
+        continue
+      }
+      set master $stem$new_size
+      replace_cell [get_cells $cell_name] $master
+      lassign [eco_phase_state $gate_sinks] trial_shortest trial_rises slew
+      set early ""
+      set late ""
+      dict for {pin rise} $trial_rises {
+        set moved [expr {[dict get $phase_signoff $pin] + $rise - [dict get $rises $pin]}]
+        if {$early eq ""} {
+          lassign [list $moved $moved] early late
+        }
+        set early [expr {min($early, $moved)}]
+        set late [expr {max($late, $moved)}]
+      }
+      set trial_out_slew [eco_pin_slew $output]
+      set fits [expr {$trial_shortest >= $shortest + $phase_gain
+        && $early >= $phase_earliest + 0.005 && $late <= $phase_latest - 0.005
+        && $slew <= $leaf_sink_slew && $trial_out_slew <= max($tree_sink_slew, $out_slew)}]
+      eco_note [format "phase: %s %s to %s, shortest %.4f to %.4f ns, sinks %.3f to %.3f ns on the sign-off's basis, slew %.3f ns at the sinks, %.3f to %.3f ns at the cell%s" \
+        $cell_name $old_master $master $shortest $trial_shortest $early $late $slew $out_slew $trial_out_slew \
+        [expr {$fits ? "" : ", undone"}]]
+      if {$fits && ($best eq "" || $trial_shortest > [lindex $best 1])} {
+        set best [list $master $trial_shortest $trial_rises]
+      }
+    }
+    if {$best eq ""} {
+      replace_cell [get_cells $cell_name] $old_master
+    } else {
+      lassign $best master shortest trial_rises
+      replace_cell [get_cells $cell_name] $master
+      dict for {pin rise} $trial_rises {
+        dict set phase_signoff $pin [expr {[dict get $phase_signoff $pin] + $rise - [dict get $rises $pin]}]
+      }
+      set rises $trial_rises
+    }
+  }
+}
+set changed [eco_changed_since $phase_before]
+eco_note "phase: [llength $changed] cells resized"
+reroute_changed $changed $::env(REPORTS_DIR)/5_4_route_eco_drc.rpt
+dict for {layer ohms} $eco_via_ohms {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+if {[llength $changed]} {
+  eco_extract
+  eco_read_corners $::mode_names
+  set phase_hold [tcl::mathfunc::min {*}[lmap mode $::mode_names {worst_slack -min -scene [mode_scene $mode fast]}]]
+  set phase_setup [tcl::mathfunc::min {*}[lmap mode $::mode_names {worst_slack -max -scene [mode_scene $mode slow]}]]
+  eco_note [format "setup and hold after the phase mend: %.3f ns, %.3f ns (%.3f ns, %.3f ns before)" \
+    $phase_setup $phase_hold $setup $hold]
+  set setup_short [expr {$phase_setup < min($setup - 0.002, 0.235)}]
+  set hold_short [expr {$phase_hold < min($hold - 0.002, 0.125)}]
+  if {$setup_short || $hold_short} {
+    set round_before [eco_masters]
+    global_route -start_incremental
+    tree_hold
+    set_mode [lindex $::mode_names 0]
+    if {$setup_short} {
+      repair_timing -setup -setup_margin 0.24 -skip_buffer_removal
+    }
+    if {$hold_short} {
+      repair_timing -hold -hold_margin 0.13
+    }
+    tree_release
+    set changed [eco_changed_since $round_before]
+    eco_note "after the phase mend: [llength $changed] cells added or resized"
+    reroute_changed $changed $::env(REPORTS_DIR)/5_4_route_eco_drc.rpt
+    if {![llength $changed]} {
+      detailed_route -output_drc $::env(REPORTS_DIR)/5_4_route_eco_drc.rpt \
+        -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+    }
+  }
+}
+
 set change_lines {}
 set eco_after [eco_masters]
 dict for {name master} $eco_before {
@@ -958,7 +1158,7 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"]
 }
 
 set report [open $::env(REPORTS_DIR)/5_4_route_eco.rpt w]
-puts $report "ECO stage on the routed layout: [llength $change_lines] cells added or resized"
+puts $report "ECO stage on the routed layout: [llength $change_lines] cells added, resized or taken out"
 foreach line $eco_lines {
   puts $report $line
 }
