@@ -1,6 +1,6 @@
 # Generated file, do not edit. Made by
 #   python3 flow/feed_points.py --def build/cssrx/final/cssrx.def --offset 150 --out signoff/cssrx.feeds.toml
-# from build/cssrx/final/cssrx.def (md5 080edb63a734c55e6e56ef7c53bd0814).
+# from build/cssrx/final/cssrx.def (md5 efd427e7c472c0a684d5026b78d382e3).
 # Straps on TopMetal2 are 10 um wide, one of each net every 200 um, with VSS 100 um above VDD.
 # The first VDD strap centre lies 150 um above the die's lower edge. Only straps wholly on the die are kept.
 # Each point is a crossing of a strap with a TopMetal1 stripe of its own net.

@@ -1,4 +1,4 @@
-# Sign-off configuration of release 1.7 of cssrx, the one level of Curlew-CSSRX
+# Sign-off configuration of release 1.8 of cssrx, the one level of Curlew-CSSRX
 # The chip feeds the supply stripes only where its TopMetal2 straps cross them, at the points
 # that make feed-points writes.
 include = ["signoff/cssrx.common.toml", "signoff/cssrx.design.toml", "signoff/cssrx.feeds.toml"]
@@ -8,13 +8,13 @@ include = ["signoff/cssrx.common.toml", "signoff/cssrx.design.toml", "signoff/cs
 [decks]
 extra_rules = false
 
-# Release 1.7 is a new layout that the chip must take without a change to its own floorplan, so
+# Release 1.8 is a new layout that the chip must take without a change to its own floorplan, so
 # its ports, pins, their order and the outline are held to the release 1.1 layout, whose frame
 # flow/frame_def.py cut out of the 1.1 final DEF.
 [frozen]
 start = "signoff/cssrx_1.1_frame.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.7 is placed and routed anew from the RTL, with an ECO stage on the routed layout; only its ports, pins, pin order and outline must equal those of release 1.1"
+reason = "release 1.8 is placed and routed anew from the RTL, with an ECO stage on the routed layout; only its ports, pins, pin order and outline must equal those of release 1.1"
 
 # Views that the integrator takes from the release
 [[rebuilt]]

@@ -28,7 +28,7 @@ foreach port $clock_ports {
     set tester_inputs [delete_from_list $tester_inputs $port]
 }
 # The register clock pin nearest the mean tck arrival of the routed block
-set tck_outside [list -clock tck -reference_pin [get_pins {u_symbol_stage.z_prev[0][0]$_DFFE_PP_/CLK}]]
+set tck_outside [list -clock tck -reference_pin [get_pins {u_symbol_stage.work_peak[15]$_DFF_P_/CLK}]]
 set_input_delay {*}$tck_outside -max 16.0 $tester_inputs
 set_input_delay {*}$tck_outside -min 0.0 $tester_inputs
 set_output_delay {*}$tck_outside -max 16.0 [all_outputs]
