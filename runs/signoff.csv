@@ -3,7 +3,7 @@ cssrx,bench_sfd_start_ns,121170
 cssrx,bench_slot_cycles,160
 cssrx,bench_stream_end_ns,225395
 cssrx,bench_stream_start_ns,55634.6
-cssrx,cell_area_um2,1.99769e+06
+cssrx,cell_area_um2,1.99767e+06
 cssrx,core_area_um2,5.43776e+06
 cssrx,die_area_um2,5.53978e+06
 cssrx,die_aspect,1.30054
@@ -12,7 +12,7 @@ cssrx,exceptions,47
 cssrx,hold_slack_ns,0.125074
 cssrx,max_delays_ns,93.952
 cssrx,period_ns,7.692
-cssrx,power_mw,118.141
+cssrx,power_mw,118.14
 cssrx,setup_slack_ns,0.232324
 cssrx,synth_cells,100596
 cssrx,timed_endpoints,65465
