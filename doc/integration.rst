@@ -5,11 +5,11 @@ Integration notes
 clocks, a scan clock, four resets and one supply. This page lists what the chip
 around it must provide and what the hand-off views contain. Ports and
 registers are described in the interface specification (Curlew-CSSRX
-interface). Figures come from the release 1.7 layout (run ``021``) unless
+interface). Figures come from the release 1.8 layout (run ``022``) unless
 another run is named. The block keeps the outline, pins and pin order of
 release 1.1, which the sign-off's frozen check holds, and its LEF abstract
 differs from those of releases 1.1 to 1.6 only in the per-pin antenna figures
-(runs ``016`` to ``021``), so the chip takes it without a change to its
+(runs ``016`` to ``022``), so the chip takes it without a change to its
 floorplan or its supply connections.
 
 Clocks
@@ -165,8 +165,9 @@ sign-off's static drop check takes those crossings as its feed points
 straps fall on the block is not known, so ``make feed-offsets`` moves the grid
 through eight offsets of 25 um within one 200 um pitch, at the ranging
 workload's power over the frame's stream. The table below was measured on the
-release 1.7 layout (run ``021``), whose sign-off at the 150 um offset reads
-0.0565% on ``VDD`` and 0.0679% on ``VSS``.
+release 1.8 layout (run ``022``), with the figures of release 1.7, and
+its sign-off at the 150 um offset reads 0.0565% on ``VDD`` and 0.0679% on
+``VSS``.
 
 The offset is that of the first ``VDD`` strap above the die's lower edge:
 
@@ -237,7 +238,7 @@ corner with the mode's derates:
      - 2.655
      - 0.485
      - the SRAM clock pins are built 0.2 ns ahead of their flops; on the
-       sign-off's slow extraction the tree reads 2.918 ns and 0.565 ns
+       sign-off's slow extraction the tree reads 2.918 ns and 0.564 ns
    * - ``clk_core`` (data)
      - 2.571
      - 0.485
@@ -412,15 +413,16 @@ delays would take over four hours a corner (estimate of run ``009``).
 
 ``make sink-phase`` times every sink of the tree (register and SRAM clock
 pins and the inputs of the clk_core clock gates) from their rise and fall
-arrivals. With the flow's extraction the shortest phase is 3.8099 ns at the
-slow corner, 3.8171 ns at the typical and 3.8334 ns at the fast one, and with
-the sign-off's extraction 3.8145, 3.8219 and 3.8283 ns. No sink falls under
-the specification's 3.8 ns; on the flow's extraction 14 result registers of
-lane group 0 fall 0.1 ps under the 3.81 ns that the report keeps, so it
-fails there, while the sign-off's extraction keeps every sink over 3.81 ns.
-Each non-inverting stage still delays the falling edge more than the rising
-one, and an inverter resized for the tree's insertion shifts it too, so a
-later layout can miss again (runs ``018`` and ``021``). The largest clock
+arrivals. With the flow's extraction the shortest phase is 3.8155 ns at the
+slow corner, 3.8207 ns at the typical and 3.8337 ns at the fast one, and with
+the sign-off's extraction 3.8145, 3.8219 and 3.8283 ns. No sink falls under the
+specification's 3.8 ns or under the 3.81 ns that the report keeps. Each
+non-inverting stage still delays the falling edge more than the rising one,
+and an inverter resized for the tree's insertion shifts it too, so the ECO
+stage reads every sink's phase on the flow's extraction after its last
+repair and resizes an inverter below a clock gate whose sinks read short
+(release 1.7 had 14 registers at 3.8099 ns, runs ``021`` and ``022``); a
+later layout can still miss. The largest clock
 slew at a sink at the slow corner is 105.1 ps with the flow's extraction and
 127.5 ps with the sign-off's, at one clock gate. The static duty-cycle report
 gives at most 12.1 ps of error from the clock ports to the mux output (4.9 ps
@@ -533,7 +535,7 @@ Not checked
 * The release run leaves out the kit's extra DRC rules at this size and checks
   no density. Both ran on the final GDS in a separate configuration
   (``signoff/cssrx_fulldrc.toml``), on the release 1.4 GDS (run ``018``);
-  the runs on the release 1.6 and 1.7 GDS had not finished.
+  the runs on the release 1.6, 1.7 and 1.8 GDS had not finished.
 * No chip-level IR drop, electromigration or signal-integrity analysis was
   run; the block's own static drop is given above.
 * The abstract and models were read back by the open tools only, not by a

@@ -395,9 +395,13 @@ sub-branches that still come last; delays the SRAM write clocks (``payload``
 and ``records`` A) that lead the latest sink by more than 0.50 ns; and makes
 the leaves of the AHB side's synchronizers smaller where their registers keep
 0.30 ns of setup. No change may part any sink's rise and fall by more than
-35 ps, which keeps every phase over 3.81 ns. Every sink's phase is then
-checked at three corners with the sign-off's extraction (``make
-sink-phase``).
+35 ps on that extraction. The flow's nominal extraction reads that gap up
+to 6 ps wider behind the bank's clock gates, so after its last timing repair
+the stage reads every sink's phase on the flow's extraction as well, and
+under a gate whose sinks read short it resizes one tree inverter below the
+gate where that lifts their phase without moving them to the ends of the
+tree's span. Every sink's phase is then checked at three corners with the
+flow's and with the sign-off's extraction (``make sink-phase``).
 
 Each domain has a reset synchronizer with asynchronous assertion and
 synchronous release; in test mode the port reset passes directly. Shared

@@ -224,6 +224,18 @@ record of each run is the file named in the first column.
      - 0 (router), DRC and LVS clean
      - 1.998
      - dba65c1
+   * - ``022-release-1.8``
+     - release 1.8: the ECO stage reads every sink's phase on the flow's
+       extraction and resizes three inverters below clock gates (make
+       sink-phase 3.8155 ns, against 3.8099 ns on 1.7); whole sign-off from
+       a fresh clone (SIGNOFF PASS); the whole DRC had not finished at landing
+     - +0.2323
+     - 0
+     - +0.1251
+     - 0
+     - 0 (router), DRC and LVS clean
+     - 1.998
+     - a2e152e
 
 RTL freeze
 ----------
