@@ -392,4 +392,4 @@ flow report that covers the finding; ``tb`` runs are those of
        routed layout delays each SRAM clock net still over 0.50 ns ahead (on
        the sign-off's slow basis) by a buffer beside its pins, as long as its
        read paths keep 0.23 ns; in practice only the write ports move.
-     - ``make sram-paths`` and ``make clock-report`` (run ``021``)
+     - ``make sram-paths`` and ``make clock-report`` (runs ``021`` and ``022``)
