@@ -300,15 +300,19 @@ Whole DRC
 
 ``signoff run signoff/cssrx_fulldrc.toml --only drc -j 4`` on the 1.8 GDS
 had not finished at this landing: a run started beside the sign-off was
-stopped by a memory guard to keep the sign-off alive, and the run started
-after the sign-off was still in its extra rule sets. It counts as failed
-here; it passed on the release 1.4 GDS (run ``018``).
+stopped by a memory guard to keep the sign-off alive, and in the run started
+after the sign-off the density check, the front, back and well decks and
+five of the six extra rule sets (``extra1`` to ``extra5``) had finished with
+no item in their reports, while ``extra0`` was still running after two
+hours. It counts as failed here; it passed on the release 1.4 GDS (run
+``018``).
 
 Open
 ----
 
 * The kit's whole DRC (``signoff/cssrx_fulldrc.toml --only drc``) had not
-  finished on the 1.8 GDS at this landing.
+  finished on the 1.8 GDS at this landing (``extra0`` still running; every
+  other deck clean).
 * The skew aim of 0.55 ns is missed on the sign-off's extraction (0.564 ns).
 * Data mode: 0.529 (core) and 0.508 (front end), above one half.
 * One clock gate's slew 127.5 ps with the sign-off's extraction, over the
