@@ -534,8 +534,8 @@ Not checked
   alone (see Switchover).
 * The release run leaves out the kit's extra DRC rules at this size and checks
   no density. Both ran on the final GDS in a separate configuration
-  (``signoff/cssrx_fulldrc.toml``), on the release 1.4 GDS (run ``018``);
-  the runs on the release 1.6, 1.7 and 1.8 GDS had not finished.
+  (``signoff/cssrx_fulldrc.toml``) and passed on the release 1.8 GDS (run
+  ``022``), as on release 1.4's (run ``018``).
 * No chip-level IR drop, electromigration or signal-integrity analysis was
   run; the block's own static drop is given above.
 * The abstract and models were read back by the open tools only, not by a

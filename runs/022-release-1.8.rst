@@ -298,21 +298,17 @@ come at 125 um on ``VDD`` and 75 um on ``VSS``, all far under 3%.
 Whole DRC
 ---------
 
-``signoff run signoff/cssrx_fulldrc.toml --only drc -j 4`` on the 1.8 GDS
-had not finished at this landing: a run started beside the sign-off was
-stopped by a memory guard to keep the sign-off alive, and in the run started
-after the sign-off the density check, the front, back and well decks and
-five of the six extra rule sets (``extra1`` to ``extra5``) had finished with
-no item in their reports, while ``extra0`` was still running after two
-hours. It counts as failed here; it passed on the release 1.4 GDS (run
-``018``).
+``signoff run signoff/cssrx_fulldrc.toml --only drc -j 4 --out
+build/signoff/fulldrc18`` ran the kit's whole DRC with its extra and density
+rules on the 1.8 GDS after the sign-off (a first run beside it was stopped by
+a memory guard to keep the sign-off alive) and passed in 134 minutes on a
+machine shared with the other runs of this record::
+
+    PASS  drc          3 of 3 items passed, 8060 s
 
 Open
 ----
 
-* The kit's whole DRC (``signoff/cssrx_fulldrc.toml --only drc``) had not
-  finished on the 1.8 GDS at this landing (``extra0`` still running; every
-  other deck clean).
 * The skew aim of 0.55 ns is missed on the sign-off's extraction (0.564 ns).
 * Data mode: 0.529 (core) and 0.508 (front end), above one half.
 * One clock gate's slew 127.5 ps with the sign-off's extraction, over the

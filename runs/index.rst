@@ -228,7 +228,7 @@ record of each run is the file named in the first column.
      - release 1.8: the ECO stage reads every sink's phase on the flow's
        extraction and resizes three inverters below clock gates (make
        sink-phase 3.8155 ns, against 3.8099 ns on 1.7); whole sign-off from
-       a fresh clone (SIGNOFF PASS); the whole DRC had not finished at landing (one extra rule set left)
+       a fresh clone (SIGNOFF PASS); whole DRC with extra and density rules clean
      - +0.2323
      - 0
      - +0.1251
